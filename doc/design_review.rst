@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each row below is a fault they showed with a
+concrete case, what we changed, and the bench run or flow run that covers
+it. Bench runs are named by their plusargs. Rows R1 to R11 come from the
+first review, rows C1 to C3 from a second reading of the plan and the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A registered ``treq_ready`` or ``cpl_ready`` loses or repeats a
+       beat when ready changes in consecutive cycles, and the safe
+       registered scheme halves the rate.
+     - serious
+     - Both ready inputs drive their head register's load and the queue
+       pop directly. The picker stops on registered occupancy.
+     - ``test=backpressure``
+   * - R2
+     - A round-robin picker grants a woken thread behind up to 31 others,
+       so its dependent request leaves about 34 cycles after the response.
+     - serious
+     - The wake grant goes ahead of round robin and does not move the
+       pointer.
+     - ``test=chain`` (six-cycle assertion with all threads busy)
+   * - R3
+     - One write lane and one extract lane halve the rate for two-field
+       verbs and starve host writes.
+     - serious
+     - Register-file banks by register bit 2, field A to ``r0`` to ``r3``
+       and field B to ``r4`` to ``r7``, two extract lanes written in the
+       same cycle. Host writes are queued and take a slot.
+     - ``test=twofield``, ``test=midtraffic``
+   * - R4
+     - When a pending bit clears was undefined. Cleared at the wake, a
+       verb reads the old value. Cleared at the write, a thread waiting
+       for a one-cycle event never wakes.
+     - serious
+     - The bit clears when the field enters the writeback register.
+       Waits are on the level of the bit, and the wake is only a priority.
+     - ``test=chain``
+   * - R5
+     - A core reset with reads outstanding lets stale responses reach
+       reallocated tags, and the engine's credit count doubles.
+     - serious
+     - ``rst_n`` also resets the transport engine's end of both ports
+       (integration notes). Responses for tags not outstanding, or at or
+       above ``NUM_TAGS``, are dropped and counted.
+     - ``test=core_reset``, ``test=stray``
+   * - R6
+     - A one-domain reset of an asynchronous FIFO races the reset pointer
+       against the other side's synchronizer, and a decoder caught
+       mid-packet takes the next beat as a header.
+     - serious
+     - Clear handshake that freezes the far end before the pointers are
+       cleared. Packets are framed on the host side and cross whole.
+     - ``test=core_reset``, ``test=host_reset``, ``test=both_reset``
+   * - R7
+     - Clock-gated state never sees the synchronous reset, so from an
+       all-ones start nothing issues.
+     - serious
+     - Every clock-gate enable is ORed with its domain's reset.
+     - gate-level runs of every bench run from all ones and random
+       starts (sign-off ``gatesim``); four-state run after reset
+   * - R8
+     - Tags run out while verbs are in P and F, and a 24-cycle round trip
+       leaves no margin at 32 tags.
+     - minor
+     - The picker stops when free tags are fewer than the verbs in F and X
+       plus one. The workload uses a 20-cycle round trip, and the
+       specification states the rate condition.
+     - ``test=workload``, ``test=long_round_trip``
+   * - R9
+     - The program-store column needs 174 um with halos, against a core
+       of 172 to 177 um.
+     - serious for a small first synthesis
+     - Macros flush with the north and south core edges. The floorplan
+       script checks the height and otherwise places the two side by side.
+     - floorplan check on the placed design
+   * - R10
+     - The cell ceiling of 100,000 passes a synthesis of 150,000 cells.
+     - serious as reported
+     - None. The ceiling stays at twice the estimate, because synthesis
+       settings alone move the count by half. The planned size is set by
+       ``NUM_TAGS`` at the first synthesis and recorded in the
+       specification.
+     - first synthesis in the run records
+   * - R11
+     - Pin counts in the plan were two high.
+     - minor
+     - Corrected to 396 east and 262 west.
+     - floorplan check (pin sides)
+   * - C1
+     - A reset of one domain during a three-beat completion misframes the
+       completions that follow, in either direction.
+     - serious
+     - The host side presents a completion only from a buffer that holds
+       all its beats, which a core reset leaves alone. A host reset makes
+       the completion unit drop the rest of its completion and free its
+       thread and tag.
+     - ``test=host_reset``, ``test=core_reset``
+   * - C2
+     - A dependent verb without the chain flag is refused at F in the
+       cycle its field is extracted, misses its wake grant while in F, and
+       waits for its round-robin turn, about 36 cycles.
+     - serious
+     - At F a register whose field is in the extract stage counts as
+       clear, and X takes it from the writeback register. A refused thread
+       is eligible again in the next P, and a woken thread keeps its
+       priority until it issues.
+     - ``test=chain``
+   * - C3
+     - A program-store write waits for a cycle in which the grant does not
+       use its bank. With threads looping in one bank at full rate none
+       comes, and the launches behind it wait too.
+     - serious
+     - A waiting program-store write takes an issue slot. A slot that
+       displaces a woken thread is owed back before the next host slot,
+       which keeps the loop within six cycles.
+     - ``test=midtraffic``

@@ -1,0 +1,82 @@
+Integration notes
+=================
+
+These notes are for the NIC top-level team that places Shiba-VEU beside a
+transport engine. The block is delivered as a routed, flat ASAP7 block on
+the seven-layer stack (signal routing on M2 to M7).
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database into
+``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``shiba_veu.gds``
+   * - abstract
+     - ``shiba_veu.lef``
+   * - timing, slow and fast corners
+     - ``shiba_veu_SS.lib``, ``shiba_veu_FF.lib``
+   * - netlist
+     - ``shiba_veu.v``
+   * - parasitics
+     - ``shiba_veu.spef``
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+   * - track share of power, per layer
+     - ``track_share.txt``
+
+Each timing view is written in an OpenROAD session that has only its own
+corner loaded, and from constraints without a driving cell on the clock
+ports, so that the fast view keeps the fast clock-to-output times.
+
+Stack
+-----
+
+The seven-layer platform is not a separate kit. ``flow/stack`` derives it
+at build time from the installed ASAP7 platform: it removes M8, M9 and
+their vias from the technology LEF, the RC tables and the routing set and
+changes nothing else, so the kit's DRC and LVS decks apply unchanged. The
+top level must use the same script, or a platform made by it.
+
+Supplies
+--------
+
+The block's supply pins are its vertical M7 straps, VDD and VSS. The chip
+grid feeds the block through M7. The static IR drop of the block itself is
+part of the 3% limit and must be added to the drop of the levels above it.
+
+Transport ports
+---------------
+
+* ``rst_n`` must also reset the transport engine's end of both transport
+  ports: its credit count and every read it holds for this block. The
+  response port cannot refuse a beat, so a response that reaches the block
+  after its reset for a read issued before it would be taken against a new
+  tag.
+* The block returns ``NUM_TAGS`` credits after reset, one a cycle, then one
+  for each response. The engine sends a response only while it holds a
+  credit.
+* The request and response ports are timed at 810 ps of input and output
+  delay from the mean clock arrival at the port registers, so the top must
+  deliver ``clk`` to the block with that in mind.
+
+Host ports
+----------
+
+``hq_*`` and ``cpl_*`` are timed on ``hq_clk`` (900 ps input, 800 ps
+output). ``hq_clk`` is asynchronous to ``clk``, and both clocks must run
+while either reset is asserted. The minimum reset lengths are given in the
+interface notes.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en``
+is 1, with both clocks at 10 ns. Each chain holds flops of one clock
+domain. ``scan_en`` must be 0 in functional mode.

@@ -1,0 +1,451 @@
+Shiba-VEU interface
+===================
+
+Shiba-VEU runs short verb programs for up to 32 threads. A host loads the
+program store and launches threads through the host queue. Each verb sends
+one remote read to the transport engine, and fields of the returned 256-bit
+line are written into the thread's registers, where later verbs use them as
+address, length or compare value. A thread ends with a completion on the
+completion port.
+
+This page gives everything that can be seen at the ports. It is the
+reference for the testbench and for the transaction-level model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hq_clk``
+     - in
+     - 1
+     -
+     - host clock, 500 MHz, asynchronous to ``clk``
+   * - ``hq_rst_n``
+     - in
+     - 1
+     - async
+     - host reset, active low
+   * - ``hq_valid``
+     - in
+     - 1
+     - ``hq_clk``
+     - host-queue beat offered
+   * - ``hq_ready``
+     - out
+     - 1
+     - ``hq_clk``
+     - host-queue beat taken
+   * - ``hq_data``
+     - in
+     - 128
+     - ``hq_clk``
+     - host-queue beat
+   * - ``cpl_valid``
+     - out
+     - 1
+     - ``hq_clk``
+     - completion beat offered
+   * - ``cpl_ready``
+     - in
+     - 1
+     - ``hq_clk``
+     - completion beat taken
+   * - ``cpl_data``
+     - out
+     - 128
+     - ``hq_clk``
+     - completion beat
+   * - ``treq_valid``
+     - out
+     - 1
+     - ``clk``
+     - read request offered
+   * - ``treq_ready``
+     - in
+     - 1
+     - ``clk``
+     - read request taken
+   * - ``treq_data``
+     - out
+     - 128
+     - ``clk``
+     - read request
+   * - ``trsp_valid``
+     - in
+     - 1
+     - ``clk``
+     - read response present
+   * - ``trsp_tag``
+     - in
+     - 8
+     - ``clk``
+     - tag of the response
+   * - ``trsp_data``
+     - in
+     - 256
+     - ``clk``
+     - response line, byte 0 in bits 7:0
+   * - ``trsp_credit``
+     - out
+     - 1
+     - ``clk``
+     - one response credit returned
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - scan chain outputs, 0 until the chains are stitched
+
+The design parameter ``NUM_TAGS`` sets how many reads may be outstanding.
+Its value is given in the specification. Tags run from 0 to ``NUM_TAGS`` - 1.
+
+Handshakes
+----------
+
+``hq``, ``cpl`` and ``treq`` are valid/ready ports. A beat moves on a rising
+edge of the port's clock where valid and ready are both 1. The sender holds
+valid and the data steady until the beat moves, and the receiver may raise
+ready with or without valid. The block keeps to this on ``cpl`` and ``treq``,
+and the host and the transport engine must keep to it on ``hq``.
+
+The response port is credited and cannot refuse a beat. The block sends one
+credit in each cycle in which ``trsp_credit`` is 1. The transport engine
+starts with no credits, spends one on each cycle with ``trsp_valid`` at 1,
+and sends a response only while it holds a credit. At most one response
+arrives in a cycle.
+
+After the core reset the block returns ``NUM_TAGS`` credits, one a cycle.
+It then returns one credit for each response that it takes, when that
+response's tag is released, and one for each response that it drops.
+
+Host-queue packets
+------------------
+
+Every packet starts with a header beat whose bits 3:0 give its kind. Only
+the program-store write has a second beat. Bits that the table does not name
+are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - packet
+     - header fields
+   * - 1
+     - program-store write
+     - 24:16 verb address; the next beat is the verb
+   * - 2
+     - launch
+     - 12:8 thread, 24:16 start PC, 47:32 hop budget, 63:48 cookie,
+       127:64 initial ``r0``
+   * - 3
+     - register write
+     - 12:8 thread, 18:16 register, 63:48 cookie, 127:64 value
+   * - 4
+     - status query
+     - 63:48 cookie
+   * - other
+     - none
+     - dropped and counted as a bad packet
+
+Packets are carried out in the order in which they arrive.
+
+* A program-store write replaces the verb at its address. A fetch of that
+  address after the write has been carried out returns the new verb.
+* A launch of a free thread sets its PC, hop budget and cookie, clears its
+  hop count and its pending registers, and writes ``r0``. The other
+  registers keep their values. The thread starts once ``r0`` is written.
+* A register write to a free thread writes that register.
+* A launch or register write to a thread that is not free changes nothing
+  and is answered by an error completion.
+* A status query is answered by a status completion.
+
+Verbs
+-----
+
+The program store holds 512 verbs of 128 bits. A verb reads two registers,
+A and B, sends one read, and names up to two fields of the returned line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - offset
+     - signed, added to register A for the address
+   * - 63:32
+     - compare immediate
+     - zero-extended to 64 bits
+   * - 79:64
+     - length immediate
+     - read length in bytes
+   * - 82:80
+     - register A
+     - base of the address
+   * - 85:83
+     - register B
+     - length or compare operand
+   * - 86
+     - length from B
+     - 1: length is bits 15:0 of register B
+   * - 89:87
+     - compare
+     - 0 none, 1 always, 2 equal, 3 not equal, 4 unsigned less,
+       5 unsigned greater or equal, 6 and 7 none
+   * - 90
+     - end
+     - the thread ends after this verb
+   * - 91
+     - chain
+     - the thread waits for this verb's fields before its next verb
+   * - 92
+     - line
+     - the completion carries this verb's response line (with end)
+   * - 101:93
+     - target
+     - branch target
+   * - 102
+     - field A enable
+     -
+   * - 107:103
+     - field A offset
+     - byte offset in the line, 0 to 31
+   * - 110:108
+     - field A size
+     - length in bytes, minus one
+   * - 112:111
+     - field A register
+     - destination ``r0`` to ``r3``
+   * - 113
+     - field B enable
+     -
+   * - 118:114
+     - field B offset
+     - byte offset in the line, 0 to 31
+   * - 121:119
+     - field B size
+     - length in bytes, minus one
+   * - 123:122
+     - field B register
+     - destination ``r4`` to ``r7`` (4 plus the value)
+   * - 127:124
+     - reserved
+     - ignored
+
+A verb is carried out as follows.
+
+* The address is register A plus the sign-extended offset, modulo 2^64.
+* The length is the length immediate, or bits 15:0 of register B.
+* The compare tests register B against the compare immediate (unsigned less
+  means B is less than the immediate). When it holds, the next PC is the
+  target, otherwise the PC plus one, modulo 512. Compare 1 always branches.
+* Register B is read when the length comes from it or the compare is 2 to 5.
+  Register A is always read.
+* A field is the bytes from its offset for its size, zero-extended to 64
+  bits. Bytes past byte 31 of the line read as zero.
+* Each verb costs one hop. A thread that is picked with its hop count equal
+  to its budget sends nothing, and is killed. A budget of 0 kills the thread
+  at its first verb.
+* After a verb with the end flag the thread sends no more verbs.
+
+Registers and pending fields
+----------------------------
+
+Each thread has eight 64-bit registers, ``r0`` to ``r7``. After the core
+reset their values are undefined until written. A register is pending from
+the issue of a verb that names it as a field destination until that field
+is written. A verb whose register A, register B (where read) or field
+destination is pending waits until it is not. It then reads the value that
+the field wrote. Without the chain flag the thread may go on with verbs that
+do not touch pending registers. With the chain flag it sends nothing more
+until this verb's fields are written.
+
+Read requests
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - address
+   * - 79:64
+     - length
+   * - 87:80
+     - tag
+   * - 92:88
+     - thread
+   * - 127:93
+     - zero
+
+A thread's requests leave in the order of its verbs. Requests of different
+threads may interleave in any order.
+
+Read responses
+--------------
+
+A response carries the tag of its request. A response whose tag is at or
+above ``NUM_TAGS``, or is not outstanding, is dropped and counted as a stray
+response. A tag stops being outstanding when its first response is taken, so
+a second response for the same tag is dropped, unless the tag has been given
+to a new request by then. Responses may come back in any order.
+
+Completions
+-----------
+
+A thread ends when its end verb's fields have been written, or when it is
+killed, and all its reads have been answered. It then sends one completion
+and becomes free. Error and status completions are sent in the order of
+their packets, among the threads' completions.
+
+A completion is one header beat, followed by two line beats when its line
+bit is set (line bits 127:0, then 255:128).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - status: 0 retired, 1 killed, 2 launch refused, 3 register write
+       refused, 4 status
+   * - 4
+     - line: two line beats follow
+   * - 15:8
+     - thread (0 for a status completion)
+   * - 31:16
+     - hops used
+   * - 47:32
+     - cookie
+   * - 63:48
+     - zero
+   * - 127:64
+     - value
+
+The value of a retired thread is the field A that its end verb wrote, or
+zero if that verb has no field A. It is zero for a killed thread and for
+error completions. A status completion gives the stray responses in value
+bits 15:0 and the bad packets in bits 31:16. Both counters saturate, and the
+core reset clears them. The line bit is set for a retired thread whose end
+verb has the line flag.
+
+Resets
+------
+
+Both resets are asynchronous at the pin and active low. Both clocks must
+run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - threads, program-store contents stay, tags, credits, counters,
+       queues, the core ends of both FIFOs
+     - 16 cycles of ``clk``
+   * - ``hq_rst_n``
+     - the host ends of both FIFOs, the host-queue framer and the
+       completion buffer
+     - 8 cycles of ``hq_clk``
+
+While the logic behind a port is in reset, or its side of a crossing is
+being cleared, the port does not move a beat: ``hq_ready``, ``cpl_valid``,
+``treq_valid`` and ``trsp_credit`` are 0. The block holds each domain
+inside its reset until the crossing handshake has finished, so a port can
+stay closed for up to 24 cycles of its clock after its reset pin is
+released. The transport engine must reset its end of both transport ports
+with ``rst_n``.
+
+A reset of one domain alone has these outcomes.
+
+* Core reset alone: packets taken into the host queue but not yet carried
+  out are lost. A packet whose first beat the host side has taken is kept,
+  and carried out after the reset. Completions not yet in the host-side
+  completion buffer are lost. A completion already whole in that buffer is
+  sent whole, so the host never sees part of a completion.
+* Host reset alone: packets in the host queue are lost, and so are the
+  completions in the completion FIFO and buffer. A completion that was being
+  written into the FIFO is dropped whole, and its thread is freed. The
+  threads go on running, and their later completions are sent after the
+  reset.
+* Both together: the block starts as from power-up, but for the program
+  store, which keeps its contents.
+
+After either reset the first beat on ``cpl`` is a header.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - program-store write and a fetch of the same verb
+     - the write takes an issue slot; a fetch before it gets the old verb,
+       and one after it the new verb. Which fetch comes first is free.
+   * - host register write and field writeback
+     - cannot meet: host writes go only to free threads, which have no
+       pending fields
+   * - tag allocation and tag release in one cycle
+     - the released tag can be given out in the next cycle
+   * - two responses for one tag
+     - the first is taken, the second dropped and counted
+   * - response for a tag not outstanding
+     - dropped and counted
+   * - launch to a thread that is not free
+     - refused, error completion, the thread is not changed
+   * - register write to a thread that is not free
+     - refused, error completion
+   * - reset of one domain during a transfer between clocks
+     - see Resets; no beat is duplicated or split
+   * - ``treq_ready`` low
+     - requests wait in order; the picker stops when the request queue is
+       full
+   * - ``cpl_ready`` low
+     - threads that have ended wait to send their completions
+
+Timing at the ports
+-------------------
+
+* A verb whose registers are not pending can issue in every core cycle, so
+  with three or more ready threads the block sends one request a cycle,
+  while ``treq_ready`` is 1 and a tag is free.
+* A verb that waits for a pending register sends its request no later than
+  six ``clk`` cycles after the response that writes the register is present
+  on ``trsp_*``, while ``treq_ready`` stays 1.
+* ``treq_*`` and ``cpl_*`` outputs come from flops, ``trsp_*`` and
+  ``hq_*`` inputs go to flops. ``treq_ready`` and ``cpl_ready`` each drive
+  the load of their port's head register directly.

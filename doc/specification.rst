@@ -1,0 +1,357 @@
+Shiba-VEU specification
+=======================
+
+Shiba-VEU is the chained-verb executor that sits beside one transport
+engine of the NIC. It keeps 32 thread contexts of eight 64-bit registers,
+issues at most one verb per core cycle, and turns each 256-bit read
+response into register values that later verbs use as address, length or
+compare value. What is seen at the ports is given in the interface notes;
+this page describes how the block is built.
+
+We harden one level, ``shiba_veu``, flat, on ASAP7 with the seven-layer
+stack (signal routing on M2 to M7, supply pins on M7).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - everything but the host ends of the two FIFOs
+   * - ``hq_clk``
+     - 2.0 ns (500 MHz)
+     - host-queue framer, completion buffer, host ends of the FIFOs
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
+``shift`` both clock ports run at 10 ns and ``scan_en`` is 1. Setup
+uncertainty is 3% of each period (37.5, 60 and 300 ps) and hold
+uncertainty 8 ps.
+
+Each reset pin goes through a two-flop synchronizer in its own domain. All
+other flops take a synchronous reset, because ASAP7's scan flops have no
+reset pin. A domain is held in reset while its synchronized pin is low and
+until the crossing handshake below has finished.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+Each asynchronous FIFO has a clear handshake. The domain that enters reset
+closes its port and raises a request, which crosses to the other domain
+through a synchronizer. The other domain freezes its end of both FIFOs
+(the reader sees them empty, the writer sees them full, and synchronized
+pointers are ignored) and answers with an acknowledge. Only then are both
+pointers and their synchronizer stages cleared. The resetting domain then
+drops its request, the far end sees it drop, unfreezes and drops its
+acknowledge, and the resetting domain leaves reset once the acknowledge
+has dropped. This takes at most about 12 cycles of the slower clock, so
+the domain stays in reset for up to 24 cycles of its own clock after its
+pin is released.
+
+Because the core side reads whole packets, a core reset cannot cut a
+packet in two. The host-side framer holds a packet until it is whole and
+writes it to the FIFO as one entry.
+
+On the completion side the host end has a four-beat completion buffer. It
+presents a completion at ``cpl_*`` only once all its beats are in the
+buffer. A core reset drops only a completion that is not yet whole there,
+so a completion that the host has started to take is always finished. A
+host reset raises an abort towards the completion unit, which drops the
+rest of the completion that it was writing and frees its thread and tag.
+
+Units and pipeline
+------------------
+
+The design parameter ``NUM_TAGS`` sets the outstanding-read limit.
+
+Ingress
+~~~~~~~
+
+The host-queue framer (host side) collects a packet's beats and writes one
+140-bit entry into an 8-entry asynchronous FIFO: the 128-bit payload, the
+9-bit verb address and a 3-bit kind (0 bad, 1 program-store write, 2
+launch, 3 register write, 4 status query). For a program-store write the
+payload is the verb, otherwise the header beat. FIFO storage is written in
+``hq_clk``.
+
+The core side takes one entry at a time:
+
+* A program-store write waits for an issue slot from the picker and
+  writes the macro in that slot's P cycle.
+* A launch or register write to a free thread enters a two-entry write
+  queue, asks the picker for one slot, and writes the register file in the
+  first cycle in which no field is written to that bank. A launch marks the
+  thread running once ``r0`` is written.
+* A launch or register write to a busy thread, a status query and a bad
+  packet go to the completion unit (errors and status) or the counters.
+
+Sequencer
+~~~~~~~~~
+
+The 32 thread contexts are in flops: state (free, running, draining,
+completing), PC, hop count, hop budget, cookie, outstanding-read count,
+an 8-bit pending mask, a blocked mask, the chain-park flag and the woken
+flag. The issue pipeline has three stages.
+
+* P: the picker chooses one thread. A woken thread that is eligible goes
+  first, oldest wake first; otherwise the next eligible thread after the
+  round-robin pointer, which then moves past it. The one-hot grant selects
+  the thread's PC onto the program-store address.
+* F: the verb leaves the macro and is decoded. Register A and register B
+  go to the two register-file copies as read addresses. The scoreboard is
+  checked. A refused verb loses its slot, the thread records the pending
+  registers that stopped it in its blocked mask, and it is eligible again
+  in the next cycle's P.
+* X: the operands leave the register file, the bypass replaces stale
+  values, and the ALU forms the request, which enters the request queue. A
+  tag is taken from the free list.
+
+A thread is eligible when it is running, is not in F or X, is not parked,
+and has no blocked register pending. A register whose field is in the
+extract stage counts as not pending for this test and at F, and X then
+takes its value from the writeback register.
+
+The picker grants nothing in a cycle that it gives to the host (a
+program-store write, a register-file write, or the completion unit's
+register read), or while the request queue could not hold every verb in
+flight, or while free tags (counting those released in this cycle and the
+next) are fewer than the verbs in F and X plus one. A host slot that
+displaces an eligible woken thread marks one cycle owed. No further host
+slot is given while a cycle is owed; the debt clears in the first cycle in
+which no woken thread is eligible. Every host operation gets its slot
+within one transport round trip.
+
+Scoreboard
+~~~~~~~~~~
+
+A pending bit is set in X when the verb issues, for each enabled field
+destination, and clears when that field enters the writeback register. A
+verb is refused at F when register A, register B (where read) or a field
+destination is pending. The chain flag parks the thread, after its verb
+issues, until that verb's fields have cleared.
+
+Verb ALU
+~~~~~~~~
+
+In X, in one cycle, the ALU selects each operand from the register file or
+the bypass, adds register A and the sign-extended offset (parallel-prefix
+adder), selects the length, and compares register B with the immediate.
+The next PC and the hop count are written back to the thread's context.
+
+Hop-budget limiter
+~~~~~~~~~~~~~~~~~~
+
+Every issued verb costs one hop. A thread picked with its hop count equal
+to its budget is killed at F instead of issuing. A verb with the end flag
+moves the thread to draining when it issues. A draining thread waits until
+its outstanding-read count is zero, then asks the completion unit for a
+completion. It is free once its completion has entered the completion FIFO.
+
+Response path and dependent-result loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - response path
+     - dependent verb
+   * - 0
+     - ``trsp_*`` captured in flops at the east edge
+     - waiting
+   * - 1
+     - tag table read; tag no longer outstanding; line written to the
+       response buffer and copied into the crossbar input register; one-hot
+       wake registered
+     -
+   * - 2
+     - both lanes extract; fields enter the writeback registers; pending
+       bits clear
+     - P: wake grant ahead of round robin
+   * - 3
+     - fields written to both register-file copies; tag released unless
+       the line is still needed
+     - F: read of a register being written (stale); scoreboard clear
+   * - 4
+     - last written fields held for the bypass
+     - X: bypass replaces the stale operand; add, compare, tag
+   * - 5
+     -
+     - head register drives ``treq_valid``
+
+The loop takes five cycles, one under the limit of six. The spare cycle
+covers one displaced woken thread. A thread that was picked one or two
+cycles before its wake is covered too: picked in cycle 1 it meets its
+register in the extract stage at F and takes the writeback register in X;
+picked in cycle 0 it is refused at F in cycle 1 and picked again in cycle
+2.
+
+The tag table has ``NUM_TAGS`` entries in flops: valid, outstanding, thread,
+both field descriptions, and the end and line flags. Two crossbar lanes
+extract field A into bank 0 (``r0`` to ``r3``) and field B into bank 1
+(``r4`` to ``r7``), so both are written in the same cycle. The bypass holds
+the writeback registers and the last written fields, one of each per lane.
+
+The response port returns ``NUM_TAGS`` credits after reset, one a cycle,
+then one for each released tag and one for each dropped response.
+
+Completions and the response buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every response line is written into the response buffer at its tag. The
+tag of an end verb is held until its thread's completion has been written,
+so that the completion unit can read the line. The completion unit reads
+field A of the end verb from register-file copy A in a host slot, builds
+the header beat, and reads the line from the response buffer for a
+three-beat completion. It writes the beats into the completion FIFO, whose
+storage is written in ``clk``, and releases the held tag after the last
+beat.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - organisation
+     - wrapper
+   * - program store
+     - ``fakeram_256x128``
+     - 2
+     - 512 verbs, bank by PC bit 8
+     - ``veu_sram_sp256x128``
+   * - register file
+     - ``fakeregfile_128x64``
+     - 4
+     - copies A and B, each two banks by register bit 2 (thread times 4
+       plus register bits 1:0), every write to both copies
+     - ``veu_sram_rf128x64``
+   * - response buffer
+     - ``fakeregfile_64x64``
+     - 4
+     - 64 entries of 256 bits, entry = tag, one macro per 64-bit quarter
+     - ``veu_sram_rb64x64``
+
+The kit ships Liberty for these macros at the typical corner only. Timing
+carries a 10% derate on them, and every figure that rests on them is an
+estimate. The kit's register-file models have the wrong ports, so the
+project keeps behavioural models of all three. A read of an address that is
+written in the same cycle returns undefined data in the models, and the
+design never depends on it.
+
+Floorplan
+---------
+
+The outline is 3:2 with the long edges east and west, sized to 50%
+utilization of cells and macros at the floorplan stage. The ten macros
+take 4,869 um2 (two 16.72 x 84.0 um program-store macros, four
+8.36 x 33.6 um register-file macros and four 8.36 x 28.0 um
+response-buffer macros). With the first estimate of 5,000 to 6,000 um2 of
+cells the core is about 118 um wide and 177 um high. The floorplan script
+derives the outline from the synthesized area, and the outline joins the
+limits once the RTL is frozen.
+
+From west to east the bands follow the data:
+
+* Host band (about 14 um): the FIFO storage and host-side ends, with
+  ``hq_*`` on the north half and ``cpl_*`` on the south half of the west
+  edge.
+* Program store: both ``fakeram_256x128`` in one column, flush with the
+  north and south core edges and mirrored so that their pins face east to
+  the sequencer. The column needs 168 um plus halos. The floorplan script
+  checks the height against the derived core and otherwise places the two
+  side by side, facing one shared channel. The host band's nets cross the
+  macros on M6 and pass through the gap between them.
+* Sequencer band: thread contexts, picker, hop limiter, the core side of
+  ingress and the completion unit.
+* Register file at mid-height: copy A west of a channel with pins facing
+  east, copy B east of it with pins facing west, bank 0 north and bank 1
+  south. The bypass and the ALU sit in the channel.
+* Response band: tag table, crossbar and request queue, with the four
+  ``fakeregfile_64x64`` stacked in two pairs north and south of the middle
+  of the east edge, pins facing the crossbar.
+* East strip: capture and request head registers, with the transport pins
+  spread over the middle of the east edge on M4 and M6.
+
+Every macro sits on the manufacturing grid with a 2 um halo, in R0 or MY
+only, with channels of at least 6 um wherever its pins face logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - east
+     - 396: ``treq_*`` (130), ``trsp_*`` (266)
+   * - west
+     - 262: ``hq_*`` (130), ``cpl_*`` (130), ``hq_clk``, ``hq_rst_n``
+   * - north
+     - ``clk``, ``rst_n``
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out`` (17)
+
+The middle 100 um of the east edge has 2,083 M4 tracks at the 48 nm M4
+pitch, so its 396 pins take under a fifth of them even before half of
+them move to M6.
+
+Power grid
+----------
+
+M1 and M2 carry the followpins. Straps run vertically on M5, horizontally
+on M6 and vertically on M7, and the M7 straps are the block's supply pins.
+Power takes at most 20% of the M6 and M7 tracks. Macros join the grid
+through M5 over their M4 pins. Static IR drop stays within 3% on VDD and
+VSS at the slow corner, with each 1R1W macro at 3 mW and each
+``fakeram_256x128`` at 5 mW.
+
+Clock and test
+--------------
+
+* One tree for ``clk`` rooted at the north edge and one for ``hq_clk`` at
+  the west edge, with clock wires estimated on M5. Macro clock pins join
+  the register tree, because the tree builder would otherwise put them on
+  a separate macro tree that arrives early and costs hold buffers.
+* Clock gates (``veu_clock_gate``, the kit's ICG cell) enable the thread
+  contexts, tag-table entries, FIFO entries and the scoreboard. Port
+  registers run free. Skew at the port registers stays within 30 ps.
+* Full scan with eight chains balanced by length. A chain never mixes
+  clock domains and never ends on a synchronizer's first stage. Flops are
+  swapped to scan flops after the floorplan and stitched by location after
+  global placement.
+* LVT for everything, SLVT only where timing needs it, at most 28% of
+  instances.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - how it is met
+   * - picker: thread state, woken and round-robin choice, PC select,
+       program-store address
+     - 850 ps
+     - eligibility precomputed in flops, one-hot grant, AND-OR PC select
+   * - ALU: register-file clock-to-output, bypass, 64-bit add, compare,
+       queue write
+     - 900 ps
+     - parallel-prefix adder, bypass selects registered at F
+   * - response capture and request head at the ports
+     - 440 ps
+     - flops at the east edge, straight to and from the pins
+   * - ``treq_ready`` to the head register and queue pop
+     - about 160 ps of the 403 ps left
+     - input buffer, two-level tree to about 130 enables, one mux
+
+The 810 ps port budget leaves 1,250 - 810 - 37.5 = 402.5 ps for the path
+inside the block at each transport port. On the host clock the inputs
+leave 2,000 - 900 - 60 = 1,040 ps, and the outputs 1,140 ps.
