@@ -1,26 +1,88 @@
 {
   "top": "shiba_veu",
-  "files": [],
+  "files": [
+    "rtl/shiba_veu.sv",
+    "rtl/veu_alu.sv",
+    "rtl/veu_async_fifo.sv",
+    "rtl/veu_clock_gate.sv",
+    "rtl/veu_completion.sv",
+    "rtl/veu_credit_counter.sv",
+    "rtl/veu_extract.sv",
+    "rtl/veu_free_tags.sv",
+    "rtl/veu_hop_limiter.sv",
+    "rtl/veu_host_link.sv",
+    "rtl/veu_ingress.sv",
+    "rtl/veu_picker.sv",
+    "rtl/veu_prefix_adder.sv",
+    "rtl/veu_prefix_or.sv",
+    "rtl/veu_request_queue.sv",
+    "rtl/veu_reset_ctrl.sv",
+    "rtl/veu_response.sv",
+    "rtl/veu_sequencer.sv",
+    "rtl/veu_sram_rb64x64.sv",
+    "rtl/veu_sram_rf128x64.sv",
+    "rtl/veu_sram_sp256x128.sv",
+    "rtl/veu_sync.sv",
+    "rtl/veu_tag_table.sv",
+    "rtl/veu_wake_queue.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "hq_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hq_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hq_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hq_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shiba_veu_tb",
-    "files": ["tb/shiba_veu_tb.sv"],
+    "files": [
+      "tb/shiba_veu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/shiba_veu_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_verbs_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_verbs_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

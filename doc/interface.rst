@@ -124,7 +124,7 @@ Ports
      - scan chain outputs, 0 until the chains are stitched
 
 The design parameter ``NUM_TAGS`` sets how many reads may be outstanding.
-Its value is given in the specification. Tags run from 0 to ``NUM_TAGS`` - 1.
+Its value, from 32 to 64, is given in the specification. Tags run from 0 to ``NUM_TAGS`` - 1.
 
 Handshakes
 ----------
@@ -143,7 +143,9 @@ arrives in a cycle.
 
 After the core reset the block returns ``NUM_TAGS`` credits, one a cycle.
 It then returns one credit for each response that it takes, when that
-response's tag is released, and one for each response that it drops.
+response's tag is released, and one for each response that it drops. A tag
+is released when its fields have been written, except an end verb's tag,
+which is released once its thread's completion has been queued.
 
 Host-queue packets
 ------------------
@@ -275,7 +277,8 @@ A verb is carried out as follows.
 * Each verb costs one hop. A thread that is picked with its hop count equal
   to its budget sends nothing, and is killed. A budget of 0 kills the thread
   at its first verb.
-* After a verb with the end flag the thread sends no more verbs.
+* After a verb with the end flag the thread sends no more verbs. Without
+  the end flag the line flag is ignored.
 
 Registers and pending fields
 ----------------------------
@@ -287,7 +290,8 @@ is written. A verb whose register A, register B (where read) or field
 destination is pending waits until it is not. It then reads the value that
 the field wrote. Without the chain flag the thread may go on with verbs that
 do not touch pending registers. With the chain flag it sends nothing more
-until this verb's fields are written.
+until this verb's response has been taken and its fields, if any, written.
+The reads of a killed thread still write their fields.
 
 Read requests
 -------------
@@ -324,8 +328,9 @@ Completions
 -----------
 
 A thread ends when its end verb's fields have been written, or when it is
-killed, and all its reads have been answered. It then sends one completion
-and becomes free. Error and status completions are sent in the order of
+killed, and all its reads have been answered. It then queues one
+completion for the completion port and is free from then on, which may be
+before the host takes the completion. Error and status completions are sent in the order of
 their packets, among the threads' completions.
 
 A completion is one header beat, followed by two line beats when its line
@@ -341,6 +346,8 @@ bit is set (line bits 127:0, then 255:128).
        refused, 4 status
    * - 4
      - line: two line beats follow
+   * - 7:5
+     - zero
    * - 15:8
      - thread (0 for a status completion)
    * - 31:16
@@ -354,9 +361,11 @@ bit is set (line bits 127:0, then 255:128).
 
 The value of a retired thread is the field A that its end verb wrote, or
 zero if that verb has no field A. It is zero for a killed thread and for
-error completions. A status completion gives the stray responses in value
-bits 15:0 and the bad packets in bits 31:16. Both counters saturate, and the
-core reset clears them. The line bit is set for a retired thread whose end
+error completions. An error completion carries the refused packet's thread
+and cookie, and hops used is zero in error and status completions. A status
+completion gives the stray responses in value bits 15:0 and the bad packets
+in bits 31:16. Both counters saturate, the core reset clears them, and the
+counts are those at the time the query is carried out. The line bit is set for a retired thread whose end
 verb has the line flag.
 
 Resets
@@ -390,20 +399,23 @@ with ``rst_n``.
 
 A reset of one domain alone has these outcomes.
 
-* Core reset alone: packets taken into the host queue but not yet carried
-  out are lost. A packet whose first beat the host side has taken is kept,
-  and carried out after the reset. Completions not yet in the host-side
-  completion buffer are lost. A completion already whole in that buffer is
-  sent whole, so the host never sees part of a completion.
+* Core reset alone: whole packets waiting in the host queue are lost. A
+  program-store write of which only the header beat has been taken is
+  kept, and is carried out when its verb beat arrives. The host side holds
+  up to four beats of whole completions, and only these survive. A
+  completion that the host had started to take is finished first, so the
+  host never sees part of a completion.
 * Host reset alone: packets in the host queue are lost, and so are the
   completions in the completion FIFO and buffer. A completion that was being
   written into the FIFO is dropped whole, and its thread is freed. The
   threads go on running, and their later completions are sent after the
-  reset.
+  reset. The stray and bad-packet counts keep their values.
 * Both together: the block starts as from power-up, but for the program
   store, which keeps its contents.
 
-After either reset the first beat on ``cpl`` is a header.
+After a host reset the first beat on ``cpl`` is a header. After a core
+reset alone the first beat is the next beat of a completion that the host
+had started to take, or else a header.
 
 Meeting requests
 ----------------
