@@ -1,0 +1,414 @@
+import random
+from collections import deque
+from functools import lru_cache
+from dataclasses import dataclass, field
+from typing import Optional
+
+from assembler import (
+    COMPARE_ALWAYS, COMPARE_EQUAL, COMPARE_GREATER_EQUAL, COMPARE_LESS, COMPARE_NOT_EQUAL,
+    KIND_LAUNCH, KIND_PROGRAM_WRITE, KIND_REGISTER_WRITE, KIND_STATUS_QUERY,
+    MASK64, PROGRAM_SIZE, STATUS_KILLED, STATUS_LAUNCH_REFUSED, STATUS_REGISTER_REFUSED,
+    STATUS_RETIRED, STATUS_STATUS, THREADS,
+    Completion, Field, ReadRequest, Verb, get_bits,
+)
+
+REGISTERS = 8
+COUNTER_MAX = 0xFFFF
+BUFFER_BEATS = 4                       # host-side completion buffer
+
+# THREAD STATES
+FREE = "free"
+RUNNING = "running"
+DRAINING = "draining"
+COMPLETING = "completing"
+
+
+# A step that the block could not take in its present state.
+class ModelError(Exception):
+    pass
+
+
+# The stimulus depends on a value that the interface leaves undefined.
+class UndefinedValue(ModelError):
+    pass
+
+
+@lru_cache(maxsize=1024)
+def decode_verb(word):
+    return Verb.decode(word)
+
+
+def compare_holds(operation, value, immediate):
+    if operation == COMPARE_ALWAYS:
+        return True
+    if operation == COMPARE_EQUAL:
+        return value == immediate
+    if operation == COMPARE_NOT_EQUAL:
+        return value != immediate
+    if operation == COMPARE_LESS:
+        return value < immediate
+    if operation == COMPARE_GREATER_EQUAL:
+        return value >= immediate
+    return False
+
+
+@dataclass
+class ThreadContext:
+    state: str = FREE
+    pc: int = 0
+    hops: int = 0
+    budget: int = 0
+    cookie: int = 0
+    registers: list = field(default_factory=lambda: [None] * REGISTERS)
+    pending: dict = field(default_factory=dict)          # register: tag that will write it
+    parked_on: Optional[int] = None                      # tag of the last chain verb
+    outstanding: int = 0
+    killed: bool = False
+    end_tag: Optional[int] = None
+    end_value: int = 0
+    end_line: Optional[int] = None
+
+
+@dataclass
+class TagEntry:
+    request: ReadRequest
+    field_a: Optional[Field]
+    field_b: Optional[Field]
+    end: bool
+    line: bool
+    outstanding: bool = True
+
+
+class ShibaVeuModel:
+    def __init__(self, num_tags=64, auto_complete=True):
+        if not 1 <= num_tags <= 64:
+            raise ValueError("NUM_TAGS must lie between 1 and 64")
+        self.num_tags = num_tags
+        self.auto_complete = auto_complete          # queue each completion as soon as its thread ends
+        self.program = [None] * PROGRAM_SIZE
+        self.framer = None
+        self.ingress = deque()
+        self.completion_fifo = deque()
+        self.completion_buffer = deque()
+        self.beats_taken = 0
+        self._clear_core()
+
+    # RESETS
+
+    def _clear_core(self):
+        self.threads = [ThreadContext() for _ in range(THREADS)]
+        self.tags = {}
+        self.credits = self.num_tags                 # held by the transport engine
+        self.stray_responses = 0
+        self.bad_packets = 0
+        self.pointer = 0
+        self.ingress.clear()
+        self.completion_fifo.clear()
+
+    def core_reset(self):
+        self._clear_core()
+
+    def host_reset(self):
+        self.framer = None
+        self.ingress.clear()
+        self.completion_fifo.clear()
+        self.completion_buffer.clear()
+        self.beats_taken = 0
+
+    def reset_both(self):
+        self.core_reset()
+        self.host_reset()
+
+    # HOST QUEUE
+
+    def host_beat(self, beat):
+        if not 0 <= beat < (1 << 128):
+            raise ValueError("a host-queue beat has 128 bits")
+        if self.framer is not None:
+            self.ingress.append((self.framer, beat))
+            self.framer = None
+        elif get_bits(beat, 0, 4) == KIND_PROGRAM_WRITE:
+            self.framer = beat
+        else:
+            self.ingress.append((beat,))
+
+    def post(self, beats, carry_out=True):
+        for beat in beats:
+            self.host_beat(beat)
+        if carry_out:
+            self.carry_out_all()
+
+    def carry_out(self):
+        if not self.ingress:
+            raise ModelError("no whole packet is waiting")
+        packet = self.ingress.popleft()
+        header = packet[0]
+        kind = get_bits(header, 0, 4)
+        number = get_bits(header, 8, 5)
+        cookie = get_bits(header, 48, 16)
+
+        if kind == KIND_PROGRAM_WRITE:
+            self.program[get_bits(header, 16, 9)] = packet[1]
+
+        elif kind == KIND_LAUNCH:
+            context = self.threads[number]
+            if context.state != FREE:
+                self._queue(Completion(STATUS_LAUNCH_REFUSED, number, 0, cookie))
+                return
+            registers = context.registers
+            registers[0] = get_bits(header, 64, 64)
+            self.threads[number] = ThreadContext(
+                state=RUNNING, pc=get_bits(header, 16, 9), budget=get_bits(header, 32, 16),
+                cookie=cookie, registers=registers)
+
+        elif kind == KIND_REGISTER_WRITE:
+            context = self.threads[number]
+            if context.state != FREE:
+                self._queue(Completion(STATUS_REGISTER_REFUSED, number, 0, cookie))
+                return
+            context.registers[get_bits(header, 16, 3)] = get_bits(header, 64, 64)
+
+        elif kind == KIND_STATUS_QUERY:
+            self._queue(Completion(STATUS_STATUS, 0, 0, cookie,
+                                   self.stray_responses | (self.bad_packets << 16)))
+
+        else:
+            self.bad_packets = min(self.bad_packets + 1, COUNTER_MAX)
+
+    def carry_out_all(self):
+        while self.ingress:
+            self.carry_out()
+
+    # ISSUE
+
+    def fetch(self, number):
+        context = self.threads[number]
+        word = self.program[context.pc]
+        if word is None:
+            raise UndefinedValue(f"thread {number} fetches verb {context.pc}, which was never written")
+        return decode_verb(word)
+
+    def _read(self, number, register):
+        value = self.threads[number].registers[register]
+        if value is None:
+            raise UndefinedValue(f"thread {number} reads r{register}, which is undefined")
+        return value
+
+    def free_tags(self):
+        return [tag for tag in range(self.num_tags) if tag not in self.tags]
+
+    def blocker(self, number):
+        context = self.threads[number]
+        if context.state != RUNNING:
+            return f"thread {number} is {context.state}"
+        if context.parked_on is not None:
+            return f"thread {number} is parked on tag {context.parked_on}"
+        if context.hops == context.budget:
+            return None
+
+        verb = self.fetch(number)
+        touched = [verb.register_a] + verb.destinations()
+        if verb.reads_b():
+            touched.append(verb.register_b)
+        for register in touched:
+            if register in context.pending:
+                return f"thread {number} waits for r{register}"
+
+        if len(self.tags) >= self.num_tags:
+            return "no tag is free"
+        return None
+
+    def can_issue(self, number):
+        return self.blocker(number) is None
+
+    def eligible(self):
+        return [number for number in range(THREADS) if self.can_issue(number)]
+
+    def issue(self, number, tag=None):
+        reason = self.blocker(number)
+        if reason is not None:
+            raise ModelError(reason)
+        context = self.threads[number]
+
+        # kill at the budget
+        if context.hops == context.budget:
+            context.state = DRAINING
+            context.killed = True
+            self._try_finish(number)
+            return None
+
+        # tag
+        verb = self.fetch(number)
+        if tag is None:
+            tag = self.free_tags()[0]
+        elif not 0 <= tag < self.num_tags or tag in self.tags:
+            raise ModelError(f"tag {tag} is not free")
+
+        # address, length, compare
+        base = self._read(number, verb.register_a)
+        operand = self._read(number, verb.register_b) if verb.reads_b() else None
+        address = (base + verb.offset) & MASK64
+        length = operand & 0xFFFF if verb.length_from_b else verb.length
+        if compare_holds(verb.compare, operand, verb.compare_value):
+            context.pc = verb.target
+        else:
+            context.pc = (context.pc + 1) % PROGRAM_SIZE
+
+        # thread and tag state
+        request = ReadRequest(address, length, tag, number)
+        context.hops += 1
+        context.outstanding += 1
+        for register in verb.destinations():
+            context.pending[register] = tag
+        self.tags[tag] = TagEntry(request, verb.field_a, verb.field_b, verb.end, verb.line)
+        if verb.end:
+            context.state = DRAINING
+        elif verb.chain:
+            context.parked_on = tag
+        return request
+
+    def issue_round_robin(self):
+        for step in range(THREADS):
+            number = (self.pointer + step) % THREADS
+            if self.can_issue(number):
+                self.pointer = (number + 1) % THREADS
+                return number, self.issue(number)
+        return None
+
+    # RESPONSES
+
+    def respond(self, tag, line):
+        if not 0 <= tag < 256 or not 0 <= line < (1 << 256):
+            raise ValueError("a response has an 8-bit tag and a 256-bit line")
+        if self.credits == 0:
+            raise ModelError("response sent without a credit")
+        self.credits -= 1
+
+        # stray or repeated
+        entry = self.tags.get(tag)
+        if entry is None or not entry.outstanding:
+            self.stray_responses = min(self.stray_responses + 1, COUNTER_MAX)
+            self.credits += 1
+            return False
+
+        # field writeback
+        entry.outstanding = False
+        number = entry.request.thread
+        context = self.threads[number]
+        for lane in (entry.field_a, entry.field_b):
+            if lane is not None:
+                context.registers[lane.register] = lane.extract(line)
+                context.pending.pop(lane.register, None)
+        if context.parked_on == tag:
+            context.parked_on = None
+        context.outstanding -= 1
+
+        # end verb holds its tag until the completion is queued
+        if entry.end:
+            context.end_tag = tag
+            context.end_value = entry.field_a.extract(line) if entry.field_a else 0
+            context.end_line = line if entry.line else None
+        else:
+            self._release(tag)
+        self._try_finish(number)
+        return True
+
+    def _release(self, tag):
+        del self.tags[tag]
+        self.credits += 1
+
+    # COMPLETIONS
+
+    def _try_finish(self, number):
+        context = self.threads[number]
+        if context.state == DRAINING and context.outstanding == 0:
+            context.state = COMPLETING
+            if self.auto_complete:
+                self.complete(number)
+
+    def complete(self, number):
+        context = self.threads[number]
+        if context.state != COMPLETING:
+            raise ModelError(f"thread {number} has no completion to send")
+        if context.killed:
+            completion = Completion(STATUS_KILLED, number, context.hops, context.cookie)
+        else:
+            completion = Completion(STATUS_RETIRED, number, context.hops, context.cookie,
+                                    context.end_value, context.end_line)
+        self._queue(completion)
+        if context.end_tag is not None:
+            self._release(context.end_tag)
+        self.threads[number] = ThreadContext(registers=context.registers)
+
+    def _queue(self, completion):
+        self.completion_fifo.append(completion)
+
+    def deliver(self):
+        if not self.completion_fifo:
+            raise ModelError("the completion FIFO is empty")
+        used = sum(len(item.beats()) for item in self.completion_buffer) - self.beats_taken
+        if used + len(self.completion_fifo[0].beats()) > BUFFER_BEATS:
+            raise ModelError("the completion buffer has no room")
+        self.completion_buffer.append(self.completion_fifo.popleft())
+
+    def take_beat(self):
+        if not self.completion_buffer:
+            if not self.completion_fifo:
+                return None
+            self.deliver()
+        beats = self.completion_buffer[0].beats()
+        beat = beats[self.beats_taken]
+        self.beats_taken += 1
+        if self.beats_taken == len(beats):
+            self.completion_buffer.popleft()
+            self.beats_taken = 0
+        return beat
+
+    def take_completion(self):
+        if self.beats_taken:
+            raise ModelError("a completion is partly taken")
+        header = self.take_beat()
+        if header is None:
+            return None
+        beats = [header] + [self.take_beat() for _ in range(Completion.beat_count(header) - 1)]
+        return Completion.decode(beats)
+
+    def take_completions(self):
+        taken = []
+        while (completion := self.take_completion()) is not None:
+            taken.append(completion)
+        return taken
+
+    # RUNS
+
+    def run(self, memory, window=4, response_order="oldest", seed=0, limit=1_000_000):
+        # Up to window requests wait for their responses. The transport
+        # engine answers one of them whenever no thread can issue or the
+        # window is full.
+        orders = ("oldest", "newest", "random")
+        if response_order not in orders:
+            raise ValueError(f"response_order is one of {orders}")
+        generator = random.Random(seed)
+        in_flight = []
+        requests = []
+
+        for _ in range(limit):
+            if len(in_flight) < window:
+                picked = self.issue_round_robin()
+                if picked is not None:
+                    if picked[1] is not None:
+                        in_flight.append(picked[1])
+                        requests.append(picked[1])
+                    continue
+            if not in_flight:
+                return requests
+
+            if response_order == "oldest":
+                index = 0
+            elif response_order == "newest":
+                index = len(in_flight) - 1
+            else:
+                index = generator.randrange(len(in_flight))
+            request = in_flight.pop(index)
+            self.respond(request.tag, memory(request))
+        raise ModelError(f"run did not finish in {limit} steps")
