@@ -133,7 +133,10 @@ Handshakes
 edge of the port's clock where valid and ready are both 1. The sender holds
 valid and the data steady until the beat moves, and the receiver may raise
 ready with or without valid. The block keeps to this on ``cpl`` and ``treq``,
-and the host and the transport engine must keep to it on ``hq``.
+and the host and the transport engine must keep to it on ``hq``. A reset
+is the one exception: ``cpl_valid`` and ``treq_valid`` fall without a beat
+moving while a reset closes their port, and the Resets section says what
+happens to that beat.
 
 The response port is credited and cannot refuse a beat. The block sends one
 credit in each cycle in which ``trsp_credit`` is 1. The transport engine
@@ -390,8 +393,10 @@ run while either reset is asserted.
      - 8 cycles of ``hq_clk``
 
 While the logic behind a port is in reset, or its side of a crossing is
-being cleared, the port does not move a beat: ``hq_ready``, ``cpl_valid``,
-``treq_valid`` and ``trsp_credit`` are 0. The block holds each domain
+being cleared, the port does not move a beat. A port closes within 4
+cycles of its own clock after its reset pin falls, and the ports of the
+other domain within 8 cycles of their clock. Closed ports hold ``hq_ready``, ``cpl_valid``,
+``treq_valid`` and ``trsp_credit`` at 0. The block holds each domain
 inside its reset until the crossing handshake has finished, so a port can
 stay closed for up to 24 cycles of its clock after its reset pin is
 released. The transport engine must reset its end of both transport ports
