@@ -111,7 +111,11 @@ flag. The issue pipeline has three stages.
   tag is taken from the free list.
 
 A thread is eligible when it is running, is not in F or X, is not parked,
-and has no blocked register pending. A register whose field is in the
+and has no blocked register pending. A response wakes its thread only when
+the thread waits for it: parked by the chain flag of the response's verb, or
+blocked on a register that one of the response's fields writes. Other
+responses wake nobody, so threads that issue without waiting share the
+round robin with newly launched ones and none is starved. A register whose field is in the
 extract stage counts as not pending for this test and at F, and X then
 takes its value from the writeback register.
 

@@ -1,0 +1,647 @@
+// Thread contexts, scoreboard and the three-stage issue pipeline of pick, fetch and execute.
+module veu_sequencer (
+  input  logic              clk,
+  input  logic              core_reset,
+  input  logic              scan_en,
+
+  // program store
+  output logic [7:0]        ps_address,
+  output logic [1:0]        ps_enable,
+  output logic              ps_write,
+  output logic [127:0]      ps_write_data,
+  input  logic [127:0]      ps_read_data_0,
+  input  logic [127:0]      ps_read_data_1,
+
+  // register-file reads, copy A and copy B, two banks each
+  output logic [6:0]        rf_a_read_address,
+  output logic [1:0]        rf_a_read_enable,
+  input  logic [63:0]       rf_a_read_data_0,
+  input  logic [63:0]       rf_a_read_data_1,
+  output logic [6:0]        rf_b_read_address,
+  output logic [1:0]        rf_b_read_enable,
+  input  logic [63:0]       rf_b_read_data_0,
+  input  logic [63:0]       rf_b_read_data_1,
+
+  // ingress
+  input  logic              ps_request,
+  input  logic [8:0]        ps_request_address,
+  input  logic [127:0]      ps_request_data,
+  output logic              ps_slot,
+  input  logic              wq_request,
+  input  logic              launch,
+  input  logic [4:0]        launch_thread,
+  input  logic [8:0]        launch_pc,
+  input  logic [15:0]       launch_budget,
+  input  logic [15:0]       launch_cookie,
+  input  logic              run,
+  input  logic [4:0]        run_thread,
+  output logic [31:0]       thread_free,
+
+  // response path
+  input  logic              lookup_hit,
+  input  logic [4:0]        lookup_thread,
+  input  logic [7:0]        lookup_mask,
+  input  logic              lookup_chain,
+  input  logic              extract_valid,
+  input  logic [4:0]        extract_thread,
+  input  logic [7:0]        extract_mask,
+  input  logic [1:0]        extract_lane_valid,
+  input  logic [1:0][1:0]   extract_lane_register,
+  input  logic              writeback_valid,
+  input  logic [4:0]        writeback_thread,
+  input  logic [1:0]        writeback_lane_valid,
+  input  logic [1:0][1:0]   writeback_lane_register,
+  input  logic [1:0][63:0]  writeback_lane_data,
+  input  logic [1:0][63:0]  last_lane_data,
+  input  logic [5:0]        next_tag,
+  input  logic [6:0]        tag_budget,
+  output logic              allocate,
+  output logic [4:0]        allocate_thread,
+  output logic [10:0]       allocate_field_a,
+  output logic [10:0]       allocate_field_b,
+  output logic              allocate_end,
+  output logic              allocate_line,
+  output logic              allocate_chain,
+
+  // request queue
+  input  logic [2:0]        queue_count,
+  output logic              request_valid,
+  output logic [127:0]      request_data,
+
+  // completion unit
+  output logic [31:0]       thread_done,
+  input  logic              take,
+  input  logic [4:0]        take_thread,
+  input  logic              free,
+  input  logic [4:0]        free_thread,
+  input  logic [4:0]        info_thread,
+  output logic              info_killed,
+  output logic [15:0]       info_cookie,
+  output logic [15:0]       info_hops,
+  output logic              info_field_a_enable,
+  output logic [1:0]        info_field_a_register,
+  output logic              info_line,
+  output logic [5:0]        info_tag,
+  input  logic              read_request,
+  input  logic [4:0]        read_thread,
+  input  logic [1:0]        read_register,
+  output logic              read_slot
+);
+
+  localparam logic [2:0] STATE_FREE = 3'd0;
+  localparam logic [2:0] STATE_LAUNCH = 3'd1;
+  localparam logic [2:0] STATE_RUN = 3'd2;
+  localparam logic [2:0] STATE_DRAIN = 3'd3;
+  localparam logic [2:0] STATE_COMPLETE = 3'd4;
+
+  // THREAD CONTEXTS
+  logic [2:0]       state [32];
+  logic [6:0]       outstanding [32];
+  logic [7:0]       pending [32];
+  logic [31:0]      parked;
+  logic [31:0]      killed;
+  logic [31:0]      eligible;
+  logic [31:0]      woken;             // in the wake queue
+  logic [31:0]      round_robin_search;
+  logic [31:0]      idle;              // eligible, not woken, no read outstanding
+  logic             idle_turn_next;
+  logic [8:0]       pc [32];
+  logic [15:0]      cookie [32];
+  logic [5:0]       end_tag [32];
+  logic [31:0]      end_field_a_enable;
+  logic [1:0]       end_field_a_register [32];
+  logic [31:0]      end_line;
+  logic [31:0][8:0] thread_pc;
+
+  // PICK STAGE
+  logic        f_valid;
+  logic        x_valid;
+  logic [31:0] grant;
+  logic        grant_valid;
+  logic [8:0]  grant_pc;
+  logic [4:0]  grant_thread;
+  logic        woken_pop;
+  logic [31:0] woken_head;
+  logic [5:0]  woken_count;
+  logic        wake;
+  logic        stop;
+  logic        queue_stop;
+  logic        tag_stop;
+  logic [2:0]  in_flight;
+  logic        cpl_slot;
+
+  // Both stops use registered counts and the stage valids, so they gate the
+  // grant late without entering the selection path.
+  assign in_flight = 3'(f_valid) + 3'(x_valid) + 3'd1;
+  assign queue_stop = (queue_count + in_flight) > 3'd4;
+  assign tag_stop = tag_budget < 7'(in_flight);
+  assign stop = queue_stop || tag_stop;
+
+  for (genvar thread = 0; thread < 32; thread++) begin : g_thread_pc
+    assign thread_pc[thread] = pc[thread];
+  end
+
+  veu_picker u_picker (
+    .clk                  (clk),
+    .core_reset           (core_reset),
+    .eligible             (eligible),
+    .round_robin_search   (round_robin_search),
+    .idle                 (idle),
+    .idle_turn_next       (idle_turn_next),
+    .woken_head           (woken_head),
+    .woken_count          (woken_count),
+    .thread_pc            (thread_pc),
+    .stop                 (stop),
+    .ps_request           (ps_request),
+    .wq_request           (wq_request),
+    .cpl_request          (read_request),
+    .grant                (grant),
+    .grant_valid          (grant_valid),
+    .grant_pc             (grant_pc),
+    .woken_pop            (woken_pop),
+    .ps_slot              (ps_slot),
+    .cpl_slot             (cpl_slot)
+  );
+
+  veu_wake_queue u_wake_queue (
+    .clk         (clk),
+    .core_reset  (core_reset),
+    .push        (wake),
+    .push_thread (lookup_thread),
+    .pop         (woken_pop),
+    .head        (woken_head),
+    .count       (woken_count)
+  );
+
+  assign read_slot = cpl_slot;
+
+  always_comb begin
+    grant_thread = '0;
+    for (int thread = 0; thread < 32; thread++) begin
+      grant_thread = grant_thread | ({5{grant[thread]}} & 5'(thread));
+    end
+  end
+
+  // A program-store write takes the slot in which no thread is granted.
+  assign ps_address = ps_slot ? ps_request_address[7:0] : grant_pc[7:0];
+  assign ps_enable[0] = (grant_valid && !grant_pc[8]) || (ps_slot && !ps_request_address[8]);
+  assign ps_enable[1] = (grant_valid && grant_pc[8]) || (ps_slot && ps_request_address[8]);
+  assign ps_write = ps_slot;
+  assign ps_write_data = ps_request_data;
+
+  // FETCH STAGE REGISTERS
+  logic [31:0] f_onehot;
+  logic [4:0]  f_thread;
+  logic [8:0]  f_pc;
+  logic        f_completion_read;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      f_valid <= 1'b0;
+      f_onehot <= '0;
+      f_completion_read <= 1'b0;
+    end else begin
+      f_valid <= grant_valid;
+      f_onehot <= grant;
+      f_completion_read <= cpl_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      f_thread <= grant_thread;
+      f_pc <= grant_pc;
+    end
+  end
+
+  // DECODE
+  logic [127:0] verb;
+  logic [2:0]   f_register_a;
+  logic [2:0]   f_register_b;
+  logic         f_length_from_b;
+  logic [2:0]   f_compare;
+  logic         f_uses_b;
+  logic [10:0]  f_field_a;
+  logic [10:0]  f_field_b;
+  logic [7:0]   f_destination_mask;
+  logic [7:0]   f_need;
+
+  assign verb = f_pc[8] ? ps_read_data_1 : ps_read_data_0;
+  assign f_register_a = verb[82:80];
+  assign f_register_b = verb[85:83];
+  assign f_length_from_b = verb[86];
+  assign f_compare = verb[89:87];
+  assign f_uses_b = f_length_from_b || ((f_compare >= 3'd2) && (f_compare <= 3'd5));
+  assign f_field_a = verb[112:102];
+  assign f_field_b = verb[123:113];
+
+  assign f_destination_mask = (f_field_a[0] ? (8'h01 << {1'b0, f_field_a[10:9]}) : 8'h00)
+                            | (f_field_b[0] ? (8'h01 << {1'b1, f_field_b[10:9]}) : 8'h00);
+
+  always_comb begin
+    f_need = f_destination_mask;
+    f_need[f_register_a] = 1'b1;
+    if (f_uses_b) begin
+      f_need[f_register_b] = 1'b1;
+    end
+  end
+
+  // SCOREBOARD CHECK
+  // A register whose field is in the extract stage counts as written. The
+  // field enters the writeback register at this edge and X bypasses it.
+  logic [7:0] f_pending;
+  logic       f_spent;
+  logic [31:0] spent;
+  logic       f_extract_here;
+  logic [7:0] f_stop;
+  logic       f_kill;
+  logic       f_refuse;
+  logic       f_accept;
+
+  always_comb begin
+    f_pending = 8'h00;
+    for (int thread = 0; thread < 32; thread++) begin
+      f_pending = f_pending | (pending[thread] & {8{f_onehot[thread]}});
+    end
+  end
+
+  assign f_spent = |(spent & f_onehot);
+  assign f_extract_here = extract_valid && (extract_thread == f_thread);
+  assign f_stop = f_need & f_pending & ~(f_extract_here ? extract_mask : 8'h00);
+  assign f_kill = f_valid && f_spent;
+  assign f_refuse = f_valid && !f_spent && (|f_stop);
+  assign f_accept = f_valid && !f_spent && !(|f_stop);
+
+  // REGISTER-FILE READ
+  // The completion unit reads copy A bank 0 in the fetch cycle of its slot,
+  // when no verb is in F.
+  assign rf_a_read_address = f_completion_read ? {read_thread, read_register} : {f_thread, f_register_a[1:0]};
+  assign rf_a_read_enable[0] = (f_valid && !f_register_a[2]) || f_completion_read;
+  assign rf_a_read_enable[1] = f_valid && f_register_a[2];
+  assign rf_b_read_address = {f_thread, f_register_b[1:0]};
+  assign rf_b_read_enable[0] = f_valid && f_uses_b && !f_register_b[2];
+  assign rf_b_read_enable[1] = f_valid && f_uses_b && f_register_b[2];
+
+  // BYPASS SELECT
+  // One-hot operand select for X, from register-file bank 0 or 1, writeback
+  // lane A or B (the field now in extract) or last-written lane A or B (the
+  // field being written now, whose read returns undefined data).
+  function automatic logic [5:0] operand_select(input logic [2:0] register);
+    logic lane;
+    logic from_writeback;
+    logic from_last;
+    lane = register[2];
+    from_writeback = extract_lane_valid[lane] && (extract_thread == f_thread) && (extract_lane_register[lane] == register[1:0]);
+    from_last = writeback_lane_valid[lane] && (writeback_thread == f_thread) && (writeback_lane_register[lane] == register[1:0]);
+    operand_select = 6'b000000;
+    if (from_writeback) begin
+      operand_select[2 + 32'(lane)] = 1'b1;
+    end else if (from_last) begin
+      operand_select[4 + 32'(lane)] = 1'b1;
+    end else begin
+      operand_select[32'(lane)] = 1'b1;
+    end
+  endfunction
+
+  // EXECUTE STAGE REGISTERS
+  logic [31:0] x_onehot;
+  logic [4:0]  x_thread;
+  logic [31:0] x_offset;
+  logic [31:0] x_compare_immediate;
+  logic [15:0] x_length_immediate;
+  logic        x_length_from_b;
+  logic [2:0]  x_compare;
+  logic        x_end;
+  logic        x_chain;
+  logic        x_line;
+  logic [8:0]  x_target;
+  logic [8:0]  x_pc_next;
+  logic [10:0] x_field_a;
+  logic [10:0] x_field_b;
+  logic [7:0]  x_destination_mask;
+  logic [5:0]  x_select_a;
+  logic [5:0]  x_select_b;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      x_valid <= 1'b0;
+      x_onehot <= '0;
+    end else begin
+      x_valid <= f_accept;
+      x_onehot <= f_accept ? f_onehot : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f_accept) begin
+      x_thread <= f_thread;
+      x_offset <= verb[31:0];
+      x_compare_immediate <= verb[63:32];
+      x_length_immediate <= verb[79:64];
+      x_length_from_b <= f_length_from_b;
+      x_compare <= f_compare;
+      x_end <= verb[90];
+      x_chain <= verb[91] && (|f_destination_mask);
+      x_line <= verb[92];
+      x_target <= verb[101:93];
+      x_pc_next <= f_pc + 9'd1;
+      x_field_a <= {f_field_a[0], f_field_a[5:1], f_field_a[8:6], f_field_a[10:9]};
+      x_field_b <= {f_field_b[0], f_field_b[5:1], f_field_b[8:6], f_field_b[10:9]};
+      x_destination_mask <= f_destination_mask;
+      x_select_a <= operand_select(f_register_a);
+      x_select_b <= operand_select(f_register_b);
+    end
+  end
+
+  // OPERANDS
+  logic [63:0] operand_a;
+  logic [63:0] operand_b;
+  logic [63:0] address;
+  logic [15:0] length;
+  logic        branch_taken;
+  logic [8:0]  next_pc;
+
+  assign operand_a = ({64{x_select_a[0]}} & rf_a_read_data_0)
+                   | ({64{x_select_a[1]}} & rf_a_read_data_1)
+                   | ({64{x_select_a[2]}} & writeback_lane_data[0])
+                   | ({64{x_select_a[3]}} & writeback_lane_data[1])
+                   | ({64{x_select_a[4]}} & last_lane_data[0])
+                   | ({64{x_select_a[5]}} & last_lane_data[1]);
+
+  assign operand_b = ({64{x_select_b[0]}} & rf_b_read_data_0)
+                   | ({64{x_select_b[1]}} & rf_b_read_data_1)
+                   | ({64{x_select_b[2]}} & writeback_lane_data[0])
+                   | ({64{x_select_b[3]}} & writeback_lane_data[1])
+                   | ({64{x_select_b[4]}} & last_lane_data[0])
+                   | ({64{x_select_b[5]}} & last_lane_data[1]);
+
+  veu_alu u_alu (
+    .operand_a         (operand_a),
+    .operand_b         (operand_b),
+    .offset            (x_offset),
+    .compare_immediate (x_compare_immediate),
+    .length_immediate  (x_length_immediate),
+    .length_from_b     (x_length_from_b),
+    .compare           (x_compare),
+    .address           (address),
+    .length            (length),
+    .branch_taken      (branch_taken)
+  );
+
+  assign next_pc = branch_taken ? x_target : x_pc_next;
+
+  // REQUEST AND TAG ALLOCATION
+  assign request_valid = x_valid;
+  assign request_data = {35'd0, x_thread, 2'b00, next_tag, length, address};
+  assign allocate = x_valid;
+  assign allocate_thread = x_thread;
+  assign allocate_field_a = x_field_a;
+  assign allocate_field_b = x_field_b;
+  assign allocate_end = x_end;
+  assign allocate_line = x_line;
+  assign allocate_chain = x_chain;
+
+  // HOP LIMITER
+  veu_hop_limiter u_hop_limiter (
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .scan_en       (scan_en),
+    .launch        (launch),
+    .launch_thread (launch_thread),
+    .launch_budget (launch_budget),
+    .issue         (x_valid),
+    .issue_thread  (x_onehot),
+    .spent         (spent),
+    .report_thread (info_thread),
+    .report_hops   (info_hops)
+  );
+
+  // PER-THREAD NEXT STATE
+  logic [31:0] wake_thread;
+
+  for (genvar thread = 0; thread < 32; thread++) begin : g_thread
+    logic       launch_here;
+    logic       run_here;
+    logic       take_here;
+    logic       free_here;
+    logic       fetch_here;
+    logic       issue_here;
+    logic       lookup_here;
+    logic       extract_here;
+    logic       writeback_here;
+    logic [2:0] state_now;
+    logic       parked_now;
+    logic [2:0] state_next;
+    logic [6:0] outstanding_next;
+    logic [7:0] pending_next;
+    logic [7:0] blocked_next;
+    logic       parked_next;
+    logic [7:0] arriving_mask;
+    logic       eligible_base;
+    logic       woken_next;
+    logic       idle_next;
+    logic       context_enable;
+    logic       context_clk;
+    logic       scoreboard_enable;
+    logic       scoreboard_clk;
+    logic [7:0] pending_q;
+    logic [7:0] blocked_q;
+    logic [8:0] pc_q;
+    logic [15:0] cookie_q;
+    logic       end_field_a_enable_q;
+    logic       end_line_q;
+    logic [5:0] end_tag_q;
+    logic [1:0] end_field_a_register_q;
+
+    assign launch_here = launch && (launch_thread == 5'(thread));
+    assign run_here = run && (run_thread == 5'(thread));
+    assign take_here = take && (take_thread == 5'(thread));
+    assign free_here = free && (free_thread == 5'(thread));
+    assign fetch_here = f_onehot[thread];
+    assign issue_here = x_onehot[thread];
+    assign lookup_here = lookup_hit && (lookup_thread == 5'(thread));
+    assign extract_here = extract_valid && (extract_thread == 5'(thread));
+    assign writeback_here = writeback_valid && (writeback_thread == 5'(thread));
+
+    assign state_now = state[thread];
+    assign parked_now = parked[thread];
+
+    always_comb begin
+      state_next = state_now;
+      if (launch_here) begin
+        state_next = STATE_LAUNCH;
+      end else if (run_here) begin
+        state_next = STATE_RUN;
+      end else if (fetch_here && f_kill) begin
+        state_next = STATE_DRAIN;
+      end else if (issue_here && x_end) begin
+        state_next = STATE_DRAIN;
+      end else if (take_here) begin
+        state_next = STATE_COMPLETE;
+      end else if (free_here) begin
+        state_next = STATE_FREE;
+      end
+    end
+
+    assign outstanding_next = outstanding[thread] + 7'(issue_here) - 7'(writeback_here);
+
+    always_comb begin
+      pending_next = pending_q;
+      if (extract_here) begin
+        pending_next = pending_next & ~extract_mask;
+      end
+      if (issue_here) begin
+        pending_next = pending_next | x_destination_mask;
+      end
+      if (launch_here) begin
+        pending_next = 8'h00;
+      end
+    end
+
+    always_comb begin
+      blocked_next = blocked_q;
+      if (fetch_here && f_valid) begin
+        blocked_next = f_refuse ? f_stop : 8'h00;
+      end
+      if (launch_here) begin
+        blocked_next = 8'h00;
+      end
+    end
+
+    always_comb begin
+      parked_next = parked_now;
+      if (lookup_here && lookup_chain) begin
+        parked_next = 1'b0;
+      end
+      if (issue_here && x_chain) begin
+        parked_next = 1'b1;
+      end
+      if (launch_here) begin
+        parked_next = 1'b0;
+      end
+    end
+
+    // ELIGIBILITY
+    // Computed one cycle ahead, so the picker starts from a flop. The
+    // response in lookup now is in extract next cycle, which counts as
+    // written for this test.
+    assign arriving_mask = lookup_here ? lookup_mask : 8'h00;
+    assign eligible_base = (state_next == STATE_RUN) && !parked_next && !(|(blocked_next & pending_next & ~arriving_mask)) && !(fetch_here && f_accept);
+
+    // WAKE
+    // Any response that writes a field of an eligible thread wakes it, since
+    // its next verb may need the field although the thread has not been
+    // picked since its previous verb issued. A thread picked now meets the
+    // field in extract at F and needs no wake.
+    assign wake_thread[thread] = lookup_here && (|lookup_mask) && eligible_base && !woken[thread] && !grant[thread];
+    assign woken_next = (woken[thread] && !grant[thread]) || wake_thread[thread];
+    assign idle_next = eligible_base && !grant[thread] && !woken_next && (outstanding_next == 7'd0);
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        state[thread] <= STATE_FREE;
+        outstanding[thread] <= '0;
+        parked[thread] <= 1'b0;
+        killed[thread] <= 1'b0;
+        eligible[thread] <= 1'b0;
+        round_robin_search[thread] <= 1'b0;
+        idle[thread] <= 1'b0;
+        woken[thread] <= 1'b0;
+        thread_done[thread] <= 1'b0;
+      end else begin
+        state[thread] <= state_next;
+        outstanding[thread] <= launch_here ? 7'd0 : outstanding_next;
+        parked[thread] <= parked_next;
+        eligible[thread] <= eligible_base && !grant[thread];
+        woken[thread] <= woken_next;
+        round_robin_search[thread] <= idle_turn_next ? idle_next : (eligible_base && !grant[thread] && !woken_next);
+        idle[thread] <= idle_next;
+        thread_done[thread] <= (state_next == STATE_DRAIN) && (outstanding_next == 7'd0);
+        if (launch_here) begin
+          killed[thread] <= 1'b0;
+        end else if (fetch_here && f_kill) begin
+          killed[thread] <= 1'b1;
+        end
+      end
+    end
+
+    // SCOREBOARD
+    assign scoreboard_enable = launch_here || fetch_here || issue_here || extract_here || core_reset;
+
+    veu_clock_gate u_scoreboard_gate (
+      .clk         (clk),
+      .enable      (scoreboard_enable),
+      .test_enable (scan_en),
+      .gated_clk   (scoreboard_clk)
+    );
+
+    always_ff @(posedge scoreboard_clk) begin
+      if (core_reset) begin
+        pending_q <= 8'h00;
+        blocked_q <= 8'h00;
+      end else begin
+        pending_q <= pending_next;
+        blocked_q <= blocked_next;
+      end
+    end
+
+    assign pending[thread] = pending_q;
+
+    // CONTEXT
+    assign context_enable = launch_here || issue_here || core_reset;
+
+    veu_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (context_enable),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      if (launch_here) begin
+        pc_q <= launch_pc;
+        cookie_q <= launch_cookie;
+      end else if (issue_here) begin
+        pc_q <= next_pc;
+      end
+    end
+
+    always_ff @(posedge context_clk) begin
+      if (core_reset) begin
+        end_field_a_enable_q <= 1'b0;
+        end_line_q <= 1'b0;
+      end else if (issue_here && x_end) begin
+        end_field_a_enable_q <= x_field_a[10];
+        end_line_q <= x_line;
+      end
+    end
+
+    always_ff @(posedge context_clk) begin
+      if (issue_here && x_end) begin
+        end_tag_q <= next_tag;
+        end_field_a_register_q <= x_field_a[1:0];
+      end
+    end
+
+    assign pc[thread] = pc_q;
+    assign cookie[thread] = cookie_q;
+    assign end_field_a_enable[thread] = end_field_a_enable_q;
+    assign end_line[thread] = end_line_q;
+    assign end_tag[thread] = end_tag_q;
+    assign end_field_a_register[thread] = end_field_a_register_q;
+
+    assign thread_free[thread] = (state[thread] == STATE_FREE);
+  end
+
+  // At most one response is looked up per cycle, so at most one thread wakes.
+  assign wake = |wake_thread;
+
+  // COMPLETION INFO
+  assign info_killed = killed[info_thread];
+  assign info_cookie = cookie[info_thread];
+  assign info_field_a_enable = end_field_a_enable[info_thread];
+  assign info_field_a_register = end_field_a_register[info_thread];
+  assign info_line = end_line[info_thread];
+  assign info_tag = end_tag[info_thread];
+
+endmodule

@@ -1,0 +1,65 @@
+// Threads woken by responses, in the order of their wakes.
+module veu_wake_queue (
+  input  logic        clk,
+  input  logic        core_reset,
+  input  logic        push,
+  input  logic [4:0]  push_thread,
+  input  logic        pop,
+  output logic [31:0] head,            // one-hot, zero when empty
+  output logic [5:0]  count
+);
+
+  logic [4:0] entry [32];
+  logic [4:0] read_pointer;
+  logic [4:0] write_pointer;
+  logic [5:0] remaining;
+  logic [4:0] head_thread_next;
+  logic       head_valid_next;
+  logic       popped;
+
+  // A thread is in the queue at most once, because the sequencer keeps a
+  // woken flag for each thread and pushes only threads without one.
+  assign popped = pop && (count != 6'd0);
+  assign remaining = count - 6'(popped);
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_thread;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      read_pointer <= read_pointer + 5'(popped);
+      write_pointer <= write_pointer + 5'(push);
+      count <= remaining + 6'(push);
+    end
+  end
+
+  // HEAD
+  always_comb begin
+    head_valid_next = 1'b1;
+    if (remaining == 6'd0) begin
+      head_thread_next = push_thread;
+      head_valid_next = push;
+    end else if (popped) begin
+      head_thread_next = entry[read_pointer + 5'd1];
+    end else begin
+      head_thread_next = entry[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head <= '0;
+    end else begin
+      head <= head_valid_next ? (32'd1 << head_thread_next) : 32'd0;
+    end
+  end
+
+endmodule
