@@ -53,14 +53,24 @@
   ],
   "bench": {
     "top": "shiba_veu_tb",
-    "files": [
-      "tb/shiba_veu_tb.sv"
-    ],
+    "files": ["tb/veu_tb_pkg.sv", "tb/veu_tb_model_pkg.sv", "tb/veu_transport_model.sv", "tb/shiba_veu_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chains",
+      "+test=two_field",
+      "+test=host_mix",
+      "+test=stalls +seed=3",
+      "+test=long_rtt",
+      "+test=hops",
+      "+test=strays +seed=5",
+      "+test=reset_cpl +seed=7 +host_ratio=1.6072 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_hq +seed=11 +host_ratio=1.5931 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random +seed=1",
+      "+test=random_resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,926 @@
+module shiba_veu_tb;
+  import veu_tb_pkg::*;
+  import veu_tb_model_pkg::*;
+
+  veu_tb_model model;
+
+  // CLOCKS, RESETS AND PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         hq_clk;
+  logic         hq_rst_n;
+  logic         hq_valid;
+  logic         hq_ready;
+  logic [127:0] hq_data;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [127:0] cpl_data;
+  logic         treq_valid;
+  logic         treq_ready;
+  logic [127:0] treq_data;
+  logic         trsp_valid;
+  logic [7:0]   trsp_tag;
+  logic [255:0] trsp_data;
+  logic         trsp_credit;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  real clock_period;
+  real host_period;
+  real host_ratio;
+
+  // TRANSPORT SETTINGS
+  int round_trip;
+  int jitter;
+  int ready_drop_percent;
+  int ready_burst_permille;
+  int ready_burst_length;
+  bit ready_hold_low;
+  int high_stray_permille;
+  int duplicate_percent;
+  int idle_stray_requests;
+  bit idle_stray_high;
+  bit stray_on_first_credit;
+  int transport_credits;
+  int transport_outstanding;
+
+  // DESIGN
+  shiba_veu dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hq_clk      (hq_clk),
+    .hq_rst_n    (hq_rst_n),
+    .hq_valid    (hq_valid),
+    .hq_ready    (hq_ready),
+    .hq_data     (hq_data),
+    .cpl_valid   (cpl_valid),
+    .cpl_ready   (cpl_ready),
+    .cpl_data    (cpl_data),
+    .treq_valid  (treq_valid),
+    .treq_ready  (treq_ready),
+    .treq_data   (treq_data),
+    .trsp_valid  (trsp_valid),
+    .trsp_tag    (trsp_tag),
+    .trsp_data   (trsp_data),
+    .trsp_credit (trsp_credit),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  veu_transport_model transport (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .treq_valid            (treq_valid),
+    .treq_ready            (treq_ready),
+    .treq_data             (treq_data),
+    .trsp_valid            (trsp_valid),
+    .trsp_tag              (trsp_tag),
+    .trsp_data             (trsp_data),
+    .trsp_credit           (trsp_credit),
+    .round_trip            (round_trip),
+    .jitter                (jitter),
+    .ready_drop_percent    (ready_drop_percent),
+    .ready_burst_permille  (ready_burst_permille),
+    .ready_burst_length    (ready_burst_length),
+    .ready_hold_low        (ready_hold_low),
+    .high_stray_permille   (high_stray_permille),
+    .duplicate_percent     (duplicate_percent),
+    .idle_stray_requests   (idle_stray_requests),
+    .idle_stray_high       (idle_stray_high),
+    .stray_on_first_credit (stray_on_first_credit),
+    .credits               (transport_credits),
+    .outstanding           (transport_outstanding)
+  );
+
+  string  test_name;
+  int     seed;
+
+  // MONITORS
+  always @(posedge clk) begin
+    scan_in <= 8'($urandom);
+    model.host_slot_bound = round_trip + jitter + 24 + ready_burst_length + 4 * ready_drop_percent;
+    model.transport_credits = transport_credits;
+    model.transport_outstanding = transport_outstanding;
+    model.core_edge(rst_n, treq_valid, treq_ready, treq_data, trsp_valid, trsp_tag, trsp_credit);
+  end
+
+  always @(posedge hq_clk) begin
+    logic         valid_next;
+    logic [127:0] data_next;
+    logic         ready_next;
+    model.host_edge(hq_rst_n, hq_valid, hq_ready, cpl_valid, cpl_ready, cpl_data, $realtime, valid_next, data_next,
+                    ready_next);
+    hq_valid <= valid_next;
+    hq_data <= data_next;
+    cpl_ready <= ready_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // WAITING
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_host_idle();
+    while (model.host_queue.size() > 0 || model.host_busy)
+      @(posedge clk);
+  endtask
+
+  // Completions and launches that a reset may have lost are given time to
+  // arrive before they are written off.
+  task automatic wait_quiet(int limit, string phase);
+    longint deadline;
+    deadline = model.cycle + limit;
+    forever begin
+      while (!model.quiet_now()) begin
+        @(posedge clk);
+        if (model.cycle > deadline)
+          bench_fail($sformatf("cycle %0d: phase %s did not drain in %0d cycles: %s", model.cycle, phase, limit,
+                               model.pending_summary()));
+      end
+      wait_cycles(SETTLE_CYCLES);
+      if (model.quiet_now())
+        break;
+    end
+    model.write_off_lost(phase);
+  endtask
+
+  task automatic wait_started(int t, int limit);
+    longint deadline;
+    deadline = model.cycle + limit;
+    while (!model.th_started[t]) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("cycle %0d: thread %0d did not start", model.cycle, t));
+    end
+  endtask
+
+  // Waits up to limit cycles for the first count threads to start, and no longer.
+  task automatic wait_all_started(int count, int limit);
+    longint deadline;
+    deadline = model.cycle + limit;
+    while (model.unstarted(count) != "" && model.cycle < deadline)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ready(int cookie, int limit);
+    longint deadline;
+    deadline = model.cycle + limit;
+    while (!(model.expected.exists(cookie) && model.expected[cookie].ready)) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("cycle %0d: cookie %0d never became ready", model.cycle, cookie));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RESETS
+
+  task automatic pulse_core_reset(int length);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_host_reset(int length);
+    @(negedge hq_clk);
+    hq_rst_n = 0;
+    repeat (length) @(negedge hq_clk);
+    hq_rst_n = 1;
+  endtask
+
+  // kind 0 core, 1 host, 2 both; offset delays the host reset in core cycles
+  task automatic apply_reset(int kind, int offset);
+    case (kind)
+      0: pulse_core_reset(CORE_RESET_CYCLES);
+      1: pulse_host_reset(HOST_RESET_CYCLES);
+      default:
+        fork
+          pulse_core_reset(CORE_RESET_CYCLES);
+          begin
+            repeat (offset) @(posedge clk);
+            pulse_host_reset(HOST_RESET_CYCLES);
+          end
+        join
+    endcase
+  endtask
+
+  // The packet is offered while the port is closed, so it moves in the first
+  // cycle that the port reopens.
+  task automatic reset_with_first_access(int kind, int offset);
+    fork
+      apply_reset(kind, offset);
+      begin
+        repeat (6) @(posedge hq_clk);
+        model.send_status();
+      end
+    join
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    hq_rst_n = 0;
+    hq_valid = 0;
+    hq_data = '0;
+    cpl_ready = 0;
+    scan_en = 0;
+    scan_in = '0;
+    repeat (CORE_RESET_CYCLES + 4) @(negedge clk);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        @(negedge hq_clk);
+        hq_rst_n = 1;
+      end
+    join
+    while (model.core_reset_release == 0 || model.credit_phase != 2)
+      @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TRAFFIC
+
+  task automatic run_traffic(int length);
+    longint stop;
+    stop = model.cycle + length;
+    while (model.cycle < stop) begin
+      @(posedge clk);
+      if (model.host_queue.size() < 6 && $urandom_range(99, 0) < model.traffic_launch_percent)
+        model.launch_random();
+      if (model.traffic_extras_percent > 0 && model.host_queue.size() < 6 && $urandom_range(999, 0) < model.traffic_extras_percent)
+        model.random_extra();
+    end
+  endtask
+
+  function automatic void transport_defaults();
+    round_trip = 20;
+    jitter = 0;
+    ready_drop_percent = 0;
+    ready_burst_permille = 0;
+    ready_burst_length = 2;
+    ready_hold_low = 0;
+    high_stray_permille = 0;
+    duplicate_percent = 0;
+    idle_stray_high = 0;
+  endfunction
+
+  task automatic measure_window(int length, output int requests);
+    model.window_requests = 0;
+    model.window_start = model.cycle;
+    model.window_end = model.cycle + length;
+    while (model.cycle <= model.window_end)
+      @(posedge clk);
+    requests = model.window_requests;
+    model.window_start = -1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TESTS
+
+  // 32 threads of independent one-field verbs at a 20-cycle round trip.
+  task automatic test_workload();
+    verb_t verbs [$];
+    string started_before;
+    int requests;
+    int figure;
+    longint stop;
+    build_independent(PC_INDEPENDENT, verbs);
+    model.load_verbs(PC_INDEPENDENT, verbs);
+    for (int t = 0; t < THREADS; t++)
+      model.preload(t, PROGRAM_INDEPENDENT);
+    wait_host_idle();
+    for (int t = 0; t < THREADS; t++)
+      model.send_launch(t, PC_INDEPENDENT, 130 + 2 * t, model.random64(), PROGRAM_INDEPENDENT);
+    model.launch_deadlines = 0;
+    wait_all_started(THREADS, 600);
+    started_before = model.unstarted(THREADS);
+    wait_cycles(64);
+
+    // Status queries keep the ingress and completion paths busy; they take no issue slot.
+    fork
+      measure_window(2000, requests);
+      begin
+        stop = model.cycle + 1900;
+        while (model.cycle < stop) begin
+          wait_cycles(97);
+          model.send_status();
+        end
+      end
+    join
+    figure = requests * 1000 / 2000;
+    $display("FIGURE verbs_per_kcycle %0d", figure);
+    if (figure != 1000)
+      bench_fail($sformatf("workload: %0d verbs per 1000 cycles, 1000 required", figure));
+    if (started_before != "")
+      bench_fail($sformatf("workload: the window ran without threads%s, which had not started 600 cycles after their launches",
+                           started_before));
+    model.launch_deadlines = 1;
+    wait_quiet(8000, "workload");
+
+    // retiring threads for the completion path
+    build_end_line(verbs);
+    model.load_verbs(PC_END_LINE, verbs);
+    build_end_pair(verbs);
+    model.load_verbs(PC_END_PAIR, verbs);
+    for (int t = 0; t < 16; t++)
+      model.send_launch(t, t % 2 == 0 ? PC_END_LINE : PC_END_PAIR, 4, model.random64(), PROGRAM_END_LINE);
+    wait_quiet(3000, "workload retire");
+  endtask
+
+  // Dependent chains with all 32 threads busy, across round trips around 28.
+  task automatic chain_phase(int rtt, int program_a, int program_b, int program_c, int threads, int budget, string name);
+    round_trip = rtt;
+    for (int t = 0; t < threads; t++)
+      model.start_thread(t, t % 3 == 0 ? program_a : (t % 3 == 1 ? program_b : program_c), budget);
+    wait_quiet(20000, name);
+  endtask
+
+  task automatic test_chains();
+    model.load_library();
+    wait_host_idle();
+    // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
+    chain_phase(28, PROGRAM_CHASE, PROGRAM_CHASE, PROGRAM_CHASE, 32, 30, "chase rtt 28");
+    chain_phase(27, PROGRAM_CHASE, PROGRAM_CHASE, PROGRAM_CHASE, 32, 24, "chase rtt 27");
+    chain_phase(29, PROGRAM_CHASE, PROGRAM_CHASE, PROGRAM_CHASE, 32, 24, "chase rtt 29");
+    chain_phase(30, PROGRAM_CHASE, PROGRAM_CHASE, PROGRAM_CHASE, 32, 24, "chase rtt 30");
+    chain_phase(28, PROGRAM_CHASE_CHAIN, PROGRAM_CHASE_CHAIN, PROGRAM_CHASE_CHAIN, 32, 24, "chain rtt 28");
+    chain_phase(26, PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, PROGRAM_BUSY, 32, 24, "mixed rtt 26");
+    chain_phase(31, PROGRAM_BUSY, PROGRAM_CHASE_CHAIN, PROGRAM_CHASE, 32, 24, "mixed rtt 31");
+    chain_phase(24, PROGRAM_BUSY, PROGRAM_BUSY, PROGRAM_BUSY, 32, 24, "busy rtt 24");
+    chain_phase(12, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, 4, 60, "four threads rtt 12");
+    chain_phase(3, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_LOOP_EXIT, 5, 80, "five threads rtt 3");
+    if (model.dependent_checks < 2000)
+      bench_fail($sformatf("chains: only %0d dependent requests were timed", model.dependent_checks));
+    if (model.dependent_chain_checks < 200)
+      bench_fail($sformatf("chains: only %0d chained requests were timed", model.dependent_chain_checks));
+  endtask
+
+  // Both fields in every verb at full rate.
+  task automatic test_two_field();
+    string started_before;
+    int requests;
+    int figure;
+    model.load_library();
+    wait_host_idle();
+    for (int t = 0; t < THREADS; t++)
+      model.preload(t, PROGRAM_TWO_FIELD);
+    wait_host_idle();
+    for (int t = 0; t < THREADS; t++)
+      model.send_launch(t, PC_TWO_FIELD, 90, model.random64(), PROGRAM_TWO_FIELD);
+    model.launch_deadlines = 0;
+    wait_all_started(THREADS, 600);
+    started_before = model.unstarted(THREADS);
+    wait_cycles(64);
+    measure_window(1000, requests);
+    figure = requests;
+    $display("FIGURE two_field_verbs_per_kcycle %0d", figure);
+    if (figure != 1000)
+      bench_fail($sformatf("two-field: %0d verbs per 1000 cycles, 1000 required", figure));
+    if (started_before != "")
+      bench_fail($sformatf("two-field: the window ran without threads%s, which had not started 600 cycles after their launches",
+                           started_before));
+    model.launch_deadlines = 1;
+    wait_quiet(8000, "two-field rate");
+
+    model.traffic_defaults();
+    model.traffic_programs = '{PROGRAM_LOOP_EXIT, PROGRAM_END_PAIR, PROGRAM_END_FIELD_B, PROGRAM_CHASE, PROGRAM_TWO_FIELD};
+    model.traffic_launch_percent = 30;
+    run_traffic(2500);
+    wait_quiet(8000, "two-field mix");
+  endtask
+
+  // Host writes and launches while 16 threads loop through verbs 0 to 255.
+  task automatic test_host_mix();
+    int requests;
+    verb_t v;
+    for (int i = 0; i < 256; i++)
+      model.send_store(i, encode_verb(looper_verb(i)), 0);
+    model.load_library();
+    wait_host_idle();
+    for (int t = 0; t < 16; t++)
+      model.preload(t, PROGRAM_LOOPER);
+    for (int t = 0; t < 16; t++)
+      model.send_launch(t, 0, 320, model.random64(), PROGRAM_LOOPER);
+    for (int t = 0; t < 16; t++)
+      wait_started(t, 10000);
+    wait_cycles(100);
+    measure_window(500, requests);
+    $display("FIGURE looper_verbs_per_kcycle %0d", requests * 2);
+    if (requests != 500)
+      bench_fail($sformatf("host mix: 16 looping threads sent %0d requests in 500 cycles, 500 required", requests));
+
+    // case: program-store write to verb 200, then launches of free threads
+    v = looper_verb(200);
+    v.offset = v.offset + 32'h1000_0000;
+    model.send_store(200, encode_verb(v), 0);
+    for (int t = 16; t < 20; t++)
+      model.preload(t, PROGRAM_LOOPER);
+    for (int t = 16; t < 20; t++)
+      model.send_launch(t, 200, 12, model.random64(), PROGRAM_LOOPER);
+    wait_host_idle();
+    for (int t = 16; t < 20; t++)
+      wait_started(t, 10000);
+    wait_cycles(200);
+
+    // register writes and launches of free threads, errors to busy ones
+    for (int t = 20; t < 28; t++)
+      model.start_thread(t, t % 2 == 0 ? PROGRAM_CHASE : PROGRAM_END_DRAIN, 20);
+    wait_host_idle();
+    for (int i = 0; i < 4; i++) begin
+      model.send_launch(i, PC_END_LINE, 3, model.random64(), PROGRAM_END_LINE);
+      model.send_register(i + 4, i + 1, model.random64());
+      model.send_status();
+      model.send_bad(i == 0 ? 0 : 11 + i);
+    end
+    wait_host_idle();
+
+    // more program-store writes into both banks while the loops run
+    for (int i = 0; i < 6; i++) begin
+      int address;
+      address = i < 4 ? 40 + 37 * i : PC_SCRATCH + i;
+      v = i < 4 ? looper_verb(address) : field_verb(0, 'hF000 + 'h40 * i, 1, i, 8);
+      v.offset = v.offset + 32'h2000_0000;
+      if (i >= 4)
+        v.end_flag = 1;
+      model.send_store(address, encode_verb(v), 0);
+      wait_cycles(40);
+    end
+    for (int t = 28; t < 30; t++)
+      model.send_launch(t, PC_SCRATCH + 4 + (t - 28), 3, model.random64(), PROGRAM_END_LINE);
+    wait_host_idle();
+    wait_quiet(12000, "host mix");
+    $display("host mix: worst launch wait %0d cycles, worst program-store wait %0d cycles", model.launch_wait_worst,
+             model.store_wait_worst);
+  endtask
+
+  // Ready dropped for single cycles and in bursts on both sending ports.
+  task automatic test_stalls();
+    model.load_library();
+    wait_host_idle();
+    ready_drop_percent = 8;
+    ready_burst_permille = 15;
+    ready_burst_length = 40;
+    model.cpl_drop_percent = 15;
+    model.cpl_burst_permille = 20;
+    model.cpl_burst_length = 30;
+    model.host_gap_percent = 20;
+    jitter = 12;
+    model.traffic_defaults();
+    model.all_programs(1);
+    model.traffic_launch_percent = 25;
+    model.traffic_extras_percent = 30;
+    model.traffic_errors = 1;
+    run_traffic(3000);
+
+    // completions held back long enough to fill the completion path
+    model.cpl_hold_low = 1;
+    run_traffic(400);
+    model.cpl_hold_low = 0;
+    ready_drop_percent = 50;
+    run_traffic(800);
+    ready_drop_percent = 1;
+    ready_burst_permille = 0;
+    model.cpl_drop_percent = 60;
+    run_traffic(800);
+    wait_quiet(20000, "stalls");
+  endtask
+
+  // A round trip longer than NUM_TAGS cycles.
+  task automatic test_long_round_trip();
+    int requests;
+    int floor_rate;
+    model.load_library();
+    wait_host_idle();
+    round_trip = 100;
+    for (int t = 0; t < 24; t++)
+      model.preload(t, PROGRAM_INDEPENDENT);
+    for (int t = 0; t < 24; t++)
+      model.send_launch(t, PC_INDEPENDENT, 70, model.random64(), PROGRAM_INDEPENDENT);
+    for (int t = 24; t < 32; t++)
+      model.start_thread(t, t % 2 == 0 ? PROGRAM_CHASE : PROGRAM_CHASE_CHAIN, 20);
+    for (int t = 0; t < THREADS; t++)
+      wait_started(t, 10000);
+    wait_cycles(200);
+    measure_window(1000, requests);
+    floor_rate = NUM_TAGS * 1000 / (round_trip + 12);
+    $display("FIGURE long_round_trip_verbs_per_kcycle %0d", requests);
+    if (requests < floor_rate)
+      bench_fail($sformatf("long round trip: %0d verbs per 1000 cycles, at least %0d expected with %0d tags",
+                           requests, floor_rate, NUM_TAGS));
+    if (model.outstanding_peak < NUM_TAGS - 6)
+      bench_fail($sformatf("long round trip: at most %0d reads were outstanding, NUM_TAGS is %0d", model.outstanding_peak, NUM_TAGS));
+    wait_quiet(20000, "long round trip");
+
+    // reordered responses with tags exhausted
+    round_trip = 90;
+    jitter = 60;
+    duplicate_percent = 5;
+    model.traffic_defaults();
+    model.all_programs(1);
+    model.traffic_launch_percent = 40;
+    run_traffic(2500);
+    wait_quiet(20000, "long round trip reordered");
+  endtask
+
+  // Hop budgets of 0, 1, exact, one short, and large.
+  task automatic hop_cases(int rtt);
+    round_trip = rtt;
+    model.send_launch(0, PC_END_LINE, 0, model.random64(), PROGRAM_END_LINE);
+    model.send_launch(1, PC_BACKGROUND, 1, model.random64(), PROGRAM_BACKGROUND);
+    model.send_launch(2, PC_END_LINE, 1, model.random64(), PROGRAM_END_LINE);
+    model.send_launch(3, PC_END_PAIR, 2, model.random64(), PROGRAM_END_PAIR);
+    model.send_launch(4, PC_END_PAIR, 1, model.random64(), PROGRAM_END_PAIR);
+    model.send_launch(5, PC_END_DRAIN, 4, model.random64(), PROGRAM_END_DRAIN);
+    model.send_launch(6, PC_END_DRAIN, 3, model.random64(), PROGRAM_END_DRAIN);
+    model.send_launch(7, PC_LOOP_EXIT, 65535, model.random64(), PROGRAM_LOOP_EXIT);
+    model.send_launch(8, PC_LOOP_EXIT, 65534, model.random64(), PROGRAM_LOOP_EXIT);
+    model.send_launch(9, PC_BACKGROUND, rtt > 30 ? 40 : 257, model.random64(), PROGRAM_BACKGROUND);
+    model.send_launch(10, PC_END_FIELD_B, 2, model.random64(), PROGRAM_END_FIELD_B);
+    model.send_launch(11, PC_BUSY, 3, model.random64(), PROGRAM_BUSY);
+    model.send_launch(12, PC_CHASE, 5, model.random64(), PROGRAM_CHASE);
+    model.send_launch(13, PC_CHASE_CHAIN, 2, model.random64(), PROGRAM_CHASE_CHAIN);
+    model.send_launch(14, PC_END_PAIR, 0, model.random64(), PROGRAM_END_PAIR);
+    model.send_launch(15, PC_LOOP_EXIT, 65535, model.random64(), PROGRAM_LOOP_EXIT);
+    wait_quiet(6000, $sformatf("hops rtt %0d", rtt));
+    // registers kept from the earlier run of threads 3 (r2, r5) and 5
+    model.send_launch(3, PC_KEEP, 3, model.random64(), PROGRAM_KEEP);
+    wait_quiet(2000, "hops keep");
+  endtask
+
+  task automatic test_hops();
+    model.load_library();
+    wait_host_idle();
+    hop_cases(20);
+    hop_cases(60);
+    hop_cases(4);
+    round_trip = 40;
+    for (int t = 0; t < THREADS; t++)
+      model.send_launch(t, PC_BACKGROUND, 1 + t * 3, model.random64(), PROGRAM_BACKGROUND);
+    wait_quiet(6000, "hops spread");
+
+    // relaunch as soon as the completion header is seen
+    for (int i = 0; i < 4; i++)
+      relaunch_on_completion(i, i % 2 == 0 ? PC_END_LINE : PC_END_PAIR);
+  endtask
+
+  task automatic relaunch_on_completion(int t, int pc);
+    model.send_launch(t, pc, 5, model.random64(), PROGRAM_END_LINE);
+    model.cpl_trigger_gap = 0;
+    model.cpl_trigger_hit = 0;
+    model.cpl_trigger_cookie = model.th_cookie[t];
+    while (!model.cpl_trigger_hit)
+      @(posedge hq_clk);
+    model.send_launch(t, pc, 5, model.random64(), PROGRAM_END_LINE);
+    wait_quiet(2000, "relaunch on completion");
+  endtask
+
+  // Stray and repeated responses, counted by status queries and credits.
+  task automatic test_strays();
+    model.load_library();
+    wait_host_idle();
+    wait_quiet(2000, "strays start");
+    model.send_status();
+    wait_quiet(2000, "strays first status");
+
+    idle_stray_high = 0;
+    idle_stray_requests = idle_stray_requests + 5;
+    wait_cycles(40);
+    idle_stray_high = 1;
+    idle_stray_requests = idle_stray_requests + 5;
+    wait_cycles(40);
+    model.send_status();
+    wait_quiet(2000, "idle strays");
+
+    for (int kind = 0; kind < 16; kind++)
+      if (kind < 1 || kind > 4)
+        model.send_bad(kind);
+    model.send_status();
+    wait_quiet(2000, "bad packets");
+
+    high_stray_permille = 40;
+    duplicate_percent = 25;
+    model.traffic_defaults();
+    model.all_programs(1);
+    model.traffic_launch_percent = 30;
+    model.traffic_extras_percent = 20;
+    run_traffic(3000);
+    high_stray_permille = 0;
+    duplicate_percent = 0;
+    wait_quiet(10000, "strays in traffic");
+    model.send_status();
+    wait_quiet(2000, "strays final status");
+
+    // repeats with all tags in use
+    round_trip = 100;
+    duplicate_percent = 50;
+    for (int t = 0; t < THREADS; t++)
+      model.start_thread(t, t % 2 == 0 ? PROGRAM_BACKGROUND : PROGRAM_BUSY, 30);
+    wait_quiet(10000, "repeats at a long round trip");
+    duplicate_percent = 0;
+    model.send_status();
+    wait_quiet(2000, "strays last status");
+  endtask
+
+  // Reset of each domain and both, swept over a completion's crossing.
+  int reset_outcome_kept [3];
+  int reset_outcome_lost [3];
+
+  task automatic background_threads(int count);
+    for (int i = 0; i < count; i++)
+      model.send_launch(24 + i, PC_BACKGROUND, $urandom_range(30, 10), model.random64(), PROGRAM_BACKGROUND);
+  endtask
+
+  task automatic completion_sweep_trial(int kind, int offset);
+    int cookie;
+    background_threads(4);
+    model.send_launch(31, PC_END_LINE, 5, model.random64(), PROGRAM_END_LINE);
+    cookie = model.th_cookie[31];
+    wait_ready(cookie, 2000);
+    wait_cycles(offset);
+    stray_on_first_credit = 1;
+    reset_with_first_access(kind, $urandom_range(3, 0));
+    stray_on_first_credit = 0;
+    if (model.expected.exists(cookie))
+      reset_outcome_lost[kind]++;
+    else
+      reset_outcome_kept[kind]++;
+    wait_quiet(4000, $sformatf("completion sweep kind %0d offset %0d", kind, offset));
+  endtask
+
+  task automatic mid_completion_trial(int kind, int gap);
+    int cookie;
+    model.send_launch(31, PC_END_LINE, 5, model.random64(), PROGRAM_END_LINE);
+    cookie = model.th_cookie[31];
+    background_threads(3);
+    model.cpl_trigger_gap = gap;
+    model.cpl_trigger_hit = 0;
+    model.cpl_trigger_cookie = cookie;
+    while (!model.cpl_trigger_hit)
+      @(posedge hq_clk);
+    if (kind == 1)
+      pulse_host_reset(HOST_RESET_CYCLES);
+    else
+      apply_reset(kind, 0);
+
+    // The thread whose completion was cut is free again at once.
+    model.send_launch(31, PC_END_PAIR, 5, model.random64(), PROGRAM_END_PAIR);
+    wait_quiet(4000, $sformatf("mid-completion kind %0d gap %0d", kind, gap));
+  endtask
+
+  task automatic test_reset_completion();
+    longint start;
+    int latency;
+    int cookie;
+    model.load_library();
+    wait_host_idle();
+
+    // crossing latency without a reset
+    model.send_launch(31, PC_END_LINE, 5, model.random64(), PROGRAM_END_LINE);
+    cookie = model.th_cookie[31];
+    wait_ready(cookie, 2000);
+    start = model.cycle;
+    while (model.expected.exists(cookie))
+      @(posedge clk);
+    latency = int'(model.last_header_cycle - start);
+    $display("reset sweep: response to completion header takes %0d core cycles", latency);
+    wait_quiet(2000, "latency");
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= latency + 4; offset += (kind == 2 ? 2 : 1))
+        completion_sweep_trial(kind, offset);
+    for (int kind = 0; kind < 3; kind++)
+      for (int gap = 0; gap < 4; gap++)
+        mid_completion_trial(kind, gap);
+    for (int kind = 0; kind < 3; kind++)
+      $display("reset sweep kind %0d: completion kept %0d, lost %0d", kind, reset_outcome_kept[kind], reset_outcome_lost[kind]);
+  endtask
+
+  // Reset of each domain and both, swept over a packet's crossing, and at random.
+  task automatic packet_sweep_trial(int kind, int offset);
+    int serial;
+    background_threads(4);
+    wait_host_idle();
+    model.send_launch(30, PC_END_LINE, 5, model.random64(), PROGRAM_END_LINE);
+    serial = model.packet_sequence;
+    while (!model.packets[serial].taken)
+      @(posedge clk);
+    wait_cycles(offset);
+    stray_on_first_credit = 1;
+    reset_with_first_access(kind, $urandom_range(2, 0));
+    stray_on_first_credit = 0;
+    wait_quiet(4000, $sformatf("packet sweep kind %0d offset %0d", kind, offset));
+  endtask
+
+  // The header beat is taken before the reset and the verb beat after it. A
+  // core reset keeps the packet; a host reset drops it with the host.
+  task automatic split_store_trial(int kind);
+    verb_t v;
+    logic [127:0] old_word;
+    int serial;
+    int address;
+    address = PC_SCRATCH + kind;
+    old_word = model.store_word[address];
+    v = field_verb(0, 'h5_0000 + 'h100 * kind + $urandom_range(255, 0), 1, 3, 8);
+    v.end_flag = 1;
+    model.send_store(address, encode_verb(v), 40);
+    serial = model.packet_sequence;
+    while (!model.packets[serial].first_taken)
+      @(posedge clk);
+    apply_reset(kind, 0);
+    wait_host_idle();
+    if (kind == 0) begin
+      if (!model.packets[serial].taken)
+        bench_fail("split store: verb beat was not taken after the core reset");
+    end else if (!model.packets[serial].dropped) begin
+      bench_fail("split store: bench host did not drop the verb beat at its reset");
+    end
+    wait_cycles(200);
+    model.send_launch(29, address, 2, model.random64(), PROGRAM_END_LINE);
+    wait_started(29, 1000);
+    if (kind == 0 && model.store_word[address] === old_word)
+      bench_fail("split store: verb kept across the core reset was not written");
+    if (kind != 0 && model.store_word[address] !== old_word)
+      bench_fail("split store: verb dropped by the host reset was written");
+    wait_quiet(4000, $sformatf("split store kind %0d", kind));
+  endtask
+
+  task automatic random_reset_trial();
+    int kind;
+    model.traffic_defaults();
+    model.traffic_programs = '{PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, PROGRAM_BUSY, PROGRAM_END_LINE, PROGRAM_END_PAIR,
+                         PROGRAM_END_FIELD_B, PROGRAM_END_DRAIN, PROGRAM_LOOP_EXIT, PROGRAM_BACKGROUND};
+    model.traffic_launch_percent = 30;
+    jitter = $urandom_range(20, 0);
+    model.cpl_drop_percent = $urandom_range(30, 0);
+    kind = $urandom_range(2, 0);
+    run_traffic($urandom_range(600, 100));
+    stray_on_first_credit = $urandom_range(1, 0);
+    fork
+      reset_with_first_access(kind, $urandom_range(10, 0));
+      run_traffic(60);
+    join
+    stray_on_first_credit = 0;
+    run_traffic($urandom_range(300, 50));
+    jitter = 0;
+    model.cpl_drop_percent = 0;
+    wait_quiet(8000, $sformatf("random reset kind %0d", kind));
+  endtask
+
+  task automatic test_reset_packet();
+    model.load_library();
+    wait_host_idle();
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= (kind == 0 ? 14 : 10); offset++)
+        packet_sweep_trial(kind, offset);
+    for (int kind = 0; kind < 3; kind++)
+      split_store_trial(kind);
+    for (int kind = 0; kind < 3; kind++)
+      deep_reset_trial(kind);
+    for (int i = 0; i < 12; i++)
+      random_reset_trial();
+  endtask
+
+  // Reset with 40 or more reads outstanding and a stray in the first credit cycle after it.
+  task automatic deep_reset_trial(int kind);
+    longint deadline;
+    round_trip = 100;
+    for (int t = 0; t < THREADS; t++)
+      model.send_launch(t, t % 2 == 0 ? PC_BUSY : PC_BACKGROUND, 9, model.random64(),
+                        t % 2 == 0 ? PROGRAM_BUSY : PROGRAM_BACKGROUND);
+    deadline = model.cycle + 2000;
+    while (model.outstanding_reads < 40) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("deep reset: only %0d reads outstanding", model.outstanding_reads));
+    end
+    $display("deep reset kind %0d with %0d reads outstanding", kind, model.outstanding_reads);
+    stray_on_first_credit = 1;
+    reset_with_first_access(kind, 0);
+    stray_on_first_credit = 0;
+    round_trip = 20;
+    wait_quiet(8000, $sformatf("deep reset kind %0d", kind));
+  endtask
+
+  // Random mix; with_resets keeps to programs that need only r0.
+  task automatic test_random(bit with_resets);
+    model.load_library();
+    wait_host_idle();
+    for (int phase = 0; phase < 6; phase++) begin
+      round_trip = $urandom_range(1, 0) ? $urandom_range(40, 8) : $urandom_range(130, 40);
+      jitter = $urandom_range(1, 0) ? 0 : $urandom_range(40, 1);
+      ready_drop_percent = $urandom_range(2, 0) == 0 ? 0 : $urandom_range(20, 0);
+      ready_burst_permille = $urandom_range(20, 0);
+      ready_burst_length = $urandom_range(30, 2);
+      model.cpl_drop_percent = $urandom_range(30, 0);
+      model.cpl_burst_permille = $urandom_range(20, 0);
+      model.cpl_burst_length = $urandom_range(30, 2);
+      model.host_gap_percent = $urandom_range(40, 0);
+      high_stray_permille = $urandom_range(20, 0);
+      duplicate_percent = $urandom_range(20, 0);
+      model.traffic_defaults();
+      model.all_programs(!with_resets);
+      model.traffic_launch_percent = $urandom_range(50, 5);
+      model.traffic_extras_percent = $urandom_range(40, 0);
+      model.traffic_errors = !with_resets;
+      model.traffic_store_writes = !with_resets;
+      model.traffic_budget_high = $urandom_range(80, 10);
+      run_traffic($urandom_range(1200, 400));
+      if (with_resets) begin
+        stray_on_first_credit = $urandom_range(1, 0);
+        fork
+          reset_with_first_access($urandom_range(2, 0), $urandom_range(12, 0));
+          run_traffic(80);
+        join
+        stray_on_first_credit = 0;
+        run_traffic($urandom_range(400, 50));
+      end
+      high_stray_permille = 0;
+      duplicate_percent = 0;
+      wait_quiet(30000, $sformatf("random phase %0d", phase));
+      transport_defaults();
+      model.cpl_drop_percent = 0;
+      model.cpl_burst_permille = 0;
+    end
+    model.send_status();
+    wait_quiet(2000, "random final status");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RUN
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_outcome_kept[kind] = 0;
+      reset_outcome_lost[kind] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    transport_defaults();
+    idle_stray_requests = 0;
+    stray_on_first_credit = 0;
+    model = new();
+    void'($value$plusargs("max_cycles=%d", model.watchdog_cycles));
+    model.trace = $test$plusargs("trace");
+    model.cookie_counter = $urandom_range(65535, 0);
+
+    // CLOCKS
+    clock_period = 1.25;
+    host_ratio = 1.6;
+    void'($value$plusargs("period_ns=%f", clock_period));
+    void'($value$plusargs("host_ratio=%f", host_ratio));
+    host_period = clock_period * host_ratio;
+    model.clock_period = clock_period;
+    model.host_period = host_period;
+    clk = 0;
+    hq_clk = 0;
+    fork
+      forever #(clock_period / 2.0) clk = ~clk;
+      begin
+        #(host_period * 0.37);
+        forever #(host_period / 2.0) hq_clk = ~hq_clk;
+      end
+    join_none
+
+    power_up();
+
+    case (test_name)
+      "workload":      test_workload();
+      "chains":        test_chains();
+      "two_field":     test_two_field();
+      "host_mix":      test_host_mix();
+      "stalls":        test_stalls();
+      "long_rtt":      test_long_round_trip();
+      "hops":          test_hops();
+      "strays":        test_strays();
+      "reset_cpl":     test_reset_completion();
+      "reset_hq":      test_reset_packet();
+      "random":        test_random(0);
+      "random_resets": test_random(1);
+      default:         bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (model.expected.size() != 0)
+      bench_fail($sformatf("%0d completions never arrived", model.expected.size()));
+    $display("%s: %0d requests, %0d completions (%0d with a line), %0d core and %0d host resets",
+             test_name, model.requests_total, model.completions_seen, model.line_completions_seen, model.core_resets, model.host_resets);
+    $display("%s: %0d dependent requests timed (%0d after a chained verb), worst %0d cycles", test_name,
+             model.dependent_checks, model.dependent_chain_checks, model.dependent_worst);
+    if (model.dependent_checks > 0)
+      $display("%s: dependent delay histogram 4:%0d 5:%0d 6:%0d", test_name, model.dependent_histogram[4],
+               model.dependent_histogram[5], model.dependent_histogram[6]);
+    $display("FIGURE cycles %0d", model.cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,199 @@
+module veu_transport_model
+  import veu_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         treq_valid,
+  output logic         treq_ready,
+  input  logic [127:0] treq_data,
+  output logic         trsp_valid,
+  output logic [7:0]   trsp_tag,
+  output logic [255:0] trsp_data,
+  input  logic         trsp_credit,
+  input  int           round_trip,
+  input  int           jitter,
+  input  int           ready_drop_percent,
+  input  int           ready_burst_permille,
+  input  int           ready_burst_length,
+  input  bit           ready_hold_low,
+  input  int           high_stray_permille,
+  input  int           duplicate_percent,
+  input  int           idle_stray_requests,
+  input  bit           idle_stray_high,
+  input  bit           stray_on_first_credit,
+  output int           credits,
+  output int           outstanding
+);
+
+  // STATE
+  longint      cycle;
+  bit          pending [NUM_TAGS];
+  longint      due [NUM_TAGS];
+  logic [63:0] address [NUM_TAGS];
+  int          burst_left;
+  int          idle_strays_done;
+  bit          duplicate_armed;
+  int          duplicate_tag;
+  longint      duplicate_cycle;
+  logic [255:0] duplicate_data;
+  bit          first_credit_armed;
+
+  function automatic logic [255:0] junk_line();
+    logic [255:0] line;
+    for (int w = 0; w < 8; w++)
+      line[32*w +: 32] = $urandom;
+    return line;
+  endfunction
+
+  function automatic void clear_state();
+    for (int i = 0; i < NUM_TAGS; i++) begin
+      pending[i] = 0;
+      due[i] = 0;
+      address[i] = '0;
+    end
+    credits = 0;
+    outstanding = 0;
+    burst_left = 0;
+    duplicate_armed = 0;
+    duplicate_tag = 0;
+    duplicate_cycle = 0;
+    duplicate_data = '0;
+    first_credit_armed = stray_on_first_credit;
+  endfunction
+
+  initial begin
+    cycle = 0;
+    idle_strays_done = 0;
+    treq_ready = 0;
+    trsp_valid = 0;
+    trsp_tag = '0;
+    trsp_data = '0;
+    clear_state();
+  end
+
+  // RESPONSE SELECTION
+  // The oldest due response goes first; jitter on the due cycle reorders them.
+  function automatic int next_due_tag();
+    int best;
+    best = -1;
+    for (int i = 0; i < NUM_TAGS; i++)
+      if (pending[i] && due[i] <= cycle + 1)
+        if (best < 0 || due[i] < due[best])
+          best = i;
+    return best;
+  endfunction
+
+  function automatic int free_low_tag();
+    int tag;
+    for (int attempt = 0; attempt < 4 * NUM_TAGS; attempt++) begin
+      tag = $urandom_range(NUM_TAGS - 1, 0);
+      if (!pending[tag])
+        return tag;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int tag;
+    bit sent;
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      clear_state();
+      idle_strays_done = idle_stray_requests;
+      treq_ready <= 0;
+      trsp_valid <= 0;
+    end else begin
+
+      // CREDITS RETURNED
+      if (trsp_credit) begin
+        credits = credits + 1;
+        if (credits > NUM_TAGS)
+          bench_fail($sformatf("cycle %0d: block returned a credit beyond NUM_TAGS (%0d held)", cycle, credits));
+      end
+
+      // REQUEST TAKEN
+      if (treq_valid && treq_ready) begin
+        tag = int'(treq_data[87:80]);
+        if (tag < NUM_TAGS) begin
+          if (pending[tag])
+            bench_fail($sformatf("cycle %0d: request reuses tag %0d, which is still outstanding", cycle, tag));
+          pending[tag] = 1;
+          due[tag] = cycle + round_trip + (jitter > 0 ? $urandom_range(jitter, 0) : 0);
+          address[tag] = treq_data[63:0];
+          outstanding = outstanding + 1;
+        end
+      end
+
+      // RESPONSE FOR THE NEXT EDGE
+      sent = 0;
+      trsp_valid <= 0;
+      trsp_tag <= 8'($urandom);
+      trsp_data <= junk_line();
+      if (credits > 0) begin
+        if (first_credit_armed) begin
+          tag = free_low_tag();
+          if (tag >= 0) begin
+            trsp_valid <= 1;
+            trsp_tag <= 8'(tag);
+            sent = 1;
+          end
+          first_credit_armed = 0;
+        end else if (duplicate_armed && duplicate_cycle == cycle + 1) begin
+          trsp_valid <= 1;
+          trsp_tag <= 8'(duplicate_tag);
+          trsp_data <= duplicate_data;
+          sent = 1;
+        end else if (idle_stray_requests > idle_strays_done && outstanding == 0) begin
+          tag = idle_stray_high ? $urandom_range(255, NUM_TAGS) : free_low_tag();
+          trsp_valid <= 1;
+          trsp_tag <= 8'(tag);
+          idle_strays_done = idle_strays_done + 1;
+          sent = 1;
+        end else if (high_stray_permille > 0 && $urandom_range(999, 0) < high_stray_permille) begin
+          trsp_valid <= 1;
+          trsp_tag <= 8'($urandom_range(255, NUM_TAGS));
+          sent = 1;
+        end else begin
+          tag = next_due_tag();
+          if (tag >= 0) begin
+            trsp_valid <= 1;
+            trsp_tag <= 8'(tag);
+            trsp_data <= response_line(address[tag]);
+            pending[tag] = 0;
+            outstanding = outstanding - 1;
+            sent = 1;
+            // A repeat comes one or two cycles after the first response, before the
+            // block can have given the tag to a new request.
+            if (!duplicate_armed && duplicate_percent > 0 && $urandom_range(99, 0) < duplicate_percent) begin
+              duplicate_armed = 1;
+              duplicate_tag = tag;
+              duplicate_cycle = cycle + 1 + $urandom_range(2, 1);
+              duplicate_data = ~response_line(address[tag]);
+            end
+          end
+        end
+        if (sent)
+          credits = credits - 1;
+      end
+      if (duplicate_armed && duplicate_cycle <= cycle + 1)
+        duplicate_armed = 0;
+
+      // READY FOR THE NEXT EDGE
+      if (ready_hold_low) begin
+        treq_ready <= 0;
+      end else if (burst_left > 0) begin
+        burst_left = burst_left - 1;
+        treq_ready <= 0;
+      end else if (ready_burst_permille > 0 && $urandom_range(999, 0) < ready_burst_permille) begin
+        burst_left = $urandom_range(ready_burst_length, 2) - 1;
+        treq_ready <= 0;
+      end else if (ready_drop_percent > 0 && $urandom_range(99, 0) < ready_drop_percent) begin
+        treq_ready <= 0;
+      end else begin
+        treq_ready <= 1;
+      end
+    end
+  end
+
+endmodule
