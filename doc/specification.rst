@@ -94,40 +94,92 @@ Sequencer
 
 The 32 thread contexts are in flops: state (free, running, draining,
 completing), PC, hop count, hop budget, cookie, outstanding-read count,
-an 8-bit pending mask, a blocked mask, the chain-park flag and the woken
-flag. The issue pipeline has three stages.
+an 8-bit pending mask, the need mask of the next verb with a bit that says
+whether it is known, the chain-park flag and the woken flag. The issue
+pipeline has three stages.
 
-* P: the picker chooses one thread. A woken thread that is eligible goes
-  first, oldest wake first; otherwise the next eligible thread after the
-  round-robin pointer, which then moves past it. The one-hot grant selects
-  the thread's PC onto the program-store address.
+* P: the picker grants one thread, in the order given below. The one-hot
+  grant selects the thread's PC onto the program-store address.
 * F: the verb leaves the macro and is decoded. Register A and register B
   go to the two register-file copies as read addresses. The scoreboard is
-  checked. A refused verb loses its slot, the thread records the pending
-  registers that stopped it in its blocked mask, and it is eligible again
-  in the next cycle's P.
+  checked. A refused verb loses its slot, and its need mask becomes the
+  thread's next-verb mask.
 * X: the operands leave the register file, the bypass replaces stale
   values, and the ALU forms the request, which enters the request queue. A
   tag is taken from the free list.
 
-A thread is eligible when it is running, is not in F or X, is not parked,
-and has no blocked register pending. A response wakes its thread only when
-the thread waits for it: parked by the chain flag of the response's verb, or
-blocked on a register that one of the response's fields writes. Other
-responses wake nobody, so threads that issue without waiting share the
-round robin with newly launched ones and none is starved. A register whose field is in the
-extract stage counts as not pending for this test and at F, and X then
-takes its value from the writeback register.
+A thread can be picked again three cycles after its last pick, so three
+ready threads keep the rate at one verb per cycle.
+
+The need mask of a verb has a bit for each register that it touches:
+register A, register B where it is read, and its field destinations. A
+32-entry need cache holds the masks of fetched verbs, direct mapped by PC
+bits 4:0 with bits 8:5 as the tag. It is filled at F, and a program-store
+write clears the entry that its address maps to. While a verb is in X the
+cache is read at the guessed next PC, which is the target for an always
+branch and for a backward conditional branch, and PC + 1 otherwise. One
+cycle later the guess is compared with the PC from the ALU. A miss or a
+wrong guess leaves the next-verb mask unknown, and so do a launch (for its
+thread) and any program-store write (for every thread).
+
+A thread is eligible when it is running, is not parked, has no verb that
+is picked or accepted at F in the current cycle, and its known next-verb
+mask has no pending register. An unknown mask counts as free. For this
+test the response in the tag lookup stage counts as written, because its
+fields enter the writeback registers at the edge at which a verb picked in
+the next cycle enters F. At F a register whose field is in the extract
+stage counts as not pending, and X then takes the value from the
+writeback register.
+
+A response wakes its thread when the thread is eligible after it, is not
+woken already, is neither picked in the lookup cycle nor in X, and either
+the response belongs to the verb that parked it by the chain flag or one of
+the response's fields is a register in the next-verb mask (any field, when
+the mask is unknown). A thread whose next verb touches none of the fields
+is not woken, because nothing that it sends waits for the response, and it
+stays in round robin. At most one response arrives per cycle, so at most
+one thread is woken per cycle. Woken threads wait in a 32-entry queue in the
+order of their wakes.
+
+The head of the queue is fresh in the cycle after its wake (cycle 2 of the
+dependent-result loop) and due in the next one. The picker grants, in this
+order:
+
+#. the head of the wake queue, if it is due and fewer than three threads
+   are woken;
+#. an idle thread (eligible, not woken, no read outstanding) after idle
+   threads have been passed over for 15 cycles;
+#. the head of the wake queue;
+#. the next eligible thread after the round-robin pointer among those that
+   are not woken and either have a known next-verb mask or no read
+   outstanding, and the pointer then moves past it (while idle threads
+   have their turn, round robin searches only them);
+#. the lowest-numbered thread that is left, which has an unknown next verb
+   and reads outstanding.
+
+A due head is never displaced, so at most one other grant comes between a
+wake and its grant, and every woken thread is granted in cycle 2 or 3. Its
+request then leaves in cycle 5 or 6. With three or more threads woken the
+head was woken at least three cycles earlier. This happens only after the
+picker has been stopped or the 255-cycle limit below has acted, and such a
+head is not protected.
 
 The picker grants nothing in a cycle that it gives to the host (a
 program-store write, a register-file write, or the completion unit's
 register read), or while the request queue could not hold every verb in
 flight, or while free tags (counting those released in this cycle and the
-next) are fewer than the verbs in F and X plus one. A host slot that
-displaces an eligible woken thread marks one cycle owed. No further host
-slot is given while a cycle is owed; the debt clears in the first cycle in
-which no woken thread is eligible. Every host operation gets its slot
-within one transport round trip.
+next) are fewer than the verbs in F and X plus one. A host operation takes
+a cycle in which no due head is waiting and no idle thread takes its turn,
+or any cycle in which the picker is stopped. The three kinds rotate. A
+host slot leaves a gap in the responses one round trip later, and the
+first cycle without a wake ends a run of due heads, so each waiting host
+operation gets its slot within about one transport round trip. If a host
+operation or an idle thread has waited 255 cycles, it goes even against a
+due head. No testbench run reaches that limit.
+
+Threads that have an unknown next verb and reads outstanding are picked
+last, because F would probably refuse the verb and lose the slot. Their
+next field response wakes them, so the fixed order starves none of them.
 
 Scoreboard
 ~~~~~~~~~~

@@ -1,14 +1,16 @@
-// Thread picker that grants the oldest woken thread first and otherwise goes round robin.
+// Thread picker that serves woken threads by their deadlines, then host slots and round robin.
 module veu_picker (
   input  logic             clk,
   input  logic             core_reset,
 
-  input  logic [31:0]      eligible,
   input  logic [31:0]      round_robin_search,    // threads that round robin may grant
+  input  logic [31:0]      unknown_search,        // threads granted only when round robin has none
   input  logic [31:0]      idle,                  // eligible, not woken, no read outstanding
   output logic             idle_turn_next,
   input  logic [31:0]      woken_head,            // one-hot, oldest woken thread
-  input  logic [5:0]       woken_count,
+  input  logic             woken_valid,
+  input  logic             woken_fresh,           // woken in the previous cycle
+  input  logic             woken_late,            // three or more woken threads waiting
   input  logic [31:0][8:0] thread_pc,
   input  logic             stop,
 
@@ -24,28 +26,34 @@ module veu_picker (
   output logic             cpl_slot
 );
 
-  // WOKEN CANDIDATE
-  logic [31:0] woken_candidate;
-  logic        woken_valid;
+  // DEADLINE
+  // A woken thread is fresh in the cycle after its wake and due in the
+  // next one. A due thread is granted in that cycle, so at most one other
+  // grant comes between a wake and its grant. A queue of three or more has
+  // its head at least two cycles late, and nothing in it can still be on
+  // time, so it protects nothing until it has drained.
+  logic protect;
 
-  assign woken_candidate = woken_head & eligible;
-  assign woken_valid = |woken_candidate;
+  assign protect = woken_valid && !woken_fresh && !woken_late;
 
   // STARVATION GUARD
-  // A thread with no read outstanding is never woken, so a wake stream that
-  // takes every slot would pass it over for as long as responses keep coming.
-  // After PASS_LIMIT cycles it may displace the woken thread once, under the
-  // same owed-cycle rule as a host slot, and round robin then searches only
-  // such threads. After WAIT_LIMIT cycles it goes even with a cycle owed, and
-  // so does a host operation: a debt that lasts that long means the wakes
-  // alone fill every slot, which only a stream of independent verbs does.
-  localparam logic [5:0] PASS_LIMIT = 6'd15;
-  localparam logic [5:0] WAIT_LIMIT = 6'd63;
+  // Host operations and idle threads take a slot only where no due thread
+  // loses it. Each host slot leaves a gap in the responses one round trip
+  // later, which ends a run of due threads. Idle threads make no such gap,
+  // so after PASS_LIMIT cycles they get turns ahead of the host. After
+  // WAIT_LIMIT cycles either one goes even against a due thread, which only
+  // a stream of wakes with no gap at all can cause.
+  localparam logic [7:0] PASS_LIMIT = 8'd15;
+  localparam logic [7:0] WAIT_LIMIT = 8'd255;
 
-  logic [5:0] passed_over;
-  logic [5:0] host_waited;
-  logic       owed;
+  logic [7:0] passed_over;
+  logic [7:0] host_waited;
   logic       idle_turn;
+  logic       idle_force;
+  logic       host_force;
+
+  assign idle_force = (passed_over == WAIT_LIMIT);
+  assign host_force = (host_waited == WAIT_LIMIT);
 
   // ROUND ROBIN
   // The pointer is kept as a mask of the threads after the last round-robin
@@ -82,21 +90,44 @@ module veu_picker (
   assign round_robin_pick = masked_through[31] ? masked_first : waiting_first;
   assign round_robin_valid = waiting_through[31];
 
+  // FALLBACK
+  // Lowest thread number first. These threads are woken by their next
+  // field response in any case, so the fixed order starves nobody.
+  logic [31:0] unknown_through;
+  logic [31:0] unknown_pick;
+  logic        unknown_valid;
+
+  veu_prefix_or #(
+    .WIDTH (32)
+  ) u_unknown_through (
+    .in_bits (unknown_search),
+    .through (unknown_through)
+  );
+
+  assign unknown_pick = unknown_search & ~{unknown_through[30:0], 1'b0};
+  assign unknown_valid = unknown_through[31];
+
   // GRANT
-  logic [31:0] candidate;
-  logic        candidate_valid;
-  logic        use_round_robin;
+  // Order: a due woken thread, an idle turn, any other woken thread, round
+  // robin, fallback. A host slot replaces the grant.
   logic        host_request;
   logic        host_slot;
+  logic        idle_go;
+  logic        use_woken;
+  logic        use_round_robin;
+  logic [31:0] candidate;
+  logic        candidate_valid;
 
   assign host_request = ps_request || wq_request || cpl_request;
-  assign host_slot = host_request && (!owed || !woken_valid || (host_waited == WAIT_LIMIT));
-  assign use_round_robin = !woken_valid || (idle_turn && round_robin_valid);
-  assign candidate = use_round_robin ? round_robin_pick : woken_candidate;
-  assign candidate_valid = use_round_robin ? round_robin_valid : 1'b1;
+  assign idle_go = idle_turn && round_robin_valid && (!protect || idle_force) && !host_force;
+  assign host_slot = host_request && ((!protect && !idle_go) || stop || host_force);
+  assign use_woken = !idle_go && woken_valid;
+  assign use_round_robin = !use_woken && round_robin_valid;
+  assign candidate = use_woken ? woken_head : (round_robin_valid ? round_robin_pick : unknown_pick);
+  assign candidate_valid = use_woken || round_robin_valid || unknown_valid;
   assign grant_valid = candidate_valid && !host_slot && !stop;
   assign grant = grant_valid ? candidate : 32'd0;
-  assign woken_pop = grant_valid && !use_round_robin;
+  assign woken_pop = grant_valid && use_woken;
 
   always_comb begin
     grant_pc = '0;
@@ -118,45 +149,29 @@ module veu_picker (
     end
   end
 
-  // OWED CYCLE
-  // A host slot or idle thread that displaces an eligible woken thread leaves
-  // it one cycle late. No second displacement is allowed until the woken
-  // backlog has been served, so no woken thread is ever more than one cycle
-  // late.
-  logic       owed_next;
-  logic [5:0] passed_over_next;
-
-  always_comb begin
-    owed_next = owed;
-    if ((host_slot || (grant_valid && use_round_robin)) && woken_valid) begin
-      owed_next = 1'b1;
-    end else if ((woken_count == 6'd0) || ((woken_count == 6'd1) && woken_pop)) begin
-      owed_next = 1'b0;
-    end
-  end
-
   // PASSED-OVER COUNT
+  logic [7:0] passed_over_next;
+
   always_comb begin
     passed_over_next = passed_over;
     if ((|(grant & idle)) || !(|idle)) begin
-      passed_over_next = 6'd0;
+      passed_over_next = 8'd0;
     end else if (passed_over != WAIT_LIMIT) begin
-      passed_over_next = passed_over + 6'd1;
+      passed_over_next = passed_over + 8'd1;
     end
   end
 
   // The sequencer registers the vector that round robin searches next
-  // cycle, idle threads in an idle turn and otherwise every thread that is
-  // eligible and not woken, so no select sits in front of the search.
-  assign idle_turn_next = ((passed_over_next >= PASS_LIMIT) && !owed_next) || (passed_over_next == WAIT_LIMIT);
+  // cycle, idle threads in an idle turn and otherwise the eligible threads
+  // that are not woken and not left to the fallback, so no select sits in
+  // front of the search.
+  assign idle_turn_next = (passed_over_next >= PASS_LIMIT);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      owed <= 1'b0;
       passed_over <= '0;
       idle_turn <= 1'b0;
     end else begin
-      owed <= owed_next;
       passed_over <= passed_over_next;
       idle_turn <= idle_turn_next;
     end
@@ -169,7 +184,7 @@ module veu_picker (
     end else if (host_slot || !host_request) begin
       host_waited <= '0;
     end else if (host_waited != WAIT_LIMIT) begin
-      host_waited <= host_waited + 6'd1;
+      host_waited <= host_waited + 8'd1;
     end
   end
 

@@ -100,9 +100,9 @@ module veu_sequencer (
   logic [7:0]       pending [32];
   logic [31:0]      parked;
   logic [31:0]      killed;
-  logic [31:0]      eligible;
   logic [31:0]      woken;             // in the wake queue
   logic [31:0]      round_robin_search;
+  logic [31:0]      unknown_search;    // eligible, next verb not known, reads outstanding
   logic [31:0]      idle;              // eligible, not woken, no read outstanding
   logic             idle_turn_next;
   logic [8:0]       pc [32];
@@ -122,7 +122,9 @@ module veu_sequencer (
   logic [4:0]  grant_thread;
   logic        woken_pop;
   logic [31:0] woken_head;
-  logic [5:0]  woken_count;
+  logic        woken_valid;
+  logic        woken_fresh;
+  logic        woken_late;
   logic        wake;
   logic        stop;
   logic        queue_stop;
@@ -144,12 +146,14 @@ module veu_sequencer (
   veu_picker u_picker (
     .clk                  (clk),
     .core_reset           (core_reset),
-    .eligible             (eligible),
     .round_robin_search   (round_robin_search),
+    .unknown_search       (unknown_search),
     .idle                 (idle),
     .idle_turn_next       (idle_turn_next),
     .woken_head           (woken_head),
-    .woken_count          (woken_count),
+    .woken_valid          (woken_valid),
+    .woken_fresh          (woken_fresh),
+    .woken_late           (woken_late),
     .thread_pc            (thread_pc),
     .stop                 (stop),
     .ps_request           (ps_request),
@@ -170,7 +174,9 @@ module veu_sequencer (
     .push_thread (lookup_thread),
     .pop         (woken_pop),
     .head        (woken_head),
-    .count       (woken_count)
+    .head_valid  (woken_valid),
+    .head_fresh  (woken_fresh),
+    .late        (woken_late)
   );
 
   assign read_slot = cpl_slot;
@@ -225,6 +231,9 @@ module veu_sequencer (
   logic [10:0]  f_field_b;
   logic [7:0]   f_destination_mask;
   logic [7:0]   f_need;
+  logic [8:0]   f_target;
+  logic [8:0]   f_pc_next;
+  logic         f_guess_target;
 
   assign verb = f_pc[8] ? ps_read_data_1 : ps_read_data_0;
   assign f_register_a = verb[82:80];
@@ -234,6 +243,13 @@ module veu_sequencer (
   assign f_uses_b = f_length_from_b || ((f_compare >= 3'd2) && (f_compare <= 3'd5));
   assign f_field_a = verb[112:102];
   assign f_field_b = verb[123:113];
+  assign f_target = verb[101:93];
+  assign f_pc_next = f_pc + 9'd1;
+
+  // The next PC as the need cache is read for it in X, guessed from the
+  // verb alone: an always branch and a backward conditional branch go to
+  // the target, anything else to PC + 1.
+  assign f_guess_target = (f_compare == 3'd1) || ((f_compare >= 3'd2) && (f_compare <= 3'd5) && (f_target < f_pc_next));
 
   assign f_destination_mask = (f_field_a[0] ? (8'h01 << {1'b0, f_field_a[10:9]}) : 8'h00)
                             | (f_field_b[0] ? (8'h01 << {1'b1, f_field_b[10:9]}) : 8'h00);
@@ -255,7 +271,6 @@ module veu_sequencer (
   logic       f_extract_here;
   logic [7:0] f_stop;
   logic       f_kill;
-  logic       f_refuse;
   logic       f_accept;
 
   always_comb begin
@@ -269,7 +284,6 @@ module veu_sequencer (
   assign f_extract_here = extract_valid && (extract_thread == f_thread);
   assign f_stop = f_need & f_pending & ~(f_extract_here ? extract_mask : 8'h00);
   assign f_kill = f_valid && f_spent;
-  assign f_refuse = f_valid && !f_spent && (|f_stop);
   assign f_accept = f_valid && !f_spent && !(|f_stop);
 
   // REGISTER-FILE READ
@@ -316,6 +330,7 @@ module veu_sequencer (
   logic        x_line;
   logic [8:0]  x_target;
   logic [8:0]  x_pc_next;
+  logic [8:0]  x_guess_pc;
   logic [10:0] x_field_a;
   logic [10:0] x_field_b;
   logic [7:0]  x_destination_mask;
@@ -343,8 +358,9 @@ module veu_sequencer (
       x_end <= verb[90];
       x_chain <= verb[91] && (|f_destination_mask);
       x_line <= verb[92];
-      x_target <= verb[101:93];
-      x_pc_next <= f_pc + 9'd1;
+      x_target <= f_target;
+      x_pc_next <= f_pc_next;
+      x_guess_pc <= f_guess_target ? f_target : f_pc_next;
       x_field_a <= {f_field_a[0], f_field_a[5:1], f_field_a[8:6], f_field_a[10:9]};
       x_field_b <= {f_field_b[0], f_field_b[5:1], f_field_b[8:6], f_field_b[10:9]};
       x_destination_mask <= f_destination_mask;
@@ -401,6 +417,84 @@ module veu_sequencer (
   assign allocate_line = x_line;
   assign allocate_chain = x_chain;
 
+  // NEED CACHE
+  // The registers touched by recently fetched verbs, direct mapped by the
+  // low PC bits with the high PC bits as the tag. It is read in X at the
+  // guessed next PC. A wrong guess is seen one cycle later, off the ALU
+  // path, and then the thread's mask counts as not known.
+  localparam int NEED_INDEX = 5;
+  localparam int NEED_ENTRIES = 1 << NEED_INDEX;
+
+  logic [NEED_ENTRIES-1:0] need_valid;
+  logic [8:NEED_INDEX]     need_tag [NEED_ENTRIES];
+  logic [7:0]              need_mask [NEED_ENTRIES];
+  logic                    guess_hit;
+  logic [7:0]              guess_need;
+  logic [31:0]             issued_onehot;
+  logic [8:0]              issued_pc;
+  logic [8:0]              guessed_pc;
+  logic                    guess_wrong;
+
+  // A program-store write clears the entry of its address, as the verb
+  // there changes.
+  for (genvar entry = 0; entry < NEED_ENTRIES; entry++) begin : g_need
+    logic fill_here;
+    logic clear_here;
+    logic entry_enable;
+    logic entry_clk;
+    logic valid_q;
+    logic [8:NEED_INDEX] tag_q;
+    logic [7:0] mask_q;
+
+    assign fill_here = f_valid && (f_pc[NEED_INDEX-1:0] == NEED_INDEX'(entry));
+    assign clear_here = ps_slot && (ps_request_address[NEED_INDEX-1:0] == NEED_INDEX'(entry));
+    assign entry_enable = fill_here || clear_here || core_reset;
+
+    veu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (core_reset) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= !clear_here;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      tag_q <= f_pc[8:NEED_INDEX];
+      mask_q <= f_need;
+    end
+
+    assign need_valid[entry] = valid_q;
+    assign need_tag[entry] = tag_q;
+    assign need_mask[entry] = mask_q;
+  end
+
+  assign guess_hit = need_valid[x_guess_pc[NEED_INDEX-1:0]] && (need_tag[x_guess_pc[NEED_INDEX-1:0]] == x_guess_pc[8:NEED_INDEX]);
+  assign guess_need = need_mask[x_guess_pc[NEED_INDEX-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      issued_onehot <= '0;
+    end else begin
+      issued_onehot <= x_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_valid) begin
+      issued_pc <= next_pc;
+      guessed_pc <= x_guess_pc;
+    end
+  end
+
+  assign guess_wrong = (issued_pc != guessed_pc);
+
   // HOP LIMITER
   veu_hop_limiter u_hop_limiter (
     .clk           (clk),
@@ -434,10 +528,19 @@ module veu_sequencer (
     logic [2:0] state_next;
     logic [6:0] outstanding_next;
     logic [7:0] pending_next;
-    logic [7:0] blocked_next;
     logic       parked_next;
     logic [7:0] arriving_mask;
     logic       eligible_base;
+    logic [7:0] need_held;
+    logic       known_held;
+    logic [7:0] need_now;
+    logic       known_now;
+    logic       ready_state;
+    logic       free_held;
+    logic       free_guess;
+    logic [7:0] need_wake;
+    logic       unknown_wait;
+    logic       round_robin_next;
     logic       woken_next;
     logic       idle_next;
     logic       context_enable;
@@ -445,7 +548,8 @@ module veu_sequencer (
     logic       scoreboard_enable;
     logic       scoreboard_clk;
     logic [7:0] pending_q;
-    logic [7:0] blocked_q;
+    logic [7:0] next_need_q;
+    logic       next_known_q;
     logic [8:0] pc_q;
     logic [15:0] cookie_q;
     logic       end_field_a_enable_q;
@@ -499,16 +603,6 @@ module veu_sequencer (
     end
 
     always_comb begin
-      blocked_next = blocked_q;
-      if (fetch_here && f_valid) begin
-        blocked_next = f_refuse ? f_stop : 8'h00;
-      end
-      if (launch_here) begin
-        blocked_next = 8'h00;
-      end
-    end
-
-    always_comb begin
       parked_next = parked_now;
       if (lookup_here && lookup_chain) begin
         parked_next = 1'b0;
@@ -521,21 +615,65 @@ module veu_sequencer (
       end
     end
 
+    // NEXT VERB NEED
+    // The registers that the thread's next verb touches: from the verb
+    // itself when it is refused at F, and from the need cache when the
+    // previous verb issues. After a miss, a wrong guess, a launch or a
+    // program-store write the mask is not known.
+    assign need_held = fetch_here ? f_need : next_need_q;
+    assign known_held = fetch_here || (next_known_q && !(issued_onehot[thread] && guess_wrong));
+    assign need_now = issue_here ? guess_need : need_held;
+    assign known_now = issue_here ? guess_hit : known_held;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        next_known_q <= 1'b0;
+      end else if (launch_here || ps_slot) begin
+        next_known_q <= 1'b0;
+      end else begin
+        next_known_q <= known_now;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fetch_here || issue_here) begin
+        next_need_q <= need_now;
+      end
+    end
+
+
     // ELIGIBILITY
-    // Computed one cycle ahead, so the picker starts from a flop. The
-    // response in lookup now is in extract next cycle, which counts as
-    // written for this test.
+    // Computed one cycle ahead, so the picker starts from a flop. A thread
+    // whose next verb touches a pending register is not picked, so it loses
+    // no slot at F. The response in lookup now is in extract next cycle,
+    // which counts as written for this test. A next verb that is not known
+    // is taken as free, and F refuses it if it is not. The cache read of a
+    // thread in X feeds only this test, not the wake below, to keep it off
+    // the wake path.
     assign arriving_mask = lookup_here ? lookup_mask : 8'h00;
-    assign eligible_base = (state_next == STATE_RUN) && !parked_next && !(|(blocked_next & pending_next & ~arriving_mask)) && !(fetch_here && f_accept);
+    assign ready_state = (state_next == STATE_RUN) && !parked_next && !(fetch_here && f_accept);
+    assign free_held = !(known_held && (|(need_held & pending_next & ~arriving_mask)));
+    assign free_guess = !(guess_hit && (|(guess_need & pending_next & ~arriving_mask)));
+    assign eligible_base = ready_state && (issue_here ? free_guess : free_held);
 
     // WAKE
-    // Any response that writes a field of an eligible thread wakes it, since
-    // its next verb may need the field although the thread has not been
-    // picked since its previous verb issued. A thread picked now meets the
-    // field in extract at F and needs no wake.
-    assign wake_thread[thread] = lookup_here && (|lookup_mask) && eligible_base && !woken[thread] && !grant[thread];
+    // A thread is woken by a response with a field that its next verb
+    // touches (any field when that is not known) and after which the verb
+    // is free, or by the response of its chain verb. Every other thread
+    // stays in round robin, because nothing it sends waits for the
+    // response. A thread picked now meets the field in extract at F, and
+    // one in X sends its request after the response arrived, so neither is
+    // woken.
+    assign need_wake = known_held ? need_held : 8'hff;
+    assign wake_thread[thread] = lookup_here && ready_state && free_held && !woken[thread] && !grant[thread] && !issue_here && (lookup_chain || (|(need_wake & lookup_mask)));
     assign woken_next = (woken[thread] && !grant[thread]) || wake_thread[thread];
     assign idle_next = eligible_base && !grant[thread] && !woken_next && (outstanding_next == 7'd0);
+
+    // A thread whose next verb is not known and that has reads outstanding
+    // is picked only when round robin has nobody, because F would likely
+    // refuse the verb and lose the slot. Its next field response wakes it.
+    assign unknown_wait = !known_now && (outstanding_next != 7'd0);
+    assign round_robin_next = eligible_base && !grant[thread] && !woken_next && !unknown_wait;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -543,8 +681,8 @@ module veu_sequencer (
         outstanding[thread] <= '0;
         parked[thread] <= 1'b0;
         killed[thread] <= 1'b0;
-        eligible[thread] <= 1'b0;
         round_robin_search[thread] <= 1'b0;
+        unknown_search[thread] <= 1'b0;
         idle[thread] <= 1'b0;
         woken[thread] <= 1'b0;
         thread_done[thread] <= 1'b0;
@@ -552,9 +690,9 @@ module veu_sequencer (
         state[thread] <= state_next;
         outstanding[thread] <= launch_here ? 7'd0 : outstanding_next;
         parked[thread] <= parked_next;
-        eligible[thread] <= eligible_base && !grant[thread];
         woken[thread] <= woken_next;
-        round_robin_search[thread] <= idle_turn_next ? idle_next : (eligible_base && !grant[thread] && !woken_next);
+        round_robin_search[thread] <= idle_turn_next ? idle_next : round_robin_next;
+        unknown_search[thread] <= eligible_base && !grant[thread] && !woken_next && unknown_wait;
         idle[thread] <= idle_next;
         thread_done[thread] <= (state_next == STATE_DRAIN) && (outstanding_next == 7'd0);
         if (launch_here) begin
@@ -578,10 +716,8 @@ module veu_sequencer (
     always_ff @(posedge scoreboard_clk) begin
       if (core_reset) begin
         pending_q <= 8'h00;
-        blocked_q <= 8'h00;
       end else begin
         pending_q <= pending_next;
-        blocked_q <= blocked_next;
       end
     end
 

@@ -6,21 +6,26 @@ module veu_wake_queue (
   input  logic [4:0]  push_thread,
   input  logic        pop,
   output logic [31:0] head,            // one-hot, zero when empty
-  output logic [5:0]  count
+  output logic        head_valid,
+  output logic        head_fresh,      // head was pushed in the previous cycle
+  output logic        late             // three or more waiting
 );
 
   logic [4:0] entry [32];
+  logic [5:0] count;
   logic [4:0] read_pointer;
   logic [4:0] write_pointer;
   logic [5:0] remaining;
+  logic [5:0] count_next;
   logic [4:0] head_thread_next;
   logic       head_valid_next;
   logic       popped;
 
   // A thread is in the queue at most once, because the sequencer keeps a
   // woken flag for each thread and pushes only threads without one.
-  assign popped = pop && (count != 6'd0);
+  assign popped = pop && head_valid;
   assign remaining = count - 6'(popped);
+  assign count_next = remaining + 6'(push);
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -37,7 +42,7 @@ module veu_wake_queue (
     end else begin
       read_pointer <= read_pointer + 5'(popped);
       write_pointer <= write_pointer + 5'(push);
-      count <= remaining + 6'(push);
+      count <= count_next;
     end
   end
 
@@ -54,11 +59,19 @@ module veu_wake_queue (
     end
   end
 
+  // At most one push a cycle, so with three or more waiting the head was
+  // pushed at least three cycles ago.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       head <= '0;
+      head_valid <= 1'b0;
+      head_fresh <= 1'b0;
+      late <= 1'b0;
     end else begin
       head <= head_valid_next ? (32'd1 << head_thread_next) : 32'd0;
+      head_valid <= head_valid_next;
+      head_fresh <= push && (remaining == 6'd0);
+      late <= (count_next >= 6'd3);
     end
   end
 
