@@ -6,7 +6,7 @@ requirements and the plan. Each row below is a fault they showed with a
 concrete case, what we changed, and the bench run or flow run that covers
 it. Bench runs are named by their plusargs. Rows R1 to R11 come from the
 first review, rows C1 to C3 from a second reading of the plan and the
-requirements.
+requirements, and row A1 from the bench.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ requirements.
      - serious
      - Both ready inputs drive their head register's load and the queue
        pop directly. The picker stops on registered occupancy.
-     - ``test=backpressure``
+     - ``test=stalls``
    * - R2
      - A round-robin picker grants a woken thread behind up to 31 others,
        so its dependent request leaves about 34 cycles after the response.
      - serious
      - The wake grant goes ahead of round robin and does not move the
        pointer.
-     - ``test=chain`` (six-cycle assertion with all threads busy)
+     - ``test=chains`` (six-cycle assertion with all threads busy)
    * - R3
      - One write lane and one extract lane halve the rate for two-field
        verbs and starve host writes.
@@ -39,7 +39,7 @@ requirements.
      - Register-file banks by register bit 2, field A to ``r0`` to ``r3``
        and field B to ``r4`` to ``r7``, two extract lanes written in the
        same cycle. Host writes are queued and take a slot.
-     - ``test=twofield``, ``test=midtraffic``
+     - ``test=two_field``, ``test=host_mix``
    * - R4
      - When a pending bit clears was undefined. Cleared at the wake, a
        verb reads the old value. Cleared at the write, a thread waiting
@@ -47,7 +47,7 @@ requirements.
      - serious
      - The bit clears when the field enters the writeback register.
        Waits are on the level of the bit, and the wake is only a priority.
-     - ``test=chain``
+     - ``test=chains``
    * - R5
      - A core reset with reads outstanding lets stale responses reach
        reallocated tags, and the engine's credit count doubles.
@@ -55,7 +55,7 @@ requirements.
      - ``rst_n`` also resets the transport engine's end of both ports
        (integration notes). Responses for tags not outstanding, or at or
        above ``NUM_TAGS``, are dropped and counted.
-     - ``test=core_reset``, ``test=stray``
+     - ``test=reset_hq`` (40 reads outstanding), ``test=strays``
    * - R6
      - A one-domain reset of an asynchronous FIFO races the reset pointer
        against the other side's synchronizer, and a decoder caught
@@ -63,7 +63,7 @@ requirements.
      - serious
      - Clear handshake that freezes the far end before the pointers are
        cleared. Packets are framed on the host side and cross whole.
-     - ``test=core_reset``, ``test=host_reset``, ``test=both_reset``
+     - ``test=reset_cpl``, ``test=reset_hq``, ``test=random_resets``
    * - R7
      - Clock-gated state never sees the synchronous reset, so from an
        all-ones start nothing issues.
@@ -78,7 +78,7 @@ requirements.
      - The picker stops when free tags are fewer than the verbs in F and X
        plus one. The workload uses a 20-cycle round trip, and the
        specification states the rate condition.
-     - ``test=workload``, ``test=long_round_trip``
+     - ``test=workload``, ``test=long_rtt``
    * - R9
      - The program-store column needs 174 um with halos, against a core
        of 172 to 177 um.
@@ -107,7 +107,7 @@ requirements.
        all its beats, which a core reset leaves alone. A host reset makes
        the completion unit drop the rest of its completion and free its
        thread and tag.
-     - ``test=host_reset``, ``test=core_reset``
+     - ``test=reset_cpl``
    * - C2
      - A dependent verb without the chain flag is refused at F in the
        cycle its field is extracted, misses its wake grant while in F, and
@@ -117,13 +117,25 @@ requirements.
        clear, and X takes it from the writeback register. A refused thread
        is eligible again in the next P, and a woken thread keeps its
        priority until it issues.
-     - ``test=chain``
+     - ``test=chains``
    * - C3
      - A program-store write waits for a cycle in which the grant does not
        use its bank. With threads looping in one bank at full rate none
        comes, and the launches behind it wait too.
      - serious
-     - A waiting program-store write takes an issue slot. A slot that
-       displaces a woken thread is owed back before the next host slot,
-       which keeps the loop within six cycles.
-     - ``test=midtraffic``
+     - A waiting program-store write takes an issue slot in any cycle in
+       which no woken thread is due, so a woken thread is at most one cycle
+       late and the host operation gets its slot within about one round
+       trip.
+     - ``test=host_mix``
+   * - A1
+     - Found by the bench on the first RTL, where every response woke its
+       thread. With 32 threads holding one read each the wakes fill every
+       slot, launched threads and host writes starve, and a second
+       displaced wake makes a dependent request leave in seven cycles.
+     - serious
+     - Architecture change: a 32-entry cache of each verb's register mask
+       tells which thread's next verb needs a response, only that thread
+       is woken, and a woken thread is never displaced in its second
+       cycle. This change has not yet had a separate review round.
+     - ``test=chains``, ``test=workload``, ``test=host_mix``

@@ -76,6 +76,16 @@ def area_from_report(path, macro_areas):
     return float(total.group(1)) - macros, cells, macro_counts
 
 
+def scan_swap_area(report, platform):
+    text = Path(report).read_text()
+    flops = sum(int(row) for row in re.findall(r"^\s+(\d+)\s+\S+\s+DFFHQNx1_ASAP7_75t_L\s*$", text, re.M))
+    library = sorted(Path(platform, "lib/NLDM").glob("asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib"))
+    areas = liberty_areas(library)
+    if flops == 0 or "SDFHx1_ASAP7_75t_L" not in areas or "DFFHQNx1_ASAP7_75t_L" not in areas:
+        raise FloorplanError(f"{report}: no DFFHQNx1 rows, or no flop areas in {platform}")
+    return flops * (areas["SDFHx1_ASAP7_75t_L"] - areas["DFFHQNx1_ASAP7_75t_L"])
+
+
 def liberty_areas(paths):
     areas = {}
     for path in paths:
@@ -330,6 +340,9 @@ def main():
         if not args.liberty:
             raise FloorplanError("--netlist needs --liberty")
         cell_area, cell_count, macro_counts = area_from_netlist(args.netlist, args.liberty, masters)
+
+    # Scan flops replace the plain ones after the floorplan, so the core is sized for them.
+    cell_area += scan_swap_area(args.report, args.platform) if args.report else 0.0
 
     for kind, (master, count) in MACROS.items():
         if macro_counts[master] != count:
