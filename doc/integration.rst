@@ -50,6 +50,9 @@ Supplies
 The block's supply pins are its vertical M7 straps, VDD and VSS. The chip
 grid feeds the block through M7. The static IR drop of the block itself is
 part of the 3% limit and must be added to the drop of the levels above it.
+The block's own estimate is about 1.5%. Feed points along each M7 strap
+must be at most about 45 um apart, or the strap's own drop takes the total
+over the limit.
 
 Transport ports
 ---------------

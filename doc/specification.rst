@@ -66,7 +66,22 @@ rest of the completion that it was writing and frees its thread and tag.
 Units and pipeline
 ------------------
 
-The design parameter ``NUM_TAGS`` sets the outstanding-read limit.
+The design parameter ``NUM_TAGS`` sets the outstanding-read limit. It is
+64. The sustained rate needs ``NUM_TAGS`` of at least the transport round
+trip plus about eight cycles, since a tag is held from X until its fields
+are written.
+
+Planned size
+~~~~~~~~~~~~
+
+At ``NUM_TAGS`` = 64 the block synthesizes to 60,953 cells, of which
+55,665 are logic cells (buffers and ties aside), with 12,609 um2 of cell
+and macro area. Each tag costs about 160 logic cells, so the nearest
+setting to the plan's 50,000 cells would be 32 (about 50,400). At 32 the
+tags run out in the 32-thread chain runs and a woken thread can lose the
+tag that its own response frees, which breaks the six-cycle bound, so the
+parameter stays at 64 until the picker keeps that tag for it. The planned
+size is therefore 55,700 logic cells.
 
 Ingress
 ~~~~~~~
@@ -311,8 +326,11 @@ take 4,869 um2 (two 16.72 x 84.0 um program-store macros, four
 8.36 x 33.6 um register-file macros and four 8.36 x 28.0 um
 response-buffer macros). With the first estimate of 5,000 to 6,000 um2 of
 cells the core is about 118 um wide and 177 um high. The floorplan script
-derives the outline from the synthesized area, and the outline joins the
-limits once the RTL is frozen.
+derives the outline from the synthesized area, adding the area that the
+scan swap adds after the floorplan (0.073 um2 a flop), and the outline
+joins the limits once the RTL is frozen. For the planned size (8,643 um2 of
+cells with scan flops, 4,869 um2 of macros) it gives a die of 138.2 by
+207.4 um and a core of 133.9 by 203.0 um, at 49.7%.
 
 From west to east the bands follow the data:
 
@@ -366,6 +384,32 @@ Power takes at most 20% of the M6 and M7 tracks. Macros join the grid
 through M5 over their M4 pins. Static IR drop stays within 3% on VDD and
 VSS at the slow corner, with each 1R1W macro at 3 mW and each
 ``fakeram_256x128`` at 5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - track share
+   * - M5
+     - 0.12 um at 5.4 um
+     - 10.7%
+   * - M6
+     - 0.288 um at 5.4 um
+     - 15.4%
+   * - M7
+     - 0.544 um at 10.8 um, VDD and VSS alternating
+     - 13.3%
+
+M6 takes more than the width alone suggests because wide straps need
+72 nm of spacing, so each pair of straps blocks 13 to 14 of every 84
+tracks. A hand estimate of the static drop with the M7 straps held at the
+supply gives about 0.2% in the logic and 0.7% at the register-file and
+response-buffer macros (3 mW on 234 to 281 um2). OpenROAD's analysis of a
+placed trial gave 1.03% on VDD and 1.54% on VSS, worst at the response
+buffers. These rest on the macros' typical-only models and are estimates.
+The M7 straps themselves add about 1.8% if the chip feeds them only every
+50 um, so the chip must feed them at most about 45 um apart.
 
 Clock and test
 --------------

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainties, ideal clocks
+before the tree. Area is the placed design's cell and macro area. Commits
+are those of the RTL and flow that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk (ps)
+     - TNS clk (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 0274c85
+     - synthesis, ``NUM_TAGS`` 32, 52, 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,082 (64)
+   * - `r02 <r02_trial_placement.rst>`_
+     - 0274c85
+     - detailed placement
+     - -0.5
+     - -0.5
+     - not run
+     - not run
+     - not run
+     - 13,209
+   * - `r03 <r03_clock_tree_trial.rst>`_
+     - 0274c85
+     - clock tree (failed its targets)
+     - see record
+     - see record
+     - -37
+     - not run
+     - not run
+     - see record
+   * - `r04 <r04_wake_rules.rst>`_
+     - e7f4986
+     - bench, synthesis at ``NUM_TAGS`` 32, 36, 40, placement
+     - -109.5
+     - -15,584
+     - not run
+     - not run
+     - not run
+     - 14,112
