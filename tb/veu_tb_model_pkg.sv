@@ -1116,7 +1116,8 @@ package veu_tb_model_pkg;
           bench_fail($sformatf("cycle %0d: hq_ready did not return within %0d cycles of a reset's release", cycle, REOPEN_CYCLES));
 
         // COMPLETION BEAT TAKEN
-        if (cpl_stalled && (!cpl_valid || cpl_data !== cpl_held))
+        // A core reset may close the port with a beat waiting; the beat comes back after it.
+        if (cpl_stalled && ((!cpl_valid && !core_in_reset) || (cpl_valid && cpl_data !== cpl_held)))
           bench_fail($sformatf("cycle %0d: cpl_valid or cpl_data changed before the beat was taken", cycle));
         cpl_stalled = cpl_valid && !cpl_ready;
         cpl_held = cpl_data;

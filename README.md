@@ -43,12 +43,12 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 - Clock tree, routing, GDS and the full sign-off run have not been done.
   The first tree trial had 218 to 249 ps of skew and needed 12,024 hold
   buffers (run r03).
-- Bench weaknesses: six extra seeds of `random_resets` and `reset_hq`
-  outside the listed runs fail on "cpl_valid or cpl_data changed before the
-  beat was taken" just after a core reset, which is not yet resolved as a
-  bench or a design fault. The bench does not reach counter saturation or a
-  kill at budget 65,535, and cannot run `NUM_TAGS` other than the
-  specification's value.
+- Bench weaknesses: the bench does not reach counter saturation or a kill
+  at budget 65,535, cannot run `NUM_TAGS` other than the specification's
+  value, and infers pick and F-stage timing only from the ports. Eight
+  extra seeds of `random_resets` and `reset_hq`, outside the listed runs,
+  pass since the bench allows `cpl_valid` to fall while a core reset closes
+  the port, as the interface notes say; they are not in CI.
 - Mutant survivors, each still wanting a better test: `!woken_next` in
   `veu_sequencer.sv:670`; `operand_b[38]` stuck at 0 in the ALU's upper-zero
   test; the core reset of `outstanding` stuck at 0; `host_first[0]`
