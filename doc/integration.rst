@@ -8,8 +8,9 @@ the seven-layer stack (signal routing on M2 to M7).
 Views
 -----
 
-``make views`` builds the hand-off views from the final database into
-``build/views/``.
+The block will be handed over with the views below, built from the final
+database. The block is not routed yet, so none of them exists at this
+stage.
 
 .. list-table::
    :header-rows: 1
