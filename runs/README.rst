@@ -54,3 +54,12 @@ are those of the RTL and flow that the run used.
      - not run
      - not run
      - 14,112
+   * - `r05 <r05_placement.rst>`_
+     - b8b1abf
+     - global placement with checks, detailed placement
+     - -35.3
+     - -2,962
+     - not run
+     - not run
+     - not run
+     - 13,693

@@ -98,5 +98,5 @@ Every failing path runs from ``u_response.capture_tag`` to the wake queue,
 the wake condition and the queue insert, all in the lookup cycle. The fix
 is in the RTL: register the tag-table read into a wake candidate and
 insert into the queue one cycle later, with the candidate itself serving
-as the fresh head. It has not been made yet, so placed timing is 9% of the
-period short of the aim of about 5%.
+as the fresh head. It has not been made yet. This run placed an intermediate
+state of the rework; the committed RTL places at -35.3 ps (r05).

@@ -22,8 +22,8 @@ The block is not signed off. It is placed, not yet routed.
 | mutants caught | 26 of 30, 14 of 20 | passed, 5 survivors | `signoff run --only mutants` | e7f4986 |
 | cells (planned size) | about 50,000 | 55,665 logic, 60,953 in all | runs r01, r04 | b8b1abf |
 | utilization at floorplan | 50% | 49.7% | `make place-check` | b8b1abf |
-| setup slack at SS, placed, `clk` | about -60 ps before the tree | -109.5 ps (-0.5 ps before the picker rework) | runs r04, r02 | e7f4986, 0274c85 |
-| setup slack at SS, placed, `hq_clk` | met | +395.7 ps | run r04 | e7f4986 |
+| setup slack at SS, placed, `clk` | about -60 ps before the tree | -35.3 ps | run r05 | b8b1abf |
+| setup slack at SS, placed, `hq_clk` | met | met (minimum period 1,617 ps) | run r05 | b8b1abf |
 | clock skew at port registers | 30 ps | 218 to 249 ps (first trial) | run r03 | 0274c85 |
 | power on M6 and M7 tracks | 20% | 15.4% and 13.3% | floorplan trial | 0274c85 |
 | static IR drop | 3% | 1.03% VDD, 1.54% VSS (estimate, placed trial) | floorplan trial | 0274c85 |
@@ -34,9 +34,9 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
 ## What is open
 
-- Placed timing: the wake path from response capture to the wake queue
-  misses by 109.5 ps (run r04). The RTL fix is to register the tag-table
-  read and insert into the wake queue a cycle later.
+- Placed timing: 279 paths of the wake path from response capture to the
+  wake flags miss by up to 35.3 ps before the clock tree (run r05). The
+  RTL fix is to register the tag-table read and wake a cycle later.
 - `NUM_TAGS` stays at 64. At 32, nearest the plan's 50,000 cells, the
   picker can give a woken thread's freed tag to another thread and the
   six-cycle bound breaks (run r04).
