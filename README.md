@@ -10,7 +10,8 @@ flat ASAP7 hard macro on a seven-layer stack (signals on M2 to M7), about
 
 <img src="runs/r02_placement.png" width="210" alt="placed Shiba-VEU: program store west, register files mid, response buffers east">
 
-The block is not signed off. It is placed, not yet routed.
+Global placement of run r02 (commit 0274c85). The block is not signed
+off. It is placed, not yet routed.
 
 ## Targets and results
 
