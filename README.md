@@ -21,6 +21,7 @@ off. It is placed, not yet routed.
 | dependent request after its response | 6 cycles | 4 to 6 in every bench run | bench `test=chains` | e7f4986 |
 | bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only lock,design,bench` | e7f4986 |
 | mutants caught | 26 of 30, 14 of 20 | passed, 5 survivors | `signoff run --only mutants` | e7f4986 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | `signoff run --only coverage` | 91efb66 |
 | cells (planned size) | about 50,000 | 55,665 logic, 60,953 in all | runs r01, r04 | b8b1abf |
 | utilization at floorplan | 50% | 49.7% | `make place-check` | b8b1abf |
 | setup slack at SS, placed, `clk` | about -60 ps before the tree | -35.3 ps | run r05 | b8b1abf |
@@ -54,8 +55,8 @@ Figures that rest on the SRAM macros' typical-only Liberty are estimates.
   `veu_sequencer.sv:670`; `operand_b[38]` stuck at 0 in the ALU's upper-zero
   test; the core reset of `outstanding` stuck at 0; `host_first[0]`
   inverted in the host-slot arbiter; `woken[24]` stuck at 0.
-- Coverage, gate-level simulation, equivalence and crossings have not been
-  run yet.
+- Gate-level simulation, equivalence and crossings have not been run yet.
+  Coverage runs in CI with the mutants.
 
 Each open sign-off item is a row in `signoff/pending`.
 
@@ -85,7 +86,7 @@ bash .ci/run          # the CI test: make ci
 make lint             # Verilator lint of the RTL
 make model            # reference-model tests
 make bench            # signoff run --only lock,design,bench
-make mutants          # the same with mutants
+make mutants          # the same with coverage and mutants
 make place-check      # flow through global placement, its checks, signoff --early, floorplan check
 make place            # flow through detailed placement
 make triage           # worst paths of a stage grouped by register groups
