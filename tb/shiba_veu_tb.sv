@@ -342,6 +342,53 @@ module shiba_veu_tb;
     wait_quiet(20000, name);
   endtask
 
+  // Sixteen threads chase at an 11-cycle round trip, so a response and a
+  // wake come in every cycle and only idle turns and host slots break in.
+  // Each thread of the other half is launched on one end verb in turn, then
+  // one retires behind a stream of program-store writes.
+  task automatic full_ring_phase(int ring_first, int store_writes);
+    int outside [$];
+    int cookie;
+    longint ready_at;
+    verb_t v;
+    round_trip = 11;
+    for (int t = 0; t < THREADS; t++)
+      if (t >= ring_first && t < ring_first + 16)
+        model.start_thread(t, PROGRAM_CHASE, 90);
+      else
+        outside.push_back(t);
+    wait_host_idle();
+    wait_cycles(100);
+
+    foreach (outside[i]) begin
+      model.send_launch(outside[i], PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
+      wait_started(outside[i], 1000);
+    end
+
+    for (int i = 0; i < store_writes; i++) begin
+      v = field_verb(0, 'h7000 + 'h40 * i, 1, i, 8);
+      v.end_flag = 1;
+      model.send_store(i, encode_verb(v), 0);
+      if (i == 0) begin
+        model.send_launch(outside[0], PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
+        cookie = model.th_cookie[outside[0]];
+      end
+    end
+
+    // The completion read takes turns with the program-store writes, so it
+    // waits for at most two other host slots.
+    wait_ready(cookie, 2000);
+    ready_at = model.cycle;
+    while (model.expected.exists(cookie)) begin
+      @(posedge clk);
+      if (model.cycle > ready_at + 3 * model.host_slot_bound + COMPLETION_CROSSING)
+        bench_fail($sformatf("cycle %0d: full ring: no completion for thread %0d %0d cycles after its last response, behind program-store writes",
+                             model.cycle, outside[0], model.cycle - ready_at));
+    end
+    $display("full ring: completion of thread %0d %0d cycles after its last response", outside[0], model.cycle - ready_at);
+    wait_quiet(20000, $sformatf("full ring from thread %0d", ring_first));
+  endtask
+
   task automatic test_chains();
     model.load_library();
     wait_host_idle();
@@ -356,6 +403,8 @@ module shiba_veu_tb;
     chain_phase(24, PROGRAM_BUSY, PROGRAM_BUSY, PROGRAM_BUSY, 32, 24, "busy rtt 24");
     chain_phase(12, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, 4, 60, "four threads rtt 12");
     chain_phase(3, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_LOOP_EXIT, 5, 80, "five threads rtt 3");
+    full_ring_phase(0, 30);
+    full_ring_phase(16, 30);
     if (model.dependent_checks < 2000)
       bench_fail($sformatf("chains: only %0d dependent requests were timed", model.dependent_checks));
     if (model.dependent_chain_checks < 200)
@@ -460,6 +509,30 @@ module shiba_veu_tb;
              model.store_wait_worst);
   endtask
 
+  // treq_ready is held low while a program-store write leaves every
+  // next-verb mask unknown, so each field response that arrives meanwhile may
+  // wake its thread. Eight threads at a time keep about four reads each in
+  // flight, so most threads see several responses in one hold.
+  task automatic held_ready_phase(int holds);
+    round_trip = 30;
+    jitter = 8;
+    for (int group = 0; group < THREADS / 8; group++) begin
+      for (int t = 8 * group; t < 8 * group + 8; t++)
+        model.start_thread(t, PROGRAM_INDEPENDENT, 60);
+      wait_host_idle();
+      wait_cycles(40);
+      for (int i = 0; i < holds; i++) begin
+        ready_hold_low = 1;
+        model.send_store(i, encode_verb(looper_verb(i)), 0);
+        wait_cycles(45);
+        ready_hold_low = 0;
+        wait_cycles(25);
+      end
+      wait_quiet(8000, $sformatf("held ready threads %0d to %0d", 8 * group, 8 * group + 7));
+    end
+    jitter = 0;
+  endtask
+
   // Ready dropped for single cycles and in bursts on both sending ports.
   task automatic test_stalls();
     model.load_library();
@@ -490,6 +563,12 @@ module shiba_veu_tb;
     model.cpl_drop_percent = 60;
     run_traffic(800);
     wait_quiet(20000, "stalls");
+
+    transport_defaults();
+    model.cpl_drop_percent = 0;
+    model.cpl_burst_permille = 0;
+    model.host_gap_percent = 0;
+    held_ready_phase(4);
   endtask
 
   // A round trip longer than NUM_TAGS cycles.
@@ -568,6 +647,27 @@ module shiba_veu_tb;
     // relaunch as soon as the completion header is seen
     for (int i = 0; i < 4; i++)
       relaunch_on_completion(i, i % 2 == 0 ? PC_END_LINE : PC_END_PAIR);
+
+    compare_cases();
+  endtask
+
+  // Register B with one bit of its upper half set, below and at the
+  // immediate, then with the upper half clear around the immediate.
+  task automatic compare_cases();
+    verb_t verbs [$];
+    logic [31:0] immediate;
+    immediate = 32'($urandom_range(32'hFFFF_FFF0, 32'h10));
+    build_compare(PC_COMPARE, immediate, verbs);
+    model.load_verbs(PC_COMPARE, verbs);
+    wait_host_idle();
+    for (int below = 0; below < 2; below++) begin
+      for (int t = 0; t < THREADS; t++)
+        model.send_launch(t, PC_COMPARE, 8, (64'd1 << (32 + t)) | 64'(immediate - 32'(below)), PROGRAM_COMPARE);
+      wait_quiet(4000, $sformatf("compare upper bits, low half %0d below the immediate", below));
+    end
+    for (int t = 0; t < 6; t++)
+      model.send_launch(t, PC_COMPARE, 8, 64'(immediate + 32'(t) - 32'd3), PROGRAM_COMPARE);
+    wait_quiet(4000, "compare around the immediate");
   endtask
 
   task automatic relaunch_on_completion(int t, int pc);

@@ -263,6 +263,7 @@ package veu_tb_pkg;
   localparam int RESET_CLOSE_CYCLES = 5;   // synchronizer, reset register and port flop
   localparam int REOPEN_CYCLES = 30;       // 24 cycles of handshake plus synchronizer and port flops
   localparam int DEPENDENT_LIMIT = 6;
+  localparam int COMPLETION_CROSSING = 40; // last response to the completion header with no slot to wait for, about 20 cycles
 
   // THREAD STATES
   localparam int FREE = 0;
@@ -287,6 +288,7 @@ package veu_tb_pkg;
   localparam int PC_LOOP_EXIT = 368;
   localparam int PC_BACKGROUND = 384;
   localparam int PC_KEEP = 392;
+  localparam int PC_COMPARE = 400;
   localparam int PC_SCRATCH = 500;
 
   // PROGRAM IDENTIFIERS
@@ -303,6 +305,7 @@ package veu_tb_pkg;
   localparam int PROGRAM_BACKGROUND = 10;
   localparam int PROGRAM_LOOPER = 11;
   localparam int PROGRAM_KEEP = 12;
+  localparam int PROGRAM_COMPARE = 13;
 
   // RECORD TYPES
   typedef struct {
@@ -584,6 +587,25 @@ package veu_tb_pkg;
     verbs.push_back(v);
   endfunction
 
+  // Every compare kind against one immediate, with r0 as register B, so the
+  // path through the end verbs shows each outcome in the request addresses.
+  function automatic void build_compare(int base, logic [31:0] immediate, ref verb_t verbs [$]);
+    verb_t v;
+    verbs.delete();
+    for (int i = 0; i < 8; i++) begin
+      v = blank_verb();
+      v.offset = 32'('h100 + 'h40 * i);
+      case (i)
+        0: add_compare(v, 0, COMPARE_EQUAL, immediate, base + 7);
+        1: add_compare(v, 0, COMPARE_LESS, immediate + 1, base + 7);
+        2: add_compare(v, 0, COMPARE_NOT_EQUAL, immediate, base + 4);
+        4: add_compare(v, 0, COMPARE_GREATER_EQUAL, immediate + 1, base + 6);
+        default: v.end_flag = 1;
+      endcase
+      verbs.push_back(v);
+    end
+  endfunction
+
   function automatic verb_t looper_verb(int i);
     verb_t v;
     v = field_verb(4, 'h40 * i, i % 4, (7 * i) % 32, 1 + (i % 8));
@@ -609,6 +631,7 @@ package veu_tb_pkg;
       PROGRAM_LOOP_EXIT:   return PC_LOOP_EXIT;
       PROGRAM_BACKGROUND:  return PC_BACKGROUND;
       PROGRAM_KEEP:        return PC_KEEP;
+      PROGRAM_COMPARE:     return PC_COMPARE;
       default:             return 0;
     endcase
   endfunction
