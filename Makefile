@@ -17,18 +17,36 @@ SOURCES = $(or $(VERILOG_FILES),$(filter-out rtl/macros/%,$(or $(DESIGN_FILES),$
 FLOORPLAN_INPUTS = flow/config.mk $(FLOW_WORK)/floorplan/floorplan.mk flow/scripts/scan_swap.tcl \
 	flow/scripts/macro_placement.tcl flow/scripts/pdn.tcl
 
-.PHONY: platform synth floorplan place cts route final gds place-check triage bench model lint mutants ci
+.PHONY: all platform synth floorplan place cts route final gds place-check triage bench model lint mutants ci FORCE
+
+all: gds
+
+# STAGE INPUTS
+# A stage reruns when the content of its committed inputs changes, not their dates, so a
+# fresh checkout over a kept build folder redoes only what changed. Each stamp holds the
+# checksums of its inputs and is rewritten only when they differ.
+STAMPS = $(FLOW_WORK)/stamps
+STAGE_platform = flow/stack/derive_platform.py
+STAGE_synth = $(SOURCES) design.json constraints/func.sdc flow/config.mk
+STAGE_floorplan = flow/floorplan.py flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl flow/scripts/pdn.tcl
+STAGE_place = flow/scripts/pin_placement.tcl flow/scripts/scan_stitch.tcl
+STAGE_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/set_rc.tcl
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(STAGE_$*) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # PLATFORM
 platform: $(PLATFORM_OUT)/stack.txt
 
-$(PLATFORM_OUT)/stack.txt: flow/stack/derive_platform.py
+$(PLATFORM_OUT)/stack.txt: $(STAMPS)/platform.sha
 	python3 flow/stack/derive_platform.py --out $(PLATFORM_OUT)
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.v: $(SOURCES) design.json constraints/func.sdc flow/config.mk $(PLATFORM_OUT)/stack.txt
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha $(PLATFORM_OUT)/stack.txt
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
@@ -37,16 +55,16 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(FLOW_WORK)/floorplan/floorplan.mk: $(RESULTS)/1_synth.odb flow/floorplan.py
+$(FLOW_WORK)/floorplan/floorplan.mk: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	python3 flow/floorplan.py --report $(REPORTS)/synth_stat.txt --platform $(PLATFORM_OUT) --out $(FLOW_WORK)/floorplan
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+$(RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan/floorplan.mk
 	$(ORFS) do-floorplan
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scripts/pin_placement.tcl flow/scripts/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
@@ -55,13 +73,16 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # CLOCK TREE, ROUTING AND FINISH
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.odb
 
@@ -113,6 +134,64 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+
+# BLOCK REPORTS
+# Own checks of the targets that sign-off does not measure, on the final database unless
+# REPORT_STAGE names another stage.
+REPORT_STAGE ?= 6_final
+SCANCHECK = build/scancheck
+
+.PHONY: block-report clock-report track-share scan-shift reset-x-check own-checks
+
+block-report: $(RESULTS)/$(REPORT_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=flow/scripts/block_report.tcl RUN_LOG_NAME_STEM=block_report_$(REPORT_STAGE) \
+		REPORT_STAGE=$(REPORT_STAGE) SLVT_LIMIT=28
+
+clock-report: $(RESULTS)/$(REPORT_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE)_slow \
+		REPORT_STAGE=$(REPORT_STAGE) CORNERS=slow PORT_SKEW_LIMIT=30
+	$(ORFS) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE)_fast \
+		REPORT_STAGE=$(REPORT_STAGE) CORNERS=fast PORT_SKEW_LIMIT=30
+
+track-share: $(RESULTS)/$(REPORT_STAGE).odb
+	openroad -no_splash -exit -python tools/track_share.py $< | tee $(REPORTS)/track_share.txt
+
+scan-shift: $(RESULTS)/$(REPORT_STAGE).odb
+	mkdir -p $(SCANCHECK)
+	SCAN_DATABASE=$< SCAN_NETLIST=$(SCANCHECK)/$(REPORT_STAGE).v openroad -no_splash -exit tools/scan_shift_netlist.tcl
+	python3 tools/scan_shift.py $(SCANCHECK)/$(REPORT_STAGE).v $(RESULTS)/scan_chains.json --work $(SCANCHECK)
+
+reset-x-check:
+	mkdir -p $(SCANCHECK)
+	iverilog -g2012 -s reset_x_check -o $(SCANCHECK)/reset_x_check.vvp $(SOURCES) rtl/macros/*.sv tb/ICGx1_ASAP7_75t_L.sv tb/reset_x_check.sv
+	vvp -n $(SCANCHECK)/reset_x_check.vvp
+
+# Every check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS = scan-shift reset-x-check block-report clock-report track-share
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# HAND-OFF VIEWS
+# One OpenROAD session for each corner, slow first: the corner-independent session reads
+# its parasitics.
+.PHONY: views
+
+views: $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+	$(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views
+	cp $(RESULTS)/6_final.gds $(FLOW_WORK)/views/shiba_veu.gds
+	openroad -no_splash -exit -python tools/track_share.py $(RESULTS)/6_final.odb > $(FLOW_WORK)/views/track_share.txt
+
+# SIGN-OFF
+# Builds through GDS, then runs sign-off in full and the own checks. Both always run.
+.PHONY: signoff
+
+signoff: $(RESULTS)/6_final.gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CI
 # Each step fails on its own; signoff exits 0 when every miss is listed in signoff/pending.

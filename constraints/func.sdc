@@ -15,10 +15,14 @@ if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk hq_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_n hq_rst_n scan_en scan_in[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {treq_ready trsp_valid trsp_tag[*] trsp_data[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {hq_valid hq_data[*] cpl_ready}]
+# The hand-off timing models are written with VIEW_PORTS_UNDRIVEN=1, because the model
+# writer counts each port's driving cell into that port's arcs and the top adds its own.
+if {![info exists ::env(VIEW_PORTS_UNDRIVEN)] || !$::env(VIEW_PORTS_UNDRIVEN)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk hq_clk}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_n hq_rst_n scan_en scan_in[*]}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {treq_ready trsp_valid trsp_tag[*] trsp_data[*]}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {hq_valid hq_data[*] cpl_ready}]
+}
 set_load 4 [all_outputs]
 
 # DERATES
@@ -36,8 +40,15 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
+# Each lookup of the mean arrival times the whole block once, so it is kept per clock.
+# Port delays do not move clock arrivals, so the first answer stays right.
+set ::port_mean_arrival [dict create]
+
 proc set_port_budget {clock inputs input_max outputs output_max} {
-    set outside [at_mean_arrival $clock]
+    if {![dict exists $::port_mean_arrival $clock]} {
+        dict set ::port_mean_arrival $clock [at_mean_arrival $clock]
+    }
+    set outside [dict get $::port_mean_arrival $clock]
     if {[llength $inputs]} {
         set_input_delay {*}$outside -max $input_max [get_ports $inputs]
         set_input_delay {*}$outside -min 0 [get_ports $inputs]

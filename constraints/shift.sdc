@@ -34,8 +34,15 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 # The tester drives and samples every pin 3 ns from the clock.
 source /opt/signoff/sdc.tcl
 
+# Each lookup of the mean arrival times the whole block once, so it is kept per clock.
+# Port delays do not move clock arrivals, so the first answer stays right.
+set ::port_mean_arrival [dict create]
+
 proc set_port_budget {clock inputs input_max outputs output_max} {
-    set outside [at_mean_arrival $clock]
+    if {![dict exists $::port_mean_arrival $clock]} {
+        dict set ::port_mean_arrival $clock [at_mean_arrival $clock]
+    }
+    set outside [dict get $::port_mean_arrival $clock]
     if {[llength $inputs]} {
         set_input_delay {*}$outside -max $input_max [get_ports $inputs]
         set_input_delay {*}$outside -min 0 [get_ports $inputs]

@@ -8,9 +8,10 @@ the seven-layer stack (signal routing on M2 to M7).
 Views
 -----
 
-The block will be handed over with the views below, built from the final
-database. The block is not routed yet, so none of them exists at this
-stage.
+The block is handed over with the views below. ``make views`` writes them
+from the final database into ``build/flow/views``. The block is not routed
+yet, so none of them exists at this stage. The scripts have only been tried
+on the placed database, with estimated wires and ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -24,17 +25,34 @@ stage.
    * - timing, slow and fast corners
      - ``shiba_veu_SS.lib``, ``shiba_veu_FF.lib``
    * - netlist
-     - ``shiba_veu.v``
-   * - parasitics
-     - ``shiba_veu.spef``
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``shiba_veu.v``, and ``shiba_veu.pg.v`` with supply pins and physical
+       cells
+   * - parasitics, slow and fast corners
+     - ``shiba_veu_SS.spef``, ``shiba_veu_FF.spef``
+   * - constraints, functional mode
+     - ``shiba_veu_func.sdc``
    * - track share of power, per layer
      - ``track_share.txt``
 
-Each timing view is written in an OpenROAD session that has only its own
-corner loaded, and from constraints without a driving cell on the clock
-ports, so that the fast view keeps the fast clock-to-output times.
+The timing models describe functional mode, with ``scan_en`` held low.
+Each model is written in an OpenROAD session that has only its own corner
+loaded, so that the fast model keeps the fast clock-to-output times.
+
+The models are written with no driving cell on any port, because
+``write_timing_model`` counts a port's driver into every arc of that port,
+and the top adds its own drivers. They carry no on-chip variation either,
+since ``write_timing_model`` leaves out the derates. The top must derate
+the block's arcs as it derates any cell.
+
+The parasitics are extracted by OpenROAD with the RC rules of the
+seven-layer stack. The kit has one set of extraction rules, so both files
+hold the same values. Each is the one that its corner's model was written
+from.
+
+The constraints file holds the signed-off functional mode as OpenSTA reads
+it, written out again. Its port budgets name as reference the clock pin of
+the register nearest the mean arrival of the block's own tree, so the file
+applies to ``shiba_veu.v`` with its parasitics, for flat timing of the top.
 
 Stack
 -----

@@ -31,3 +31,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hq_rst_n"]
+to = ["u_host_link.u_reset_ctrl.u_core_reset_sync.stage1", "u_host_link.u_reset_ctrl.u_host_reset_sync.stage1"]
+modes = ["func"]
+reason = "Both resets are asynchronous at the pin. Each reaches only the first stage of the two-flop synchronizer in its own clock, and every other flop takes the synchronized reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_link.u_reset_ctrl.core_request", "u_host_link.u_reset_ctrl.core_acknowledge", "u_host_link.u_reset_ctrl.host_request", "u_host_link.u_reset_ctrl.host_acknowledge"]
+reason = "Request and acknowledge levels of the FIFO clear handshake. Each is held by its sender until the other side has answered."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_link.u_ingress_fifo.write_gray", "u_host_link.u_ingress_fifo.read_gray", "u_host_link.u_completion_fifo.write_gray", "u_host_link.u_completion_fifo.read_gray", "u_host_link.u_ingress_fifo.write_binary[3]", "u_host_link.u_ingress_fifo.read_binary[3]", "u_host_link.u_completion_fifo.write_binary[3]", "u_host_link.u_completion_fifo.read_binary[3]"]
+reason = "Gray-coded FIFO pointers, of which one bit changes per step. Synthesis merges the top bit of each pointer with the equal top bit of its binary count, which then gives the flop its name."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_link.u_ingress_fifo.g_entry[*].value", "u_host_link.u_completion_fifo.g_entry[*].value"]
+reason = "FIFO entries are written in the write clock and read only once the synchronized write pointer shows them written. The read pointer selects the entry, and the writer does not write it again until the synchronized read pointer shows it read."
