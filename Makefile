@@ -17,7 +17,7 @@ SOURCES = $(or $(VERILOG_FILES),$(filter-out rtl/macros/%,$(or $(DESIGN_FILES),$
 FLOORPLAN_INPUTS = flow/config.mk $(FLOW_WORK)/floorplan/floorplan.mk flow/scripts/scan_swap.tcl \
 	flow/scripts/macro_placement.tcl flow/scripts/pdn.tcl
 
-.PHONY: all platform synth floorplan place cts route final gds place-check triage bench model lint mutants ci FORCE
+.PHONY: all platform synth floorplan place cts route final gds eco place-check triage bench model lint mutants ci FORCE
 
 all: gds
 
@@ -94,6 +94,24 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# ECO ON THE ROUTED DATABASE
+# Repairs the last slew misses of the routed block from its extracted wires and routes
+# the touched nets again, as the flow variant eco. Its detailed route stops with DRT-1231
+# so far, and sign-off reads the base variant until it routes clean.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/shiba_veu/eco
+STAGE_eco = flow/scripts/eco.tcl
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
 # CI CHECK THROUGH GLOBAL PLACEMENT
 # Fails on an unconstrained endpoint, a constraint that names nothing, an illegal macro or
 # an unconnected supply, then holds the placed design to sign-off's early checks and to the
@@ -139,24 +157,27 @@ mutants:
 # Own checks of the targets that sign-off does not measure, on the final database unless
 # REPORT_STAGE names another stage.
 REPORT_STAGE ?= 6_final
+REPORT_VARIANT ?= base
+REPORT_RESULTS = $(FLOW_WORK)/results/asap7/shiba_veu/$(REPORT_VARIANT)
+REPORT_ORFS = $(ORFS) FLOW_VARIANT=$(REPORT_VARIANT)
 SCANCHECK = build/scancheck
 
 .PHONY: block-report clock-report track-share scan-shift reset-x-check own-checks
 
-block-report: $(RESULTS)/$(REPORT_STAGE).odb
-	$(ORFS) run RUN_SCRIPT=flow/scripts/block_report.tcl RUN_LOG_NAME_STEM=block_report_$(REPORT_STAGE) \
+block-report: $(REPORT_RESULTS)/$(REPORT_STAGE).odb
+	$(REPORT_ORFS) run RUN_SCRIPT=flow/scripts/block_report.tcl RUN_LOG_NAME_STEM=block_report_$(REPORT_STAGE) \
 		REPORT_STAGE=$(REPORT_STAGE) SLVT_LIMIT=28
 
-clock-report: $(RESULTS)/$(REPORT_STAGE).odb
-	$(ORFS) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE)_slow \
+clock-report: $(REPORT_RESULTS)/$(REPORT_STAGE).odb
+	$(REPORT_ORFS) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE)_slow \
 		REPORT_STAGE=$(REPORT_STAGE) CORNERS=slow PORT_SKEW_LIMIT=30
-	$(ORFS) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE)_fast \
+	$(REPORT_ORFS) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(REPORT_STAGE)_fast \
 		REPORT_STAGE=$(REPORT_STAGE) CORNERS=fast PORT_SKEW_LIMIT=30
 
-track-share: $(RESULTS)/$(REPORT_STAGE).odb
+track-share: $(REPORT_RESULTS)/$(REPORT_STAGE).odb
 	openroad -no_splash -exit -python tools/track_share.py $< | tee $(REPORTS)/track_share.txt
 
-scan-shift: $(RESULTS)/$(REPORT_STAGE).odb
+scan-shift: $(REPORT_RESULTS)/$(REPORT_STAGE).odb
 	mkdir -p $(SCANCHECK)
 	SCAN_DATABASE=$< SCAN_NETLIST=$(SCANCHECK)/$(REPORT_STAGE).v openroad -no_splash -exit tools/scan_shift_netlist.tcl
 	python3 tools/scan_shift.py $(SCANCHECK)/$(REPORT_STAGE).v $(RESULTS)/scan_chains.json --work $(SCANCHECK)
@@ -185,12 +206,23 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(FLOW_WORK)/views/shiba_veu.gds
 	openroad -no_splash -exit -python tools/track_share.py $(RESULTS)/6_final.odb > $(FLOW_WORK)/views/track_share.txt
 
+# LAYOUT PICTURE
+# A small copy of the flow's final layout image (ImageMagick), for the README and run records.
+PICTURE ?= runs/layout.png
+
+.PHONY: picture
+
+picture: $(RESULTS)/6_final.gds
+	convert $(REPORTS)/final_all.webp.png -resize 320x -colors 96 $(PICTURE)
+
 # SIGN-OFF
 # Builds through GDS, then runs sign-off in full and the own checks. Both always run.
 .PHONY: signoff
 
+SIGNOFF_JOBS ?= 8
+
 signoff: $(RESULTS)/6_final.gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CI

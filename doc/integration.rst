@@ -9,9 +9,11 @@ Views
 -----
 
 The block is handed over with the views below. ``make views`` writes them
-from the final database into ``build/flow/views``. The block is not routed
-yet, so none of them exists at this stage. The scripts have only been tried
-on the placed database, with estimated wires and ideal clocks.
+from the final database into ``build/flow/views``. They were last written
+from the routed block of run r06, which is not signed off (two slew items
+are open), so they are preliminary. At SS the model gives ``treq_valid``
+466 to 699 ps from the clock pin over its load range, and 280 to 385 ps
+at FF.
 
 .. list-table::
    :header-rows: 1

@@ -415,12 +415,18 @@ Clock and test
 --------------
 
 * One tree for ``clk`` rooted at the north edge and one for ``hq_clk`` at
-  the west edge, with clock wires estimated on M5. Macro clock pins join
-  the register tree, because the tree builder would otherwise put them on
-  a separate macro tree that arrives early and costs hold buffers.
+  the west edge, built of BUFx12 with clock wires estimated on M5. Macro
+  clock pins join the register tree, because the tree builder would
+  otherwise put them on a separate macro tree that arrives early and costs
+  hold buffers.
 * Clock gates (``veu_clock_gate``, the kit's ICG cell) enable the thread
-  contexts, tag-table entries, FIFO entries and the scoreboard. Port
-  registers run free. Skew at the port registers stays within 30 ps.
+  contexts, tag-table entries, FIFO entries and the scoreboard. The tree
+  builder puts the gates on a level of their own ahead of the free-running
+  registers and balances the gated branches against the free ones. A
+  gate's clock pin is therefore 70 to 150 ps ahead of its registers, which
+  the enable paths must allow for.
+* Port registers run free. Their clock arrivals stay within 30 ps of their
+  mean at SS and FF.
 * Full scan with eight chains balanced by length. A chain never mixes
   clock domains and never ends on a synchronizer's first stage. Flops are
   swapped to scan flops after the floorplan and stitched by location after

@@ -2,9 +2,11 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainties, ideal clocks
-before the tree. Area is the placed design's cell and macro area. Commits
-are those of the RTL and flow that the run used.
+(SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainties, with ideal
+clocks before the tree and from sign-off's own extraction once routed.
+Area is the placed design's cell and macro area. Commits are those of the
+RTL and flow that the run used. ``signoff.csv`` holds the figures of the
+last ``make signoff`` (``signoff run --record``).
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +65,12 @@ are those of the RTL and flow that the run used.
      - not run
      - not run
      - 13,693
+   * - `r06 <r06_first_full_pass.rst>`_
+     - b9f750b
+     - clock tree, routing, GDS, ``make signoff``
+     - +10.1 (routed)
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 14,692

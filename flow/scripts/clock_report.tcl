@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
-if { [string match {[56]_*} $::env(REPORT_STAGE)] } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The final stage reads the wires that the final report extracted.
+if { [string match 6_* $::env(REPORT_STAGE)] } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
 }

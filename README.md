@@ -8,55 +8,78 @@ or compare value. It issues one verb per 800 MHz cycle. The block is one
 flat ASAP7 hard macro on a seven-layer stack (signals on M2 to M7), about
 56,000 logic cells and ten SRAM macros.
 
-<img src="runs/r02_placement.png" width="210" alt="placed Shiba-VEU: program store west, register files mid, response buffers east">
+<img src="runs/r06_layout.png" width="210" alt="routed Shiba-VEU: program store west, register files mid, response buffers east">
 
-Global placement of run r02 (commit 0274c85). The block is not signed
-off. It is placed, not yet routed.
+Routed layout of run r06 (commit b9f750b), from the flow's final report
+(`make picture PICTURE=runs/r06_layout.png`).
+The block is routed to GDS and has been through `make signoff` once.
+It is not signed off: sign-off is OPEN on two slew items, listed below.
 
 ## Targets and results
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| verbs per 1000 cycles, `+test=workload` | 1000 | 1000 | `signoff run --only lock,design,bench` | e7f4986 |
-| dependent request after its response | 6 cycles | 4 to 6 in every bench run | bench `test=chains` | e7f4986 |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only lock,design,bench` | e7f4986 |
-| mutants caught | 26 of 30, 14 of 20 | passed, 5 survivors | `signoff run --only mutants` | e7f4986 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | `signoff run --only coverage` | 91efb66 |
-| cells (planned size) | about 50,000 | 55,665 logic, 60,953 in all | runs r01, r04 | b8b1abf |
-| utilization at floorplan | 50% | 49.7% | `make place-check` | b8b1abf |
-| setup slack at SS, placed, `clk` | about -60 ps before the tree | -35.3 ps | run r05 | b8b1abf |
-| setup slack at SS, placed, `hq_clk` | met | met (minimum period 1,617 ps) | run r05 | b8b1abf |
-| clock skew at port registers | 30 ps | 218 to 249 ps (first trial) | run r03 | 0274c85 |
-| power on M6 and M7 tracks | 20% | 15.4% and 13.3% | floorplan trial | 0274c85 |
-| static IR drop | 3% | 1.03% VDD, 1.54% VSS (estimate, placed trial) | floorplan trial | 0274c85 |
-| SLVT share | 28% | 11.9% at synthesis | run r01 | 0274c85 |
-| routing, DRC, LVS, antenna, full sign-off | pass | not run | | |
+Figures of the routed block come from `make signoff` of run r06
+(`runs/signoff.csv` holds the sign-off figures of that run).
 
-Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+| target | limit | measured | source |
+|---|---|---|---|
+| verbs per 1000 cycles, `+test=workload` | 1000 | 1000 | sign-off bench, r06 |
+| dependent request after its response | 6 cycles | 4 to 6 in every bench run | bench `test=chains` |
+| bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim, r06 |
+| mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off mutants, r06 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | sign-off coverage, r06 |
+| cells (planned size) | about 50,000 | 55,655 logic at synthesis, 72,709 placed after routing | sign-off size, r06 |
+| utilization | 50% at the floorplan | 49.7% placed, 54.7% routed | `make place-check`, sign-off placement |
+| setup slack, SS, `func` | 0 | +10.1 ps (TT +104 ps, FF +150 ps); `shift` +6.0 ns | sign-off timing, r06 |
+| hold slack, SS and FF, `func` and `shift` | 0 | +12.4 ps SS, +2.0 ps FF | sign-off timing, r06 |
+| skew at port registers | 30 ps | 20 ps `clk`, 18 ps `hq_clk` (SS) | sign-off clocks, r06 |
+| clock-pin slew at TT | 60 ps | 71 ps on 11 of 11,025 clock pins (open) | sign-off clocks, r06 |
+| slew and capacitance | Liberty | capacitance met; slew 0.447 ns against 0.32 ns on 75 scan-enable pins at SS (open) | sign-off electrical, r06 |
+| power on M6 and M7 tracks | 20% | 15.5% and 13.4% | `make track-share`, r06 |
+| static IR drop | 3% | 1.54% (9.7 mV) (estimate) | sign-off ir, r06 |
+| SLVT share | 28% | 4.9% of standard cells | `make block-report`, r06 |
+| scan chains | 8, shift clean | 8 chains flushed, no mismatch | `make scan-shift`, r06 |
+| control outputs after reset, four-state | known | no X on any control output | `make reset-x-check` |
+| routing DRC, DRC deck, LVS | clean | router 0 markers; deck clean in the 59 windows it ran (29,096 markers in 16 rules that stock blocks break are not judged); LVS traced metal to cell pins (the kit has no LVS deck) | sign-off routing, drc, lvs, r06 |
+| equivalence and crossings | pass | pass (5,270 crossings) | sign-off equiv, rtl, crossings, r06 |
+
+Figures that rest on the SRAM macros' typical-only Liberty (paths through
+the macros, power, IR drop) are estimates.
 
 ## What is open
 
-- Placed timing: 279 paths of the wake path from response capture to the
-  wake flags miss by up to 35.3 ps before the clock tree (run r05). The
-  RTL fix is to register the tag-table read and wake a cycle later.
+- Electrical slew: `scan_en` reaches 58 to 75 scan-flop SE pins in the
+  host link's completion FIFO over wires that detailed routing made longer
+  than global routing estimated (0.447 ns at SS against 0.32 ns).
+- Clock-pin slew: five thread-context leaf nets reach far scan flops, and
+  11 clock pins see up to 71 ps at TT against 60 ps.
+- The ECO stage (`make eco`, `flow/scripts/eco.tcl`) buffers the scan
+  enable and splits those five leaves, with hold held (+0.28 ps in the
+  flow's own timing), but its detailed route stops with DRT-1231 (a scan
+  flop's SE pin without an access point). The flow itself should leave
+  slew margin at global routing and keep leaf clusters small, so that the
+  ECO has little to do.
+- The kit's HB hold cells are barred by the platform. Freeing them for
+  repair after the tree cut hold buffers from 9,399 to 4,121 in a trial
+  (run r06); the change is not in the flow yet.
 - `NUM_TAGS` stays at 64. At 32, nearest the plan's 50,000 cells, the
   picker can give a woken thread's freed tag to another thread and the
   six-cycle bound breaks (run r04).
-- Clock tree, routing, GDS and the full sign-off run have not been done.
-  The first tree trial had 218 to 249 ps of skew and needed 12,024 hold
-  buffers (run r03).
+- One mutant survives: the core reset of a thread's outstanding-read count
+  stuck at 0. The count is read only in the running and draining states,
+  and the launch that leaves the free state clears it on the same edge, so
+  no port can show the change. Sign-off's proof ran out of time on it.
+- The four-state reset check runs on the RTL only. On the gate netlist the
+  reset controller's handshake state registers, which take no reset of
+  their own, stay unknown in Icarus, a simulation pessimism that two-state
+  gate simulation in sign-off does not show.
 - Bench weaknesses: the bench does not reach counter saturation or a kill
   at budget 65,535, cannot run `NUM_TAGS` other than the specification's
-  value, and infers pick and F-stage timing only from the ports. Eight
-  extra seeds of `random_resets` and `reset_hq`, outside the listed runs,
-  pass since the bench allows `cpl_valid` to fall while a core reset closes
-  the port, as the interface notes say; they are not in CI.
-- Mutant survivors, each still wanting a better test: `!woken_next` in
-  `veu_sequencer.sv:670`; `operand_b[38]` stuck at 0 in the ALU's upper-zero
-  test; the core reset of `outstanding` stuck at 0; `host_first[0]`
-  inverted in the host-slot arbiter; `woken[24]` stuck at 0.
-- Gate-level simulation, equivalence and crossings have not been run yet.
-  Coverage runs in CI with the mutants.
+  value, and infers pick and F-stage timing only from the ports. Its
+  completion bound behind program-store writes (three host slots plus 40
+  cycles) reads "about one transport round trip" of the specification.
+- The hand-off views (`make views`) were written from the routed block of
+  run r06 and are preliminary until it signs off. The models carry no
+  on-chip variation, and there is no shift-mode SDC among them.
 
 Each open sign-off item is a row in `signoff/pending`.
 
@@ -65,32 +88,34 @@ Each open sign-off item is a row in `signoff/pending`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file; `rtl/macros/` holds the behavioural models of the three SRAM macros |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the four-state reset check |
 | `model/` | the transaction-level reference model in Python and its tests |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS configuration, the stack set-up script, floorplan, pin placement, power grid, scan and clock-tree hooks |
-| `tools/` | track-share report, floorplan check, timing triage |
+| `flow/` | ORFS configuration, the stack set-up script, floorplan, pin placement, power grid, scan, clock-tree, ECO, report and view scripts |
+| `tools/` | track-share report, floorplan check, timing triage, scan-shift simulation |
 | `doc/` | specification, interface notes, integration notes, design review |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the last sign-off figures |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
-Yosys, Verilator, Icarus, KLayout, and Debian's `python3-pytest`, which
-`.ci/run` installs. Build output goes to `build/`.
+Yosys, Verilator, Icarus, KLayout, ImageMagick (`convert`, for the layout
+picture) and Debian's `python3-pytest`, which `.ci/run` installs. Build
+output goes to `build/`. A stage reruns when the content of its inputs
+changes.
 
 ```
-bash .ci/run          # the CI test: make ci
+bash .ci/run          # the CI test: make ci (lint, model, bench with coverage and mutants, place-check)
 make lint             # Verilator lint of the RTL
 make model            # reference-model tests
 make bench            # signoff run --only lock,design,bench
 make mutants          # the same with coverage and mutants
 make place-check      # flow through global placement, its checks, signoff --early, floorplan check
-make place            # flow through detailed placement
+make eco              # the whole flow to GDS, with the ECO on the routed block
+make signoff          # the above, then signoff run in full and the own checks (about 5 hours)
+make own-checks       # scan shift, four-state reset check, Vt mix, port-register clocks, track share
+make views            # LEF, Liberty and SPEF per corner, netlists, SDC, GDS
 make triage           # worst paths of a stage grouped by register groups
 ```
-
-`make cts`, `make route`, `make final` and `make gds` carry the flow on;
-they have not yet been run to the end on the current RTL.
