@@ -135,6 +135,13 @@ unknown control output after reset, SLVT 4.9%, port registers within
 19.5 ps of their mean at SS and 15.4 ps at FF, power on 15.5% of M6 and
 13.4% of M7 tracks.
 
+The second ``make signoff``, with those fixes, ended so:
+
+.. code-block:: text
+
+   SIGNOFF OPEN shiba_veu (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks passed
+
 The two slew misses stay open. Routing made the scan-enable wires to the
 completion FIFO's scan flops longer than global routing estimated, and
 five thread-context clock leaves reach scan flops spread along the
