@@ -81,8 +81,11 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
+# Detailed routing repeats exactly only at one thread count; run r06 used 8.
+ROUTE_CORES = 8
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.odb
 
