@@ -77,3 +77,7 @@ export FUNC_SDC = constraints/func.sdc
 # In run r06, FF hold slack of the endpoints within 20 ps after the tree fell by up to 13 ps
 # on the routed block, and sign-off's extraction read about 1 ps below the flow's.
 export HOLD_SLACK_MARGIN = 15
+# Setup repair after the tree and at global routing aims 20 ps above zero. In run r12 the
+# worst SS path (wake lookup into the wake queue's count) read +0.9 ps at global routing and
+# -9.1 ps at sign-off after detailed routing, a loss of 10 ps to the routed wires.
+export SETUP_SLACK_MARGIN = 20
