@@ -458,7 +458,11 @@ Clock and test
   more than 50 um (half perimeter) is therefore copied, one copy for each
   group of its registers within that span, placed at the group's centre.
 * Port registers run free. Their clock arrivals stay within 30 ps of their
-  mean at SS and FF.
+  mean at SS and FF. The ``hq_clk`` registers lie on both sides of the
+  program store, and the tree reaches the port registers west of it about
+  80 ps before those east of it. After the tree, each leaf whose port
+  registers arrive more than 25 ps on average before the latest one gets
+  BUFx2 delay buffers at its input, one a round, before timing repair.
 * Full scan with eight chains balanced by length. A chain never mixes
   clock domains and never ends on a synchronizer's first stage. Flops are
   swapped to scan flops after the floorplan and stitched by location after
@@ -510,6 +514,12 @@ estimates and the routed, extracted block:
   after the tree fell by up to 12.8 ps on the routed block (by more than
   6.2 ps at 1% of them), and sign-off's extraction read about 1 ps below
   the flow's.
+* Setup repair after the tree and at global routing aims at 20 ps of
+  slack. In run r12 the worst SS path, the wake lookup into the wake
+  queue's count, read +0.9 ps at global routing and -9.1 ps at sign-off.
+* The ECO stage swaps LVT cells on paths that still miss setup to their
+  SLVT twins, which have the same footprint and pins, so that no wire
+  changes.
 * Slew and capacitance repair at placement and global routing stops at
   80% of Liberty's limits. In run r06 the extracted slews at the
   scan-enable pins were up to 1.24 times the global-route estimate.

@@ -45,6 +45,36 @@ foreach net [$block getNets] {
   }
 }
 
+# SETUP
+# LVT cells on failing setup paths swap to their SLVT twins. A twin has the same footprint
+# and pins, so the routed wires stay as they are.
+set setup_before [worst_slack -max]
+set swapped 0
+for { set round 0 } { $round < 10 && [worst_slack -max] < 0 } { incr round } {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set master [get_property $cell ref_name]
+      if { [regexp {^(SDF|DFF|ICG|DLL)} $master] || ![string match *_ASAP7_75t_L $master] } {
+        continue
+      }
+      set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+      if { $twin ne "" } {
+        dict set candidates [get_full_name $cell] [lindex $twin 0]
+      }
+    }
+  }
+  if { [dict size $candidates] == 0 } {
+    break
+  }
+  dict for {name twin} $candidates {
+    replace_cell [get_cells $name] $twin
+    incr swapped
+  }
+}
+puts "ECO: $swapped cells swapped to SLVT on setup paths, worst setup slack $setup_before ps before and [worst_slack -max] ps after"
+
 # WORK LEFT BY THE FLOW
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
@@ -53,10 +83,10 @@ set hold_slack [worst_slack -min]
 puts "ECO: $slew_misses slew, $capacitance_misses capacitance and $fanout_misses fanout misses,\
   [dict size $far_sinks] clock leaves over $slew_limit ps, worst hold slack $hold_slack ps"
 
-# When nothing is left the routed database passes through unchanged, so that the final
-# report and the GDS of this variant equal those of the flow.
+# When nothing else is left the routed wires pass through unchanged, so that with no swap
+# either the final report and the GDS of this variant equal those of the flow.
 if { $slew_misses + $capacitance_misses + $fanout_misses + [dict size $far_sinks] == 0 && $hold_slack >= 0 } {
-  puts "ECO: nothing to repair"
+  puts "ECO: nothing to route again ($swapped cells swapped)"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -189,6 +219,7 @@ set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
 dict for {master count} $added {
   puts $report "added $master $count"
 }
+puts $report "swapped_to_slvt $swapped"
 puts $report "resized $resized"
 puts $report "moved $moved"
 puts $report "removed $removed"

@@ -92,6 +92,7 @@ dict for {name pins} $macro_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+source flow/scripts/port_clock_balance.tcl
 repair_timing_helper -setup
 
 # The kit's HB delay cells are freed for hold repair alone, where one of them does the work
