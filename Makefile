@@ -282,13 +282,24 @@ feed-spacing:
 	cat $(FLOW_WORK)/feed_spacing/VDD.txt $(FLOW_WORK)/feed_spacing/VSS.txt
 
 # LAYOUT PICTURE
-# A small copy of the flow's final layout image (ImageMagick), for the README and run records.
-PICTURE ?= runs/layout.png
+# Macros, standard cells coloured by their top-level unit, the M6 and M7 straps and the pins
+# of one database (REPORT_VARIANT and REPORT_STAGE as for the block reports), drawn off screen
+# by the OpenROAD GUI. The target reads the database and never builds it, so FLOW_WORK may
+# name another build's folder. Its log and the image go to build/picture only.
+PICTURE_DIR = build/picture
+PICTURE ?= $(PICTURE_DIR)/layout_$(REPORT_VARIANT)_$(REPORT_STAGE).png
+PICTURE_RUN = $(REPORT_ORFS) NUM_CORES=2 LOG_DIR=$(abspath $(PICTURE_DIR)) REPORTS_DIR=$(abspath $(PICTURE_DIR)) \
+	OBJECTS_DIR=$(abspath $(PICTURE_DIR)) run RUN_SCRIPT=flow/scripts/picture.tcl
 
 .PHONY: picture
 
-picture: $(ECO_RESULTS)/6_final.gds
-	convert $(FLOW_WORK)/reports/asap7/shiba_veu/eco/final_all.webp.png -resize 320x -colors 96 $(PICTURE)
+picture:
+	test -f $(REPORT_RESULTS)/$(REPORT_STAGE).odb
+	mkdir -p $(PICTURE_DIR) $(dir $(PICTURE))
+	rm -f $(PICTURE)
+	$(PICTURE_RUN) RUN_LOG_NAME_STEM=picture_$(REPORT_VARIANT)_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE) \
+		PICTURE=$(abspath $(PICTURE))
+	test -s $(PICTURE)
 
 # SIGN-OFF
 # Builds through the ECO stage to GDS and the hand-off views from it, then runs sign-off in

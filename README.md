@@ -10,8 +10,8 @@ flat ASAP7 hard macro on a seven-layer stack (signals on M2 to M7), about
 
 <img src="runs/r12_layout.png" width="210" alt="routed Shiba-VEU at 32 tags: program store west, register files mid, response buffers east">
 
-Routed layout of run r12 (commit ff5df6c), from the flow's final report
-of the ECO variant (`make picture PICTURE=runs/r12_layout.png`).
+Routed layout of run r12 (commit ff5df6c), a reduced copy of the flow's
+own final image of the ECO variant.
 
 The block is not signed off. Run r12 rebuilt it from an empty build
 folder at `NUM_TAGS` 32 with `make signoff` (commit ff5df6c, 307 minutes
@@ -130,10 +130,9 @@ Each open sign-off item is a row in `signoff/pending`.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
-Yosys, Verilator, Icarus, KLayout, ImageMagick (`convert`, for the layout
-picture) and Debian's `python3-pytest`, which `.ci/run` installs. Build
-output goes to `build/`. A stage reruns when the content of its inputs
-changes.
+Yosys, Verilator, Icarus, KLayout and Debian's `python3-pytest`, which
+`.ci/run` installs. Build output goes to `build/`. A stage reruns when the
+content of its inputs changes.
 
 ```
 bash .ci/run          # the CI test: make ci (lint, model, bench with coverage and mutants, bench-64, bench-due-run, place-check, stack-check, checks-fail)
@@ -152,6 +151,7 @@ make views            # GDS, LEF, Liberty per corner and mode, SPEF, netlists, S
 make views-update     # copies the small views into views/ for a commit
 make views-compare    # each timing model read back against the netlist at the port registers
 make feed-spacing     # static drop against the spacing of feed points on the M7 straps
+make picture          # layout picture of the signed-off database: macros, bands, cells by unit, M6 and M7 straps, pins (build/picture)
 make checks-fail      # each own check on its planted fault under tests/cases (in CI)
 make triage           # worst paths of a stage grouped by register groups
 ```
