@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 dict for {name cells} $members {
   puts [format "%-16s %6d cells" $name [llength $cells]]
 }
-puts [format "%-16s %6d cells" "no unit" $others]
+puts [format "%-16s %6d cells" "other cells" $others]
 
 # MACRO COLUMNS
 # Macros that share a west edge form one column of the floorplan. Each macro is tagged with
@@ -199,8 +199,9 @@ gui::show {
     add_label -position [list $key_x $y] -anchor "left center" -color [lindex $style 1] $name
     set y [expr { $y - 6 }]
   }
-  add_label -position [list $key_x [expr { $y - 4 }]] -anchor "left center" -color "#00c8ff" "M6 straps"
-  add_label -position [list $key_x [expr { $y - 10 }]] -anchor "left center" -color "#ff5080" "M7 straps"
+  add_label -position [list $key_x $y] -anchor "left center" -color gray "other cells"
+  add_label -position [list $key_x [expr { $y - 10 }]] -anchor "left center" -color "#00c8ff" "M6 straps"
+  add_label -position [list $key_x [expr { $y - 16 }]] -anchor "left center" -color "#ff5080" "M7 straps"
   add_label -position [list $key_x 0] -anchor "left center" -color gray "$::env(FLOW_VARIANT) $::env(REPORT_STAGE)"
 
   set area [list -18 -7 [expr { $die_x + 48 }] [expr { $die_y + 13 }]]
