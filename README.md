@@ -151,7 +151,7 @@ make views            # GDS, LEF, Liberty per corner and mode, SPEF, netlists, S
 make views-update     # copies the small views into views/ for a commit
 make views-compare    # each timing model read back against the netlist at the port registers
 make feed-spacing     # static drop against the spacing of feed points on the M7 straps
-make picture          # layout picture of the signed-off database: macros, bands, cells by unit, M6 and M7 straps, pins (build/picture)
+make picture          # layout picture of the ECO database in build/picture: macros, bands, cells by unit, M6 and M7 straps, pins
 make checks-fail      # each own check on its planted fault under tests/cases (in CI)
 make triage           # worst paths of a stage grouped by register groups
 ```
