@@ -31,32 +31,24 @@ module veu_picker (
 
   // DEADLINE
   // A woken thread is fresh in the cycle after its wake and due in the
-  // next one. A due thread is granted in that cycle, so at most one other
-  // grant comes between a wake and its grant. A queue of three or more has
-  // its head at least two cycles late, and nothing in it can still be on
-  // time, so it protects nothing until it has drained.
+  // next one. A due thread is granted in that cycle, whatever else waits,
+  // so at most one other grant comes between a wake and its grant. A queue
+  // of three or more has its head at least two cycles late, and nothing in
+  // it can still be on time, so it protects nothing until it has drained.
   logic protect;
 
   assign protect = woken_valid && !woken_fresh && !woken_late;
 
-  // STARVATION GUARD
-  // Host operations and idle threads take a slot only where no due thread
-  // loses it. Each host slot leaves a gap in the responses one round trip
-  // later, which ends a run of due threads. Idle threads make no such gap,
-  // so after PASS_LIMIT cycles they get turns ahead of the host. After
-  // WAIT_LIMIT cycles either one goes even against a due thread, which only
-  // a stream of wakes with no gap at all can cause.
-  localparam logic [7:0] PASS_LIMIT = 8'd15;
-  localparam logic [7:0] WAIT_LIMIT = 8'd255;
+  // IDLE TURNS
+  // Idle threads that round robin has passed over for PASS_LIMIT cycles go
+  // ahead of round robin and the host, but only in a cycle in which no woken
+  // thread can be granted. A launched thread that joined a loop with a wake
+  // in every cycle would leave a due thread in every later cycle, and
+  // nothing else could be granted until a thread of the loop ends.
+  localparam logic [3:0] PASS_LIMIT = 4'd15;
 
-  logic [7:0] passed_over;
-  logic [7:0] host_waited;
+  logic [3:0] passed_over;
   logic       idle_turn;
-  logic       idle_force;
-  logic       host_force;
-
-  assign idle_force = (passed_over == WAIT_LIMIT);
-  assign host_force = (host_waited == WAIT_LIMIT);
 
   // ROUND ROBIN
   // The pointer is kept as a mask of the threads after the last round-robin
@@ -111,11 +103,12 @@ module veu_picker (
   assign unknown_valid = unknown_through[31];
 
   // GRANT
-  // Order: a due woken thread, an idle turn, any other woken thread, round
-  // robin, fallback. A host slot replaces the grant. While a thread is woken
-  // an idle turn also needs a spare tag, because the woken thread's own
-  // response frees the only tag that it can count on. For the same reason a
-  // grant in the cycle in which the head is held needs a spare tag.
+  // Order: a due woken thread, an idle turn where no woken thread can go, a
+  // host slot, any other woken thread, round robin, fallback. A host slot
+  // taken ahead of a fresh woken thread makes it due, and the next cycle
+  // without a wake undoes that. While the head is held in X, another grant
+  // would take the tag that the head's own response may have freed, so it
+  // needs a spare tag.
   logic        host_request;
   logic        host_slot;
   logic        idle_go;
@@ -125,9 +118,9 @@ module veu_picker (
   logic        candidate_valid;
 
   assign host_request = ps_request || wq_request || cpl_request;
-  assign idle_go = idle_turn && round_robin_valid && ((!protect && (!woken_valid || tag_spare)) || idle_force) && !host_force;
-  assign host_slot = host_request && ((!protect && !idle_go) || stop || host_force);
-  assign use_woken = !idle_go && woken_valid && !woken_hold && !woken_skip;
+  assign idle_go = idle_turn && round_robin_valid && (!woken_valid || woken_hold);
+  assign host_slot = host_request && ((!protect && !idle_go) || stop);
+  assign use_woken = woken_valid && !woken_hold && !woken_skip;
   assign use_round_robin = !use_woken && round_robin_valid;
   assign candidate = use_woken ? woken_head : (round_robin_valid ? round_robin_pick : unknown_pick);
   assign candidate_valid = use_woken || round_robin_valid || unknown_valid;
@@ -156,14 +149,14 @@ module veu_picker (
   end
 
   // PASSED-OVER COUNT
-  logic [7:0] passed_over_next;
+  logic [3:0] passed_over_next;
 
   always_comb begin
     passed_over_next = passed_over;
     if ((|(grant & idle)) || !(|idle)) begin
-      passed_over_next = 8'd0;
-    end else if (passed_over != WAIT_LIMIT) begin
-      passed_over_next = passed_over + 8'd1;
+      passed_over_next = 4'd0;
+    end else if (passed_over != PASS_LIMIT) begin
+      passed_over_next = passed_over + 4'd1;
     end
   end
 
@@ -171,7 +164,7 @@ module veu_picker (
   // cycle, idle threads in an idle turn and otherwise the eligible threads
   // that are not woken and not left to the fallback, so no select sits in
   // front of the search.
-  assign idle_turn_next = (passed_over_next >= PASS_LIMIT);
+  assign idle_turn_next = (passed_over_next == PASS_LIMIT);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -180,17 +173,6 @@ module veu_picker (
     end else begin
       passed_over <= passed_over_next;
       idle_turn <= idle_turn_next;
-    end
-  end
-
-  // HOST WAIT COUNT
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      host_waited <= '0;
-    end else if (host_slot || !host_request) begin
-      host_waited <= '0;
-    end else if (host_waited != WAIT_LIMIT) begin
-      host_waited <= host_waited + 8'd1;
     end
   end
 

@@ -153,7 +153,7 @@ module veu_sequencer #(
   // SPARE TAG
   // While a thread is woken, a grant to another thread needs a tag beyond
   // its own, or it takes the tag that the woken thread's response frees.
-  // The picker asks for one on an idle turn.
+  // The picker asks for one in the cycle in which the head is held.
   assign tag_spare = tag_budget > COUNT_WIDTH'(in_flight);
 
   for (genvar thread = 0; thread < 32; thread++) begin : g_thread_pc

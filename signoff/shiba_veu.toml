@@ -178,3 +178,8 @@ fails = "bench:run/test=stalls,seed=3"
 name = "no_wake_in_f"
 patch = "tests/cases/fault_no_wake_in_f.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+name = "grant_against_due_head"
+patch = "tests/cases/fault_grant_against_due_head.patch"
+fails = "bench:run/test=chains"

@@ -286,13 +286,17 @@ module shiba_veu_tb;
     hold_threads = '0;
   endfunction
 
-  task automatic measure_window(int length, output int requests);
+  // A window must carry one request a cycle, less the cycles that may go to
+  // verbs picked before their registers are written and to kills.
+  task automatic measure_window(int length, output int requests, output int required);
     model.window_requests = 0;
     model.window_start = model.cycle;
     model.window_end = model.cycle + length;
     while (model.cycle <= model.window_end)
       @(posedge clk);
     requests = model.window_requests;
+    required = length - model.window_losses(model.window_start, model.window_end);
+    $display("window of %0d cycles: %0d requests, %0d cycles may go to early picks and kills", length, requests, length - required);
     model.window_start = -1;
   endtask
 
@@ -304,6 +308,7 @@ module shiba_veu_tb;
     verb_t verbs [$];
     string started_before;
     int requests;
+    int required;
     int figure;
     longint stop;
     build_independent(PC_INDEPENDENT, verbs);
@@ -320,7 +325,7 @@ module shiba_veu_tb;
 
     // Status queries keep the ingress and completion paths busy; they take no issue slot.
     fork
-      measure_window(2000, requests);
+      measure_window(2000, requests, required);
       begin
         stop = model.cycle + 1900;
         while (model.cycle < stop) begin
@@ -331,8 +336,8 @@ module shiba_veu_tb;
     join
     figure = requests * 1000 / 2000;
     $display("FIGURE verbs_per_kcycle %0d", figure);
-    if (figure != 1000)
-      bench_fail($sformatf("workload: %0d verbs per 1000 cycles, 1000 required", figure));
+    if (requests < required)
+      bench_fail($sformatf("workload: %0d verbs in 2000 cycles, %0d required", requests, required));
     if (started_before != "")
       bench_fail($sformatf("workload: the window ran without threads%s, which had not started 600 cycles after their launches",
                            started_before));
@@ -358,65 +363,70 @@ module shiba_veu_tb;
   endtask
 
   // Sixteen threads chase at an 11-cycle round trip, so a response and a
-  // wake come in every cycle and only idle turns and host slots break in.
-  // Each thread of the other half is launched on one end verb in turn, then
-  // one retires behind a stream of program-store writes.
+  // wake come in every cycle and only host slots break in. A thread outside
+  // the ring starts first on one end verb whose response is held. Once the
+  // ring is full the response is released behind a stream of program-store
+  // writes, and the thread's completion read must get its host slot.
   task automatic full_ring_phase(int ring_first, int store_writes);
-    int outside [$];
+    int outside;
     int cookie;
     longint ready_at;
+    longint ready_host;
     verb_t v;
     round_trip = 11;
-    for (int t = 0; t < THREADS; t++)
-      if (t >= ring_first && t < ring_first + 16)
-        model.start_thread(t, PROGRAM_CHASE, 90);
-      else
-        outside.push_back(t);
+    outside = (ring_first + 16) % THREADS;
+    hold_thread = outside;
+    model.send_launch(outside, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
+    cookie = model.th_cookie[outside];
+    wait_started(outside, 1000);
+    for (int t = ring_first; t < ring_first + 16; t++)
+      model.start_thread(t, PROGRAM_CHASE, 90);
     wait_host_idle();
     wait_cycles(100);
-
-    foreach (outside[i]) begin
-      model.send_launch(outside[i], PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
-      wait_started(outside[i], 1000);
-    end
 
     for (int i = 0; i < store_writes; i++) begin
       v = field_verb(0, 'h7000 + 'h40 * i, 1, i, 8);
       v.end_flag = 1;
       model.send_store(i, encode_verb(v), 0);
-      if (i == 0) begin
-        model.send_launch(outside[0], PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
-        cookie = model.th_cookie[outside[0]];
-      end
     end
+    hold_thread = -1;
+    transport.release_held();
 
     // The completion read takes turns with the program-store writes, so it
     // waits for at most two other host slots.
     wait_ready(cookie, 2000);
     ready_at = model.cycle;
+    ready_host = model.host_clock;
     while (model.expected.exists(cookie)) begin
       @(posedge clk);
-      if (model.cycle > ready_at + 3 * model.host_slot_bound + COMPLETION_CROSSING)
+      if (model.host_clock > ready_host + 3 * model.host_slot_bound + COMPLETION_CROSSING)
         bench_fail($sformatf("cycle %0d: full ring: no completion for thread %0d %0d cycles after its last response, behind program-store writes",
-                             model.cycle, outside[0], model.cycle - ready_at));
+                             model.cycle, outside, model.cycle - ready_at));
     end
-    $display("full ring: completion of thread %0d %0d cycles after its last response", outside[0], model.cycle - ready_at);
+    $display("full ring: completion of thread %0d %0d cycles after its last response", outside, model.cycle - ready_at);
     wait_quiet(20000, $sformatf("full ring from thread %0d", ring_first));
   endtask
 
-  // Sixteen threads chase at an 11-cycle round trip, so a wake and a write
-  // to both register-file banks come in every cycle. A launch of thread 17
-  // on one end verb needs a host slot for its register write. Then a
-  // seventeenth chasing thread is launched idle, and after it a launch of
-  // thread 18 on one end verb. An idle turn that let the chasing thread in
-  // ahead of a fresh woken thread would leave a due thread in every cycle
-  // and no slot for the host. Both end verbs must start within the launch
-  // bound, and the chasing thread once the ring has room, at the latest
-  // when its threads have spent their budgets.
+  // Sixteen threads chase at an 11-cycle round trip, so a wake comes in every
+  // cycle. A launch of thread 17 on one end verb takes its host slot ahead of
+  // a fresh woken thread, and its first verb then waits for a cycle without a
+  // woken thread, which comes once a thread of the ring has ended. Had it
+  // joined earlier, a chasing thread in its place would have left a due
+  // thread in every cycle.
+  //
+  // Then seventeen threads chase at a 30-cycle round trip, which drops to 11.
+  // Once a host slot has gone ahead of a fresh woken thread, the ring has a
+  // due thread in every cycle, and nothing may displace it. A launch of
+  // thread 18 and a program-store write wait until a thread of the ring
+  // ends. The run must outlast 255 cycles, so that a wait limit of that
+  // length would act in it.
   task automatic due_run_phase();
     longint launched;
+    longint ring_end;
+    longint started;
+    longint allowance;
+    verb_t v;
     round_trip = 11;
-    model.launch_deadlines = 0;
     for (int t = 0; t < 16; t++)
       model.start_thread(t, PROGRAM_CHASE, 80);
     for (int t = 0; t < 16; t++)
@@ -426,21 +436,43 @@ module shiba_veu_tb;
 
     model.send_launch(17, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
     launched = model.cycle;
-    wait_started(17, model.host_slot_bound + PICK_ALLOWANCE);
-    $display("due run: thread 17 on an end verb started %0d cycles after its launch was sent", model.cycle - launched);
-    wait_cycles(60);
+    ring_end = 0;
+    while (!model.th_started[17]) begin
+      @(posedge clk);
+      for (int t = 0; t < 16; t++)
+        if (ring_end == 0 && model.th_state[t] != RUNNING)
+          ring_end = model.cycle;
+      if (model.cycle > launched + 5000)
+        bench_fail($sformatf("cycle %0d: due run: thread 17 did not start", model.cycle));
+    end
+    started = model.cycle;
+    allowance = 2 * (round_trip + DEPENDENT_LIMIT) + DUE_RUN_SLACK;
+    if (ring_end > 0 && started > ring_end + allowance)
+      bench_fail($sformatf("cycle %0d: due run: thread 17 started %0d cycles after the first thread of the full ring ended, %0d allowed",
+                           model.cycle, started - ring_end, allowance));
+    $display("due run: thread 17 started %0d cycles after the first thread of the full ring ended", started - (ring_end > 0 ? ring_end : started));
+    wait_quiet(8000, "due run, full ring");
 
-    model.start_thread(16, PROGRAM_CHASE, 20);
+    round_trip = 30;
+    for (int t = 0; t < 17; t++)
+      model.start_thread(t, PROGRAM_CHASE, 60);
+    for (int t = 0; t < 17; t++)
+      wait_started(t, 1000);
     wait_host_idle();
-    wait_cycles(60);
+    wait_cycles(40);
+    round_trip = 11;
+    wait_cycles(100);
+    model.due_run_longest = 0;
     model.send_launch(18, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
-    launched = model.cycle;
-    wait_started(18, model.host_slot_bound + PICK_ALLOWANCE);
-    $display("due run: thread 18 on an end verb started %0d cycles after its launch was sent", model.cycle - launched);
-    wait_started(16, 2000);
-    $display("due run: chasing thread 16 started %0d cycles after thread 18's launch was sent", model.cycle - launched);
-    model.launch_deadlines = 1;
-    wait_quiet(8000, "due run");
+    v = field_verb(0, 'h7400, 1, 0, 8);
+    v.end_flag = 1;
+    model.send_store(PC_SCRATCH, encode_verb(v), 0);
+    wait_started(18, 5000);
+    $display("due run: longest run of due requests %0d cycles", model.due_run_longest);
+    if (model.due_run_longest <= DUE_RUN_CASE)
+      bench_fail($sformatf("cycle %0d: due run: the longest run of due requests lasted %0d cycles, the case needs more than %0d",
+                           model.cycle, model.due_run_longest, DUE_RUN_CASE));
+    wait_quiet(8000, "due run, over-full ring");
   endtask
 
   // Chain verbs without fields and with field B alone, each followed by a
@@ -661,6 +693,7 @@ module shiba_veu_tb;
     chain_phase(3, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_LOOP_EXIT, 5, 80, "five threads rtt 3");
     full_ring_phase(0, 30);
     full_ring_phase(16, 30);
+    due_run_phase();
 
     // case: wake at F behind two or more woken threads
     // It holds treq_ready low, after which the bench times no request, so it runs last.
@@ -675,6 +708,7 @@ module shiba_veu_tb;
   task automatic test_two_field();
     string started_before;
     int requests;
+    int required;
     int figure;
     model.load_library();
     wait_host_idle();
@@ -687,11 +721,11 @@ module shiba_veu_tb;
     wait_all_started(THREADS, 600);
     started_before = model.unstarted(THREADS);
     wait_cycles(64);
-    measure_window(1000, requests);
+    measure_window(1000, requests, required);
     figure = requests;
     $display("FIGURE two_field_verbs_per_kcycle %0d", figure);
-    if (figure != 1000)
-      bench_fail($sformatf("two-field: %0d verbs per 1000 cycles, 1000 required", figure));
+    if (requests < required)
+      bench_fail($sformatf("two-field: %0d verbs per 1000 cycles, %0d required", figure, required));
     if (started_before != "")
       bench_fail($sformatf("two-field: the window ran without threads%s, which had not started 600 cycles after their launches",
                            started_before));
@@ -710,6 +744,7 @@ module shiba_veu_tb;
   // picked again three cycles after its last pick. Every thread takes part.
   task automatic three_thread_rate();
     int requests;
+    int required;
     int group [3];
     round_trip = 20;
     for (int first = 0; first < THREADS; first += 3) begin
@@ -720,10 +755,10 @@ module shiba_veu_tb;
       for (int i = 0; i < 3; i++)
         wait_started(group[i], 1000);
       wait_cycles(20);
-      measure_window(150, requests);
-      if (requests != 150)
-        bench_fail($sformatf("three threads %0d, %0d and %0d sent %0d requests in 150 cycles, 150 required",
-                             group[0], group[1], group[2], requests));
+      measure_window(150, requests, required);
+      if (requests < required)
+        bench_fail($sformatf("three threads %0d, %0d and %0d sent %0d requests in 150 cycles, %0d required",
+                             group[0], group[1], group[2], requests, required));
       wait_quiet(2000, $sformatf("three threads from %0d", first));
     end
   endtask
@@ -731,6 +766,7 @@ module shiba_veu_tb;
   // Host writes and launches while 16 threads loop through verbs 0 to 255.
   task automatic test_host_mix();
     int requests;
+    int required;
     verb_t v;
     for (int i = 0; i < 256; i++)
       model.send_store(i, encode_verb(looper_verb(i)), 0);
@@ -743,10 +779,10 @@ module shiba_veu_tb;
     for (int t = 0; t < 16; t++)
       wait_started(t, 10000);
     wait_cycles(100);
-    measure_window(500, requests);
+    measure_window(500, requests, required);
     $display("FIGURE looper_verbs_per_kcycle %0d", requests * 2);
-    if (requests != 500)
-      bench_fail($sformatf("host mix: 16 looping threads sent %0d requests in 500 cycles, 500 required", requests));
+    if (requests < required)
+      bench_fail($sformatf("host mix: 16 looping threads sent %0d requests in 500 cycles, %0d required", requests, required));
 
     // case: program-store write to verb 200, then launches of free threads
     v = looper_verb(200);
@@ -857,6 +893,7 @@ module shiba_veu_tb;
   // A round trip longer than NUM_TAGS cycles.
   task automatic test_long_round_trip();
     int requests;
+    int required;
     int floor_rate;
     model.load_library();
     wait_host_idle();
@@ -870,7 +907,7 @@ module shiba_veu_tb;
     for (int t = 0; t < THREADS; t++)
       wait_started(t, 10000);
     wait_cycles(200);
-    measure_window(1000, requests);
+    measure_window(1000, requests, required);
     floor_rate = NUM_TAGS * 1000 / (round_trip + 12);
     $display("FIGURE long_round_trip_verbs_per_kcycle %0d", requests);
     if (requests < floor_rate)

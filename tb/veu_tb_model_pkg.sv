@@ -34,6 +34,7 @@ package veu_tb_model_pkg;
     int          th_chain_tag [THREADS];
     longint      th_chain_release [THREADS];
     longint      th_previous_request [THREADS];
+    longint      th_responses [THREADS][4];  // cycles of the thread's last responses
     int          th_outstanding [THREADS];
 
     // TAGS AT THE PORT
@@ -132,6 +133,17 @@ package veu_tb_model_pkg;
     longint window_start;
     longint window_end;
     int     window_requests;
+    longint early_picks [$];           // cycles after which a pick may send nothing
+    int     need_address [NEED_ENTRIES];
+    longint store_write_seen;
+
+    // CYCLES SEEN FROM THE REQUEST PORT
+    bit     woken_waiting [SLOT_HISTORY];
+    bit     due_slot [SLOT_HISTORY];
+    longint host_clock;                // cycles in which no woken thread was due
+    longint idle_clock;                // cycles in which no woken thread waited
+    int     due_run_length;
+    int     due_run_longest;
 
     // INITIAL STATE
     // Every bench variable is set here, because the gate runs fill the
@@ -162,6 +174,8 @@ package veu_tb_model_pkg;
         th_chain_tag[t] = -1;
         th_chain_release[t] = -1000000;
         th_previous_request[t] = -1000000;
+        for (int i = 0; i < 4; i++)
+          th_responses[t][i] = -1000000;
         th_outstanding[t] = 0;
         for (int r = 0; r < 8; r++) begin
           th_register[t][r] = '0;
@@ -254,6 +268,18 @@ package veu_tb_model_pkg;
       window_start = -1;
       window_end = -1;
       window_requests = 0;
+      early_picks.delete();
+      for (int i = 0; i < NEED_ENTRIES; i++)
+        need_address[i] = -1;
+      store_write_seen = -1000000;
+      for (int i = 0; i < SLOT_HISTORY; i++) begin
+        woken_waiting[i] = 0;
+        due_slot[i] = 0;
+      end
+      host_clock = 0;
+      idle_clock = 0;
+      due_run_length = 0;
+      due_run_longest = 0;
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -425,6 +451,28 @@ package veu_tb_model_pkg;
       return 1;
     endfunction
 
+    // Indices into store_writes of the writes to pc, and how many of them a
+    // fetch by thread t must already see.
+    function int binding_writes(int t, int pc, ref int indices [$]);
+      int must;
+      indices.delete();
+      for (int i = 0; i < store_writes.size(); i++)
+        if (store_writes[i].address == pc)
+          indices.push_back(i);
+      must = 0;
+      for (int i = 0; i < indices.size(); i++) begin
+        store_write_t w;
+        w = store_writes[indices[i]];
+        if (w.certain) begin
+          if (w.serial < th_launch_sequence[t] && th_launch_sequence[t] >= 0)
+            must = i + 1;
+          else if (packets[w.serial].taken && packets[w.serial].deadline < host_clock)
+            must = i + 1;
+        end
+      end
+      return must;
+    endfunction
+
     function logic [127:0] fetch_verb(int t, int pc, logic [63:0] seen_address, logic [15:0] seen_length,
                                       output bit matched, output string detail);
       int           indices [$];
@@ -438,21 +486,7 @@ package veu_tb_model_pkg;
 
       if (!store_known[pc])
         bench_fail($sformatf("cycle %0d: thread %0d fetches verb %0d, which the bench never wrote", cycle, t, pc));
-      for (int i = 0; i < store_writes.size(); i++)
-        if (store_writes[i].address == pc)
-          indices.push_back(i);
-
-      must = 0;
-      for (int i = 0; i < indices.size(); i++) begin
-        store_write_t w;
-        w = store_writes[indices[i]];
-        if (w.certain) begin
-          if (w.serial < th_launch_sequence[t] && th_launch_sequence[t] >= 0)
-            must = i + 1;
-          else if (packets[w.serial].taken && packets[w.serial].deadline < cycle - 3)
-            must = i + 1;
-        end
-      end
+      must = binding_writes(t, pc, indices);
 
       matched = 0;
       chosen = -1;
@@ -503,6 +537,7 @@ package veu_tb_model_pkg;
       longint       released_at;
       int           touched [$];
       bit           chain_involved;
+      int           pc_before;
 
       t = int'(data[92:88]);
       tag = int'(data[87:80]);
@@ -560,6 +595,7 @@ package veu_tb_model_pkg;
       chain_involved = th_chain_release[t] >= th_previous_request[t] - PICK_TO_REQUEST && th_chain_release[t] >= released_at;
       if (th_chain_release[t] > released_at)
         released_at = th_chain_release[t];
+      mark_woken(t);
       if (released_at >= th_previous_request[t] - PICK_TO_REQUEST && ready_clean && released_at > core_reset_release) begin
         int distance;
         distance = int'(cycle - released_at);
@@ -577,6 +613,7 @@ package veu_tb_model_pkg;
       end
 
       // CARRY OUT THE VERB
+      pc_before = th_pc[t];
       line = response_line(address);
       value_a = '0;
       value_b = '0;
@@ -612,6 +649,8 @@ package veu_tb_model_pkg;
       th_chain_tag[t] = tag;
       th_chain_release[t] = -1000000;
       th_previous_request[t] = cycle;
+      if (!verb.end_flag)
+        note_early_pick_at_request(t, verb, pc_before);
       if (!th_started[t]) begin
         th_started[t] = 1;
         host_write_done(th_launch_sequence[t]);
@@ -628,6 +667,95 @@ package veu_tb_model_pkg;
         th_state[t] = ENDED;
         expect_thread(t, STATUS_KILLED, '0, 0, '0);
       end
+    endfunction
+
+    // VERBS PICKED TOO EARLY
+    // The block knows the registers of a thread's next verb from the verbs
+    // that it has fetched, by address bits 4:0, and guesses the verb after a
+    // conditional branch (backward taken, forward not). A pick can find the
+    // next verb waiting for a pending register, and send nothing, in two
+    // cases: the guess was wrong and the guessed verb would not have waited,
+    // or a response for the thread arrives while the block does not know its
+    // next verb. A pick that kills a thread at its budget sends nothing too.
+    // After a branch, a register written by a response in the last two
+    // cycles still counts as pending, because the block clears it two cycles
+    // after the response. The copy of the fetched addresses here sees only
+    // verbs that issued, so a verb counts as unknown also while another
+    // thread's next verb has the same low bits, and for a while after a
+    // program-store write.
+    function bit verb_waits(int t, int pc, int margin);
+      int indices [$];
+      int must;
+      bit waits;
+      must = binding_writes(t, pc, indices);
+      waits = 0;
+      for (int j = must; j <= indices.size(); j++)
+        waits |= word_waits(t, j == 0 ? store_word[pc] : store_writes[indices[j - 1]].word, margin);
+      return waits;
+    endfunction
+
+    function bit word_waits(int t, logic [127:0] word, int margin);
+      verb_t next;
+      int    touched [$];
+      next = decode_verb(word);
+      touched.push_back(next.register_a);
+      if (reads_register_b(next))
+        touched.push_back(next.register_b);
+      if (next.field_a)
+        touched.push_back(next.field_a_register);
+      if (next.field_b)
+        touched.push_back(next.field_b_register);
+      foreach (touched[i])
+        if (th_pending_tag[t][touched[i]] >= 0 || th_release[t][touched[i]] > cycle - margin)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit next_verb_unknown(int t);
+      int next_pc;
+      next_pc = th_pc[t];
+      if (need_address[next_pc % NEED_ENTRIES] != next_pc || cycle - store_write_seen < STORE_FORGET)
+        return 1;
+      for (int u = 0; u < THREADS; u++)
+        if (u != t && th_state[u] == RUNNING && th_pc[u] % NEED_ENTRIES == next_pc % NEED_ENTRIES && th_pc[u] != next_pc)
+          return 1;
+      return 0;
+    endfunction
+
+    function void note_early_pick_at_request(int t, verb_t verb, int pc);
+      int guess;
+      bit early;
+      guess = (pc + 1) % VERBS;
+      if (verb.compare == COMPARE_ALWAYS ||
+          (verb.compare >= COMPARE_EQUAL && verb.compare <= COMPARE_GREATER_EQUAL && verb.target < (pc + 1) % VERBS))
+        guess = verb.target;
+      need_address[pc % NEED_ENTRIES] = pc;
+      early = th_hops[t] == th_budget[t];
+      if (guess != th_pc[t] && store_known[guess] && !verb_waits(t, guess, 0) && verb_waits(t, th_pc[t], RELEASE_MARGIN))
+        early = 1;
+      if (early)
+        note_early_pick();
+    endfunction
+
+    function void note_early_pick_at_response(int t);
+      if (th_state[t] == RUNNING && !th_chain_pending[t] && next_verb_unknown(t) && verb_waits(t, th_pc[t], 0))
+        note_early_pick();
+    endfunction
+
+    function void note_early_pick();
+      early_picks.push_back(cycle);
+      while (early_picks.size() > 0 && early_picks[0] < cycle - EARLY_PICK_HISTORY)
+        void'(early_picks.pop_front());
+    endfunction
+
+    // Cycles that a window from start to finish may lose.
+    function int window_losses(longint start, longint finish);
+      int count;
+      count = 0;
+      foreach (early_picks[i])
+        if (early_picks[i] > start - EARLY_PICK_LEAD && early_picks[i] <= finish)
+          count++;
+      return count;
     endfunction
 
     // RESPONSE AT THE PORT
@@ -652,6 +780,10 @@ package veu_tb_model_pkg;
           th_chain_release[t] = cycle;
         end
         th_outstanding[t]--;
+        for (int i = 3; i > 0; i--)
+          th_responses[t][i] = th_responses[t][i - 1];
+        th_responses[t][0] = cycle;
+        note_early_pick_at_response(t);
         if (th_state[t] == ENDED && th_outstanding[t] == 0 && expected.exists(th_cookie[t])) begin
           expected[th_cookie[t]].ready = 1;
           expected[th_cookie[t]].ready_cycle = cycle;
@@ -839,6 +971,7 @@ package veu_tb_model_pkg;
     function void core_edge(logic rst_n, logic treq_valid, logic treq_ready, logic [127:0] treq_data, logic trsp_valid,
                             logic [7:0] trsp_tag, logic trsp_credit);
       cycle = cycle + 1;
+      count_slot();
       if (cycle > watchdog_cycles)
         bench_fail($sformatf("watchdog: run passed %0d core cycles;%s", watchdog_cycles, thread_summary()));
 
@@ -910,10 +1043,10 @@ package veu_tb_model_pkg;
 
         // LAUNCH BOUND
         for (int t = 0; t < THREADS; t++)
-          if (launch_deadlines && !th_maybe[t] && th_start_deadline[t] > 0 && cycle > th_start_deadline[t])
+          if (launch_deadlines && !th_maybe[t] && th_start_deadline[t] > 0 && idle_clock > th_start_deadline[t])
             bench_fail($sformatf("cycle %0d: thread %0d has sent no request %0d cycles after its launch left the host queue (%s)",
                                  cycle, t, cycle - th_launch_taken[t],
-                                 "one round trip for each host write ahead of it, then 250 cycles to its first pick"));
+                                 "one round trip of cycles without a due request for each host write ahead of it, then 250 cycles without a waiting woken thread to its first pick"));
       end
     endfunction
 
@@ -921,21 +1054,55 @@ package veu_tb_model_pkg;
     // HOST DRIVER AND COMPLETION MONITOR
 
     // Deadlines of the host writes still waiting, counted from the last one
-    // seen to be carried out. The specification bounds the slot of each write
-    // but not the first pick of the launched thread, which gets a few hundred
-    // cycles here.
-    function void host_write_deadlines(longint start);
+    // seen to be carried out, in cycles in which no woken thread was due. The
+    // first pick of a launched thread then gets a few hundred cycles in which
+    // no woken thread waited.
+    function void host_write_deadlines();
       longint at;
-      at = start;
+      at = host_clock;
       foreach (host_writes[i]) begin
         packet_record_t p;
         p = packets[host_writes[i]];
-        at = (at > p.taken_cycle ? at : p.taken_cycle) + host_slot_bound;
+        at = (at > p.taken_host ? at : p.taken_host) + host_slot_bound;
         packets[host_writes[i]].deadline = at;
         if (p.kind == KIND_LAUNCH && th_launch_sequence[p.thread] == host_writes[i] && !th_started[p.thread] &&
             !th_maybe[p.thread] && th_state[p.thread] == RUNNING)
-          th_start_deadline[p.thread] = at + PICK_ALLOWANCE;
+          th_start_deadline[p.thread] = idle_clock + (at - host_clock) + PICK_ALLOWANCE;
       end
+    endfunction
+
+    // A request that leaves five or six cycles after a response for its
+    // thread is taken to come from a thread that the response woke. That
+    // thread waited from the second cycle after the response until its pick
+    // three cycles ago, and was due in the third.
+    function void mark_woken(int t);
+      foreach (th_responses[t][i]) begin
+        longint released;
+        released = th_responses[t][i];
+        if (cycle - released == 5 || cycle - released == 6)
+          for (longint c = released + 2; c <= cycle - PICK_TO_REQUEST; c++) begin
+            woken_waiting[c % SLOT_HISTORY] = 1;
+            if (c == released + 3)
+              due_slot[c % SLOT_HISTORY] = 1;
+          end
+      end
+    endfunction
+
+    // A cycle is counted once no later request can mark it.
+    function void count_slot();
+      int slot;
+      if (cycle <= SLOT_DELAY)
+        return;
+      slot = int'((cycle - SLOT_DELAY) % SLOT_HISTORY);
+      if (!due_slot[slot])
+        host_clock++;
+      if (!woken_waiting[slot])
+        idle_clock++;
+      due_run_length = due_slot[slot] ? due_run_length + 1 : 0;
+      if (due_run_length > due_run_longest)
+        due_run_longest = due_run_length;
+      woken_waiting[slot] = 0;
+      due_slot[slot] = 0;
     endfunction
 
     function void host_write_done(int serial);
@@ -948,23 +1115,27 @@ package veu_tb_model_pkg;
         return;
       for (int i = 0; i <= position; i++)
         void'(host_writes.pop_front());
-      host_write_deadlines(cycle);
+      host_write_deadlines();
     endfunction
 
     function void packet_taken(int serial);
       packet_record_t p;
       packets[serial].taken = 1;
       packets[serial].taken_cycle = cycle;
+      packets[serial].taken_host = host_clock;
       p = packets[serial];
       if (trace)
         $display("%0d packet %0d kind %0d thread %0d cookie %0d taken", cycle, serial, p.kind, p.thread, p.cookie);
       // Host writes are carried out in order, and each gets its slot within
-      // one round trip of reaching the head of the queue.
+      // one round trip of reaching the head of the queue, counting only
+      // cycles in which no woken thread is due.
       if (p.kind == KIND_LAUNCH && th_launch_sequence[p.thread] == serial && !th_started[p.thread])
         th_launch_taken[p.thread] = cycle;
+      if (p.kind == KIND_PROGRAM)
+        store_write_seen = cycle;
       if (p.kind == KIND_LAUNCH || p.kind == KIND_REGISTER || p.kind == KIND_PROGRAM) begin
         host_writes.push_back(serial);
-        host_write_deadlines(cycle);
+        host_write_deadlines();
       end
     endfunction
 
@@ -1210,6 +1381,7 @@ package veu_tb_model_pkg;
       record.dropped = 0;
       record.first_taken_cycle = 0;
       record.taken_cycle = 0;
+      record.taken_host = 0;
       record.deadline = 0;
       return record;
     endfunction

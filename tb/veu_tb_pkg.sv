@@ -263,7 +263,16 @@ package veu_tb_pkg;
   endfunction
 
   // BENCH LIMITS
-  localparam int PICK_ALLOWANCE = 250;    // first pick of a launched thread after its register write
+  localparam int PICK_ALLOWANCE = 250;    // first pick of a launched thread after its register write, in cycles without a waiting woken thread
+  localparam int SLOT_DELAY = 8;          // a cycle is counted for the host and idle clocks this many cycles later
+  localparam int SLOT_HISTORY = 16;
+  localparam int DUE_RUN_SLACK = 16;      // first pick of an idle thread after the gap that an ended ring thread leaves
+  localparam int DUE_RUN_CASE = 255;      // cycles that the due run case must keep a due thread in every cycle
+  localparam int NEED_ENTRIES = 32;
+  localparam int STORE_FORGET = 400;      // cycles after a program-store write is taken in which every next verb counts as unknown
+  localparam int EARLY_PICK_LEAD = 40;    // an early pick can lose a cycle this long after the verb before it
+  localparam int EARLY_PICK_HISTORY = 4000;
+  localparam int RELEASE_MARGIN = 2;
   localparam int UNCERTAIN_WINDOW = 400;   // packets taken this close before a reset may be lost
   localparam int SETTLE_CYCLES = 300;
   localparam int CORE_RESET_CYCLES = 32;
@@ -357,7 +366,8 @@ package veu_tb_pkg;
     bit           dropped;
     longint       first_taken_cycle;
     longint       taken_cycle;
-    longint       deadline;        // by when its host slot must have come
+    longint       taken_host;      // host clock of the model when taken
+    longint       deadline;        // host clock by which its slot must have come
   } packet_record_t;
 
   typedef struct {
