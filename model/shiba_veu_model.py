@@ -412,3 +412,113 @@ class ShibaVeuModel:
             request = in_flight.pop(index)
             self.respond(request.tag, memory(request))
         raise ModelError(f"run did not finish in {limit} steps")
+
+
+# ISSUE ORDER
+# The picker's order, cycle by cycle, for threads that each wait for their
+# last read, with host operations and launched threads beside them. A
+# response in cycle r makes its thread fresh in r + 2 and due in r + 3, a
+# pick in cycle p sends its request in p + 3, and the transport answers
+# one request a cycle, round_trip cycles after it, or in the next free
+# cycle. Verbs, tags and stops are left out.
+
+PASS_LIMIT = 15
+WAKE_TO_FRESH = 2
+PICK_TO_REQUEST = 3
+
+
+class IssueOrder:
+    def __init__(self, round_trip):
+        self.round_trip = round_trip
+        self.cycle = 0
+        self.hops_left = {}
+        self.idle = []                    # launched threads not yet picked
+        self.woken = deque()              # (thread, response cycle)
+        self.answers = {}                 # response cycle: thread
+        self.host_waiting = deque()       # cycles in which host operations arrived
+        self.passed_over = 0
+        self.idle_turn = False
+        self.distances = []               # (request cycle, response cycle) of woken threads
+        self.host_slots = []              # (arrival, slot)
+        self.first_picks = {}
+        self.last_requests = {}
+        self.due_cycles = set()
+        self.queue_peak = 0
+
+    def launch(self, thread, hops):
+        self.hops_left[thread] = hops
+        self.idle.append(thread)
+
+    def host(self):
+        self.host_waiting.append(self.cycle)
+
+    def _send(self, thread):
+        request = self.cycle + PICK_TO_REQUEST
+        self.hops_left[thread] -= 1
+        self.last_requests[thread] = request
+        if self.hops_left[thread] == 0:
+            return
+        answer = request + self.round_trip
+        while answer in self.answers:
+            answer += 1
+        self.answers[answer] = thread
+
+    def step(self):
+        cycle = self.cycle
+        thread = self.answers.pop(cycle, None)
+        if thread is not None:
+            self.woken.append((thread, cycle))
+
+        # head of the wake queue, unprotected once three woken threads wait
+        waiting = [entry for entry in self.woken if entry[1] + WAKE_TO_FRESH <= cycle]
+        self.queue_peak = max(self.queue_peak, len(waiting))
+        head = waiting[0] if waiting else None
+        due = head is not None and head[1] + WAKE_TO_FRESH < cycle and len(waiting) < 3
+        if due:
+            self.due_cycles.add(cycle)
+
+        # grant
+        granted_idle = False
+        if due:
+            self._grant_woken()
+        elif self.idle_turn and head is None and self.idle:
+            granted_idle = self._grant_idle()
+        elif self.host_waiting:
+            self.host_slots.append((self.host_waiting.popleft(), cycle))
+        elif head is not None:
+            self._grant_woken()
+        elif self.idle:
+            granted_idle = self._grant_idle()
+
+        # idle turns
+        if granted_idle or not self.idle:
+            self.passed_over = 0
+        else:
+            self.passed_over = min(self.passed_over + 1, PASS_LIMIT)
+        self.idle_turn = self.passed_over == PASS_LIMIT
+        self.cycle += 1
+
+    def _grant_woken(self):
+        thread, response = self.woken.popleft()
+        self.distances.append((self.cycle + PICK_TO_REQUEST, response))
+        self._send(thread)
+
+    def _grant_idle(self):
+        thread = self.idle.pop(0)
+        self.first_picks[thread] = self.cycle
+        self._send(thread)
+        return True
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    def worst_distance(self, since=0):
+        return max((request - response for request, response in self.distances if request >= since), default=0)
+
+    def longest_due_run(self):
+        longest = length = 0
+        for cycle in range(self.cycle):
+            length = length + 1 if cycle in self.due_cycles else 0
+            longest = max(longest, length)
+        return longest
