@@ -9,7 +9,7 @@ first review, rows C1 to C3 from a second reading of the plan and the
 requirements, row A1 from the bench, and rows P1 to P3 from a reading of
 the picker, wake and tag rules as built, against the RTL. Row A2 was
 found by the bench once the window of its six-cycle check covered row P2,
-and row A3 by a run of ``test=host_mix`` over seeds 1 to 200.
+and rows A3 and A4 by runs of ``test=host_mix`` over many seeds.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,9 @@ and row A3 by a run of ``test=host_mix`` over seeds 1 to 200.
      - serious
      - While a thread is woken, an idle turn also needs a tag beyond the
        woken thread's, from registered counts beside the round-robin term.
+       Since row A3 an idle turn never goes ahead of a woken thread, and a
+       grant in the cycle in which the head is held still needs the spare
+       tag.
      - ``test=chains`` (case ``idle_turn``) at ``NUM_TAGS`` 32 and 64
    * - P2
      - A thread whose independent verb is in X when the response for an
@@ -200,12 +203,31 @@ and row A3 by a run of ``test=host_mix`` over seeds 1 to 200.
        Seed 192 at 32 tags and seeds 45 and 187 at 64 fail with the same
        message.
      - serious
-     - Open. A change that grants nothing against a due head (no 255-cycle
-       limits) and lets an idle turn go ahead of a fresh head only when a
-       gap credit shows room was tried on the bench. It removes the misses
-       at seeds 1 to 200 at 32 and 64 tags, but a chasing thread launched
-       into a full loop then waits until a thread of the loop ends, beyond
-       the bench's 250-cycle launch allowance at 7 of 200 seeds at 32 tags.
-       It changes the architecture and needs its own review first.
-     - ``make bench-due-run``: ``test=chains`` (case ``due_run``) and four
-       ``test=host_mix`` seeds fail at ``NUM_TAGS`` 32 and 64
+     - Nothing is granted against a due head, and the 255-cycle limits are
+       gone. An idle turn goes only when the wake queue is empty or its head
+       is held, so a launched thread cannot join a loop that has a wake in
+       every cycle. A host operation still goes ahead of a fresh head, which
+       the next cycle without a wake undoes. Host operations and launched
+       threads wait for a run of due heads that the loop keeps up by itself,
+       which the hop budgets left bound (interface notes, Timing at the
+       ports). The bench times host writes in cycles without a due request
+       and first picks in cycles without a waiting woken thread. This change
+       has not yet had a separate review round.
+     - ``test=chains`` (case ``due_run``: a launch into a full ring, and a
+       run of due requests beyond 255 cycles) at ``NUM_TAGS`` 32 and 64;
+       ``test=host_mix`` at seeds 1 to 200 at 32 and 64; fault
+       ``grant_against_due_head``
+   * - A4
+     - The interface notes promised one request a cycle with three ready
+       threads, while the specification lets F refuse a verb and lose its
+       cycle. A thread woken while its branch verb is in X is granted after
+       a wrong guess, and F refuses the verb after the branch.
+       ``test=host_mix`` sent 498 or 499 requests in its 500-cycle window at
+       9 of 100 seeds.
+     - minor
+     - None in the design. The interface notes list the picks that send
+       nothing, and the bench's rate windows allow one cycle for each such
+       pick that it can see at the ports.
+     - rate windows of ``test=workload``, ``test=two_field`` and
+       ``test=host_mix``; ``test=host_mix`` at seeds 1 to 200 at
+       ``NUM_TAGS`` 32 and 64

@@ -461,13 +461,47 @@ Timing at the ports
 
 * A verb whose registers are not pending can issue in every core cycle, so
   with three or more ready threads the block sends one request a cycle,
-  while ``treq_ready`` is 1 and a tag is free.
+  while ``treq_ready`` is 1 and a tag is free. The block knows the
+  registers of a thread's next verb from its last fetch of a verb address
+  with the same bits 4:0, and forgets them all at a program-store write.
+  For the verb after a conditional branch it assumes the target when the
+  target is below the branch, and the next address otherwise. A cycle in
+  which it picks a thread and sends nothing is lost to the rate, and this
+  happens only in the cases below, at most once for each verb.
+
+  * The pick kills the thread at its hop budget.
+  * After a conditional branch against that assumption, the next verb
+    waits for a pending register although the assumed one would not have.
+  * A response for the thread arrives while the block does not know its
+    next verb, and that verb still waits for a pending register.
+  * No thread whose next verb the block knows can be picked, and the
+    lowest-numbered thread with reads outstanding is picked although its
+    next verb waits.
+
 * A verb that waits for a pending register, or for the response of a chain
   verb, sends its request no later than six ``clk`` cycles after that
   response is present on ``trsp_*``, while ``treq_ready`` stays 1. A thread's
   requests can follow each other every three cycles, so the bound holds for
   every verb whose thread's previous request was taken no later than three
-  cycles after the response.
+  cycles after the response. It holds however long host packets and
+  launched threads have waited.
+* A request is due when it leaves six cycles after a response for its own
+  thread. A launch, register write or program-store write takes one issue
+  cycle of its own, and so does the completion of a retired thread whose
+  end verb has field A. Each gets it within about one transport round
+  trip of reaching the head of the host queue or of the thread's end,
+  counting only cycles without a due request. The first verb of a
+  launched thread is picked in a cycle in which no thread that a response
+  has woken is waiting. Such threads are seen at the ports as requests
+  that leave five or six cycles after a response for their own thread.
+* Threads that each wait for their last read can keep a due request in
+  every cycle, and host packets and launched threads then wait. With a
+  round trip of R cycles such a run holds R + 6 threads. It ends once one
+  of them ends or sends a verb that does not wait for its read, at the
+  latest (b + 1) x (R + 6) cycles after it began, where b is the smallest
+  number of hops that those threads had left. A launched thread also
+  waits, with the same bound, while R + 5 such threads send a request in
+  every cycle without a due one.
 * ``treq_*`` and ``cpl_*`` outputs come from flops, ``trsp_*`` and
   ``hq_*`` inputs go to flops. ``treq_ready`` and ``cpl_ready`` each drive
   the load of their port's head register directly.

@@ -182,7 +182,8 @@ order:
 #. the head of the wake queue, if it is due and fewer than three threads
    are woken;
 #. an idle thread (eligible, not woken, no read outstanding) after idle
-   threads have been passed over for 15 cycles;
+   threads have been passed over for 15 cycles, but only when the wake
+   queue is empty or its head is held;
 #. the head of the wake queue;
 #. the next eligible thread after the round-robin pointer among those that
    are not woken and either have a known next-verb mask or no read
@@ -191,12 +192,12 @@ order:
 #. the lowest-numbered thread that is left, which has an unknown next verb
    and reads outstanding.
 
-A due head is never displaced, so at most one other grant comes between a
-wake and its grant, and every woken thread is granted in cycle 2 or 3. Its
-request then leaves in cycle 5 or 6. With three or more threads woken the
-head was woken at least three cycles earlier. This happens only after the
-picker has been stopped or the 255-cycle limit below has acted, and such a
-head is not protected.
+A due head is never displaced, however long anything else has waited, so
+at most one other grant comes between a wake and its grant, and every
+woken thread is granted in cycle 2 or 3. Its request then leaves in cycle
+5 or 6. With three or more threads woken the head was woken at least three
+cycles earlier. This happens only after the picker has been stopped, and
+such a head is not protected.
 
 The picker grants nothing in a cycle that it gives to the host (a
 program-store write, a register-file write, or the completion unit's
@@ -204,18 +205,44 @@ register read), or while the request queue could not hold every verb in
 flight, or while free tags (counting those released in this cycle and the
 next) are fewer than the verbs in F and X plus one. A host operation takes
 a cycle in which no due head is waiting and no idle thread takes its turn,
-or any cycle in which the picker is stopped. The three kinds rotate. A
-host slot leaves a gap in the responses one round trip later, and the
-first cycle without a wake ends a run of due heads, so each waiting host
-operation gets its slot within about one transport round trip. If a host
-operation or an idle thread has waited 255 cycles, it goes even against a
-due head. Runs of ``test=host_mix`` reach that limit (seeds 52 and 192
-at 32 tags, 45 and 187 at 64), and the six-cycle bound is then missed
-(design review, row A3, open).
+or any cycle in which the picker is stopped. The three kinds rotate.
 
 Threads that have an unknown next verb and reads outstanding are picked
 last, because F would probably refuse the verb and lose the slot. Their
 next field response wakes them, so the fixed order starves none of them.
+A verb refused at F costs a cycle in which nothing is sent. With a known
+and right mask the picker never picks a thread whose verb F refuses, so
+this happens only after an unknown mask or a wrong guess. The interface
+notes list the cases as they are seen at the ports.
+
+Runs of due heads
+~~~~~~~~~~~~~~~~~
+
+A host slot taken ahead of a fresh head makes that head due. If the lookup
+wakes a thread in every cycle, every later head is due as well, and the run
+of due heads lasts until the first cycle without a wake. Nothing is granted
+against a due head, so during a run only due heads are granted.
+
+With a transport round trip of R cycles, a thread that waits for its last
+read comes round every R + 5 cycles, or every R + 6 while heads are due. A
+host operation adds no thread to the loop, so a loop of at most R + 5
+threads has a cycle without a wake in every round of R + 6 cycles, which
+ends the run. A waiting host operation therefore gets its slot within
+about one round trip. A thread that joined the loop would add a wake per
+round. R + 5 threads fill every cycle without a due head, and one more
+would leave a head due in every cycle for good. Idle turns therefore never
+go ahead of a woken thread, and an idle thread, such as a launched one,
+waits for a cycle in which no woken thread can be granted.
+
+The picker cannot keep a loop from filling every cycle by itself, for
+example when the round trip shortens under threads that are already
+running, or when threads that issued independent verbs turn to dependent
+ones. Every cycle of such a run grants a hop to one of the R + 6 threads
+that then form the loop, and the run ends once one of them ends or issues
+a verb that does not wait for its read. A run is therefore bounded by the
+hop budgets that its threads have left (interface notes, Timing at the
+ports). Host operations wait for the run, and a launched thread's first
+verb waits as well, also while the loop is full without a due head.
 
 Scoreboard
 ~~~~~~~~~~
