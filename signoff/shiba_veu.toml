@@ -117,7 +117,7 @@ fails = "bench:run/test=hops"
 [[fault]]
 name = "host_write_without_slot"
 patch = "tests/cases/fault_host_write_without_slot.patch"
-fails = "bench:run/test=host_mix"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name = "pending_cleared_at_write"
@@ -152,7 +152,7 @@ fails = "bench:run/test=chains"
 [[fault]]
 name = "program_write_waits_for_idle"
 patch = "tests/cases/fault_program_write_waits_for_idle.patch"
-fails = "bench:run/test=chains"
+fails = "bench:run/test=host_mix"
 
 [[fault]]
 name = "every_response_wakes"

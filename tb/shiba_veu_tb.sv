@@ -365,13 +365,16 @@ module shiba_veu_tb;
   // Sixteen threads chase at an 11-cycle round trip, so a response and a
   // wake come in every cycle and only host slots break in. A thread outside
   // the ring starts first on one end verb whose response is held. Once the
-  // ring is full the response is released behind a stream of program-store
-  // writes, and the thread's completion read must get its host slot.
+  // ring is full, a stream of program-store writes moves the offsets of the
+  // ring's own verbs and back, so that a write that misses its host slot
+  // shows in the ring's requests. The held response is released behind
+  // them, and the thread's completion read must get its host slot too.
   task automatic full_ring_phase(int ring_first, int store_writes);
     int outside;
     int cookie;
     longint ready_at;
     longint ready_host;
+    verb_t chase [$];
     verb_t v;
     round_trip = 11;
     outside = (ring_first + 16) % THREADS;
@@ -384,10 +387,12 @@ module shiba_veu_tb;
     wait_host_idle();
     wait_cycles(100);
 
+    build_chase(PC_CHASE, 0, chase);
     for (int i = 0; i < store_writes; i++) begin
-      v = field_verb(0, 'h7000 + 'h40 * i, 1, i, 8);
-      v.end_flag = 1;
-      model.send_store(i, encode_verb(v), 0);
+      v = chase[i % chase.size()];
+      if ((i / chase.size()) % 2 == 0)
+        v.offset = v.offset + 'h40;
+      model.send_store(PC_CHASE + i % chase.size(), encode_verb(v), 0);
     end
     hold_thread = -1;
     transport.release_held();
@@ -691,8 +696,8 @@ module shiba_veu_tb;
     chain_phase(24, PROGRAM_BUSY, PROGRAM_BUSY, PROGRAM_BUSY, 32, 24, "busy rtt 24");
     chain_phase(12, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, 4, 60, "four threads rtt 12");
     chain_phase(3, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_LOOP_EXIT, 5, 80, "five threads rtt 3");
-    full_ring_phase(0, 30);
-    full_ring_phase(16, 30);
+    full_ring_phase(0, 36);
+    full_ring_phase(16, 36);
     due_run_phase();
 
     // case: wake at F behind two or more woken threads

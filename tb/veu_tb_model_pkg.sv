@@ -22,7 +22,8 @@ package veu_tb_model_pkg;
     int          th_cookie [THREADS];
     int          th_launch_sequence [THREADS];
     bit          th_started [THREADS];
-    longint      th_start_deadline [THREADS];
+    longint      th_start_deadline [THREADS];  // host clock by which the launch's host write must be done
+    longint      th_pick_start [THREADS];      // idle clock when that deadline passed, or -1
     longint      th_launch_taken [THREADS];
     int          th_program [THREADS];
     logic [63:0] th_register [THREADS][8];
@@ -167,6 +168,7 @@ package veu_tb_model_pkg;
         th_launch_sequence[t] = -1;
         th_started[t] = 1;
         th_start_deadline[t] = 0;
+        th_pick_start[t] = -1;
         th_launch_taken[t] = 0;
         th_program[t] = -1;
         th_chain_pending[t] = 0;
@@ -1042,11 +1044,15 @@ package veu_tb_model_pkg;
           model_request(treq_data);
 
         // LAUNCH BOUND
-        for (int t = 0; t < THREADS; t++)
-          if (launch_deadlines && !th_maybe[t] && th_start_deadline[t] > 0 && idle_clock > th_start_deadline[t])
+        for (int t = 0; t < THREADS; t++) begin
+          if (th_start_deadline[t] > 0 && th_pick_start[t] < 0 && host_clock > th_start_deadline[t])
+            th_pick_start[t] = idle_clock;
+          if (launch_deadlines && !th_maybe[t] && th_start_deadline[t] > 0 && th_pick_start[t] >= 0 &&
+              idle_clock > th_pick_start[t] + PICK_ALLOWANCE)
             bench_fail($sformatf("cycle %0d: thread %0d has sent no request %0d cycles after its launch left the host queue (%s)",
                                  cycle, t, cycle - th_launch_taken[t],
                                  "one round trip of cycles without a due request for each host write ahead of it, then 250 cycles without a waiting woken thread to its first pick"));
+        end
       end
     endfunction
 
@@ -1066,8 +1072,10 @@ package veu_tb_model_pkg;
         at = (at > p.taken_host ? at : p.taken_host) + host_slot_bound;
         packets[host_writes[i]].deadline = at;
         if (p.kind == KIND_LAUNCH && th_launch_sequence[p.thread] == host_writes[i] && !th_started[p.thread] &&
-            !th_maybe[p.thread] && th_state[p.thread] == RUNNING)
-          th_start_deadline[p.thread] = idle_clock + (at - host_clock) + PICK_ALLOWANCE;
+            !th_maybe[p.thread] && th_state[p.thread] == RUNNING) begin
+          th_start_deadline[p.thread] = at;
+          th_pick_start[p.thread] = -1;
+        end
       end
     endfunction
 
