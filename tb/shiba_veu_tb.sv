@@ -365,12 +365,14 @@ module shiba_veu_tb;
   // Sixteen threads chase at an 11-cycle round trip, so a response and a
   // wake come in every cycle and only host slots break in. A thread outside
   // the ring starts first on one end verb whose response is held. Once the
-  // ring is full, a stream of program-store writes moves the offsets of the
-  // ring's own verbs and back, so that a write that misses its host slot
-  // shows in the ring's requests. The held response is released behind
-  // them, and the thread's completion read must get its host slot too.
-  task automatic full_ring_phase(int ring_first, int store_writes);
+  // ring is full, program-store writes move the offsets of the ring's own
+  // verbs and back, so that a write that misses its host slot shows in the
+  // ring's requests. Then register writes to the free threads queue up for
+  // the few host slots, the held response is released among them, and the
+  // thread's completion read must take its turn with them.
+  task automatic full_ring_phase(int ring_first, int store_writes, int register_writes);
     int outside;
+    int free_thread;
     int cookie;
     longint ready_at;
     longint ready_host;
@@ -394,21 +396,30 @@ module shiba_veu_tb;
         v.offset = v.offset + 'h40;
       model.send_store(PC_CHASE + i % chase.size(), encode_verb(v), 0);
     end
+    wait_host_idle();
+    wait_cycles(60);
+
+    for (int i = 0; i < register_writes; i++) begin
+      free_thread = (outside + 1 + i % 15) % THREADS;
+      model.send_register(free_thread, 1 + i % 7, model.random64());
+    end
+    wait_cycles(40);
     hold_thread = -1;
     transport.release_held();
 
-    // The completion read takes turns with the program-store writes, so it
-    // waits for at most two other host slots.
+    // The completion read takes turns with the register writes, so it waits
+    // for at most two other host slots.
     wait_ready(cookie, 2000);
     ready_at = model.cycle;
     ready_host = model.host_clock;
     while (model.expected.exists(cookie)) begin
       @(posedge clk);
       if (model.host_clock > ready_host + 3 * model.host_slot_bound + COMPLETION_CROSSING)
-        bench_fail($sformatf("cycle %0d: full ring: no completion for thread %0d %0d cycles after its last response, behind program-store writes",
+        bench_fail($sformatf("cycle %0d: full ring: no completion for thread %0d %0d cycles after its last response, behind register writes",
                              model.cycle, outside, model.cycle - ready_at));
     end
-    $display("full ring: completion of thread %0d %0d cycles after its last response", outside, model.cycle - ready_at);
+    $display("full ring: completion of thread %0d %0d cycles after its last response, %0d host packets still queued",
+             outside, model.cycle - ready_at, model.host_queue.size());
     wait_quiet(20000, $sformatf("full ring from thread %0d", ring_first));
   endtask
 
@@ -696,8 +707,8 @@ module shiba_veu_tb;
     chain_phase(24, PROGRAM_BUSY, PROGRAM_BUSY, PROGRAM_BUSY, 32, 24, "busy rtt 24");
     chain_phase(12, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, 4, 60, "four threads rtt 12");
     chain_phase(3, PROGRAM_BUSY, PROGRAM_CHASE, PROGRAM_LOOP_EXIT, 5, 80, "five threads rtt 3");
-    full_ring_phase(0, 36);
-    full_ring_phase(16, 36);
+    full_ring_phase(0, 12, 60);
+    full_ring_phase(16, 12, 60);
     due_run_phase();
 
     // case: wake at F behind two or more woken threads

@@ -1661,7 +1661,8 @@ package veu_tb_model_pkg;
         verb_t v;
         int index;
         index = $urandom_range(VERBS - PC_SCRATCH - 1, 0);
-        v = field_verb(0, 'hE000 + $urandom_range(4095, 0) * 'h40, 1, $urandom_range(31, 0), $urandom_range(8, 1));
+        // any offset, so that the address add carries across every bit
+        v = field_verb(0, $urandom & 32'hFFFF_FFC0, 1, $urandom_range(31, 0), $urandom_range(8, 1));
         v.end_flag = 1;
         v.line = $urandom_range(1, 0);
         send_store(PC_SCRATCH + index, encode_verb(v), 0);
