@@ -20,8 +20,11 @@ misses of the block remain: setup in `func` at SS (-9.1 ps on 3
 endpoints) and the own clock report (`hq_clk` port registers 60.5 ps
 from their mean against the specification's 30 ps). The other three
 failed groups were the configuration's (crossings, two stale pending
-rows, views not yet committed), and are fixed since (runs r12). A bench
-case added after r12 shows a six-cycle miss (design review A3).
+rows, views not yet committed), and are fixed since (runs r12). After
+r12 the picker changed (design review A3): it never grants against a due
+woken thread, and idle turns go only where no woken thread can be
+granted. That RTL has been through the bench, coverage and mutants, not
+yet through the flow.
 
 ## Targets and results
 
@@ -32,10 +35,10 @@ another source.
 | target | limit | measured | source |
 |---|---|---|---|
 | verbs per 1000 cycles, `+test=workload` | 1000 | 1000 | sign-off bench |
-| dependent request after its response | 6 cycles | 4 to 6 in every sign-off bench run; 24 to 35 in `make bench-due-run` (open) | sign-off bench, `make bench-64`, `make bench-due-run` |
+| dependent request after its response | 6 cycles | 4 to 6 in every sign-off bench run, and in `test=host_mix` at seeds 1 to 200 at 32 and 64 tags | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off mutants |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90% (18 of 20) | `make mutants` on the RTL after design review A3 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.9% | `make mutants` on the RTL after design review A3 |
 | cells (planned size) | about 50,000 | 51,580 logic (56,305 at synthesis), 61,871 placed after routing | sign-off size, placement |
 | outline | 28,950 um2 | 26,902 um2 (133.92 x 200.88 um) | sign-off goals |
 | utilization | 50% at the floorplan | 54.5% routed | sign-off placement |
@@ -70,30 +73,34 @@ the macros, power, IR drop) are estimates. Power at the workload is
   registers from 172.9 to 277.3 ps), against the 30 ps of the
   specification's clock plan. Sign-off's port skew (60.1 of 100 ps)
   passes. Not yet traced.
-- Six-cycle bound (design review A3): a run of due wake heads starves a
-  host operation to its 255-cycle limit, and a dependent request then
-  leaves 24 to 35 cycles after its response. `make bench-due-run` runs
-  the directed case `due_run` and four `test=host_mix` seeds at 32 and
-  64 tags, and all fail. They stay outside the sign-off bench, whose
-  coverage and mutants need every run to pass. A change of the picker
-  rules that removes these misses was tried on the bench only. It makes
-  a thread launched into a full loop wait until a loop thread ends, and
-  it needs its own review.
-- `test=host_mix` checks a full issue rate in a 500-cycle window. Over
-  seeds 1 to 100, 9 seeds send 498 or 499 requests there (traced: a
-  woken thread's next verb is refused at F, as the specification's
-  Sequencer allows, while the interface notes promise full rate). The
-  two documents disagree.
+- A launched thread waits while the threads that chase their reads keep
+  a woken thread waiting in every cycle, at the latest until one of them
+  ends (interface notes, Timing at the ports). `test=chains` case
+  `due_run` shows 875 cycles of due requests in a row. The change of the
+  idle-turn order has not had its own review round yet.
 - The ECO's detailed route stopped three times with DRT-1231 in run r12,
   on pins of nets it had not touched, and routed clean at the fourth and
   last attempt allowed.
-- One mutant survives `make mutants` (30 of 30 caught over all modules,
-  19 of 20 in control logic): the core reset of a thread's outstanding-read
-  count stuck at 0. The count is read only in the running and draining states,
-  and the launch that leaves the free state clears it on the same edge, so
-  no port can show the change. Sign-off's proof ran out of time on it.
+- Three mutants survive `make mutants` (29 of 30 caught over all modules,
+  18 of 20 in control logic). The core reset of a thread's outstanding-read
+  count stuck at 0: the count is read only in the running and draining
+  states, and the launch that leaves the free state clears it on the same
+  edge, so no port can show the change, and sign-off's proof ran out of
+  time on it. The idle flag of thread 26 set only while it is woken: round
+  robin still serves a launched thread, so the change shows only as a
+  longer first pick, which the bench cannot tell from round robin's own
+  delay at 32 tags. The rotation among the three host kinds read with
+  its low bit inverted, which favours program-store and register writes
+  over completion reads: the bench has not built a case in which host
+  slots are scarce and two kinds wait at once for long enough to show it.
 - Bench weaknesses: the bench does not reach counter saturation or a kill
   at budget 65,535, and infers pick and F-stage timing only from the ports.
+  It takes a request five or six cycles after a response for its thread as
+  a woken thread's, and times host writes and first picks in the cycles
+  that this leaves. Its rate windows allow the picks that send nothing
+  after a wrong branch guess, for an unknown next verb at a response and
+  for a kill, but not the fallback pick that the interface notes also
+  list.
   Sign-off runs it at the design's default `NUM_TAGS` only. `make bench-64`
   runs the same twelve runs at 64, outside sign-off and without gate-level
   runs.
@@ -136,13 +143,12 @@ output goes to `build/`. A stage reruns when the content of its inputs
 changes.
 
 ```
-bash .ci/run          # the CI test: make ci (lint, model, bench with coverage and mutants, bench-64, bench-due-run, place-check, stack-check, checks-fail)
+bash .ci/run          # the CI test: make ci (lint, model, bench with coverage and mutants, bench-64, place-check, stack-check, checks-fail)
 make lint             # Verilator lint of the RTL
 make model            # reference-model tests
 make bench            # signoff run --only lock,design,bench
 make mutants          # the same with coverage and mutants
 make bench-64         # the bench's twelve runs with NUM_TAGS at 64 (Verilator, outside sign-off)
-make bench-due-run    # the runs that miss the six-cycle bound (listed in signoff/pending)
 make place-check      # flow through global placement, its checks, signoff --early, floorplan check
 make eco              # the whole flow to GDS, with the ECO on the routed block
 make signoff          # the above and the views, then signoff run in full and the own checks (about 5 hours)
