@@ -23,8 +23,8 @@ failed groups were the configuration's (crossings, two stale pending
 rows, views not yet committed), and are fixed since (runs r12). After
 r12 the picker changed (design review A3): it never grants against a due
 woken thread, and idle turns go only where no woken thread can be
-granted. That RTL has been through the bench, coverage and mutants, not
-yet through the flow.
+granted. That RTL has been through the bench, coverage, mutants and the
+faults check, not yet through the flow.
 
 ## Targets and results
 
