@@ -491,6 +491,89 @@ module shiba_veu_tb;
     wait_quiet(8000, "due run, over-full ring");
   endtask
 
+  // Sixteen threads chase at an 11-cycle round trip, so host slots are scarce,
+  // and program-store writes to the ring's own verbs queue up for them. The
+  // response that ends thread 16 is released while they wait. The host kinds
+  // rotate, so its completion read waits for one program-store write at most.
+  // A write shows in the first request that fetches its verb, a few cycles
+  // later, and the header leaves the crossing within COMPLETION_CROSSING
+  // cycles of the read. Writes seen between the response and that point were
+  // carried out while the read waited.
+  task automatic host_rotation_phase();
+    int outside;
+    int cookie;
+    int passed;
+    int later;
+    longint deadline;
+    longint released;
+    longint header;
+    verb_t chase [$];
+    verb_t v;
+    round_trip = 11;
+    outside = 16;
+    hold_thread = outside;
+    model.send_launch(outside, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
+    cookie = model.th_cookie[outside];
+    wait_started(outside, 1000);
+    for (int t = 0; t < 16; t++)
+      model.start_thread(t, PROGRAM_CHASE, 90);
+    wait_host_idle();
+    wait_cycles(100);
+
+    // Only the verbs that every loop fetches are written.
+    build_chase(PC_CHASE, 0, chase);
+    model.store_seen.delete();
+    for (int i = 0; i < ROTATION_STORE_WRITES; i++) begin
+      int index;
+      index = ROTATION_VERBS[i % 4];
+      v = chase[index];
+      if ((i / 4) % 2 == 0)
+        v.offset = v.offset + 'h40;
+      model.send_store(PC_CHASE + index, encode_verb(v), 0);
+    end
+    deadline = model.cycle + 2000;
+    while (model.store_seen.size() < 4) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("cycle %0d: host rotation: only %0d program-store writes were seen", model.cycle, model.store_seen.size()));
+    end
+    hold_thread = -1;
+    transport.release_held();
+
+    wait_ready(cookie, 2000);
+    released = model.expected[cookie].ready_cycle;
+    while (model.expected.exists(cookie)) begin
+      @(posedge clk);
+      if (model.cycle > released + 5000)
+        bench_fail($sformatf("cycle %0d: host rotation: no completion for thread %0d", model.cycle, outside));
+    end
+    header = model.last_header_cycle;
+    deadline = model.cycle + 4000;
+    while (model.store_seen.size() < ROTATION_STORE_WRITES) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("cycle %0d: host rotation: only %0d of %0d program-store writes were seen", model.cycle,
+                             model.store_seen.size(), ROTATION_STORE_WRITES));
+    end
+    passed = 0;
+    later = 0;
+    foreach (model.store_seen[i]) begin
+      if (model.store_seen[i] > released && model.store_seen[i] <= header - COMPLETION_CROSSING)
+        passed++;
+      if (model.store_seen[i] > header)
+        later++;
+    end
+    $display("host rotation: completion header %0d cycles after the response, %0d program-store writes seen in between and %0d later",
+             header - released, passed, later);
+    if (passed > ROTATION_PASSED)
+      bench_fail($sformatf("cycle %0d: host rotation: %0d program-store writes were carried out while the completion read of thread %0d waited, at most %0d allowed",
+                           model.cycle, passed, outside, ROTATION_PASSED));
+    else if (later < 4)
+      bench_fail($sformatf("cycle %0d: host rotation: only %0d program-store writes were still waiting after the completion, the case needs 4",
+                           model.cycle, later));
+    wait_quiet(20000, "host rotation");
+  endtask
+
   // Chain verbs without fields and with field B alone, each followed by a
   // verb. The bench model fails any request of the thread that comes before
   // the chain verb's response has been taken.
@@ -694,6 +777,8 @@ module shiba_veu_tb;
       due_run_phase();
     if (case_name == "late_wake")
       late_wake_phase();
+    if (case_name == "host_rotation")
+      host_rotation_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -710,6 +795,7 @@ module shiba_veu_tb;
     full_ring_phase(0, 12, 60);
     full_ring_phase(16, 12, 60);
     due_run_phase();
+    host_rotation_phase();
 
     // case: wake at F behind two or more woken threads
     // It holds treq_ready low, after which the bench times no request, so it runs last.

@@ -137,6 +137,7 @@ package veu_tb_model_pkg;
     longint early_picks [$];           // cycles after which a pick may send nothing
     int     need_address [NEED_ENTRIES];
     longint store_write_seen;
+    longint store_seen [$];            // cycles of the requests that first showed each program-store write
 
     // CYCLES SEEN FROM THE REQUEST PORT
     bit     woken_waiting [SLOT_HISTORY];
@@ -274,6 +275,7 @@ package veu_tb_model_pkg;
       for (int i = 0; i < NEED_ENTRIES; i++)
         need_address[i] = -1;
       store_write_seen = -1000000;
+      store_seen.delete();
       for (int i = 0; i < SLOT_HISTORY; i++) begin
         woken_waiting[i] = 0;
         due_slot[i] = 0;
@@ -516,8 +518,10 @@ package veu_tb_model_pkg;
           store_wait_worst = cycle - packets[w.serial].taken_cycle;
         store_word[pc] = w.word;
         host_write_done(w.serial);
-        for (int j = chosen - 1; j >= 0; j--)
+        for (int j = chosen - 1; j >= 0; j--) begin
           store_writes.delete(indices[j]);
+          store_seen.push_back(cycle);
+        end
         return store_word[pc];
       end
       return store_word[pc];

@@ -282,6 +282,9 @@ package veu_tb_pkg;
   localparam int DEPENDENT_LIMIT = 6;
   localparam int PICK_TO_REQUEST = 3;     // a verb picked in cycle c is taken at the port in cycle c + 3
   localparam int COMPLETION_CROSSING = 40; // last response to the completion header with no slot to wait for, about 20 cycles
+  localparam int ROTATION_STORE_WRITES = 24;
+  localparam int ROTATION_VERBS [4] = '{1, 2, 4, 5};   // chase verbs that every loop fetches
+  localparam int ROTATION_PASSED = 1;     // program-store writes carried out while a completion read waits
 
   // THREAD STATES
   localparam int FREE = 0;
