@@ -574,6 +574,76 @@ module shiba_veu_tb;
     wait_quiet(20000, "host rotation");
   endtask
 
+  // Twenty threads chase at a 16-cycle round trip, which leaves one cycle in
+  // each round of 21 without a woken thread. Idle threads have then been
+  // passed over for 20 cycles, so every such cycle is an idle turn. Two threads
+  // loop on a verb without fields and are idle in it. A thread launched among
+  // them takes its turn with them, so at most two of their requests come
+  // between its launch's register write and its first request, and at most
+  // two more while the launch waits for its host slot and for a cycle in which
+  // no field is written to bank 0. Every thread is launched this way once.
+  task automatic idle_pick_group(int first_test);
+    int chasers [$];
+    int loopers [$];
+    int test;
+    int others;
+    int seen;
+    longint deadline;
+    round_trip = 16;
+    for (int i = 8; i < 28; i++)
+      chasers.push_back((first_test + i) % THREADS);
+    for (int i = 28; i < 30; i++)
+      loopers.push_back((first_test + i) % THREADS);
+    foreach (chasers[i])
+      model.start_thread(chasers[i], PROGRAM_CHASE, 100);
+    foreach (loopers[i])
+      model.start_thread(loopers[i], PROGRAM_NO_FIELD, 60);
+    wait_host_idle();
+    wait_cycles(150);
+
+    for (int i = 0; i < 8; i++) begin
+      test = (first_test + i) % THREADS;
+      model.send_launch(test, PC_NO_FIELD, 1, model.random64(), PROGRAM_NO_FIELD);
+      deadline = model.cycle + 3000;
+      while (model.th_launch_taken[test] == 0)
+        @(posedge clk);
+      seen = 0;
+      foreach (loopers[j])
+        seen += model.th_hops[loopers[j]];
+      while (!model.th_started[test]) begin
+        @(posedge clk);
+        others = -seen;
+        foreach (loopers[j])
+          others += model.th_hops[loopers[j]];
+        if (others > IDLE_PICK_OTHERS)
+          bench_fail($sformatf("cycle %0d: idle pick: threads %0d and %0d sent %0d requests after the launch of thread %0d left the host queue and before its first request, at most %0d allowed",
+                               model.cycle, loopers[0], loopers[1], others, test, IDLE_PICK_OTHERS));
+        if (model.cycle > deadline)
+          bench_fail($sformatf("cycle %0d: idle pick: thread %0d did not start", model.cycle, test));
+      end
+      $display("idle pick: thread %0d first request %0d cycles after its launch left the host queue, %0d requests of the looping threads before it",
+               test, model.cycle - model.th_launch_taken[test], others);
+      while (model.th_state[test] != FREE) begin
+        @(posedge clk);
+        if (model.cycle > deadline)
+          bench_fail($sformatf("cycle %0d: idle pick: thread %0d did not complete", model.cycle, test));
+      end
+    end
+    foreach (chasers[i])
+      loopers.push_back(chasers[i]);
+    foreach (loopers[i])
+      if (model.th_state[loopers[i]] != RUNNING) begin
+        bench_fail($sformatf("idle pick: thread %0d ended before the last launch", loopers[i]));
+        break;
+      end
+    wait_quiet(20000, $sformatf("idle pick from thread %0d", first_test));
+  endtask
+
+  task automatic idle_pick_phase();
+    for (int first_test = 0; first_test < THREADS; first_test += 8)
+      idle_pick_group(first_test);
+  endtask
+
   // Chain verbs without fields and with field B alone, each followed by a
   // verb. The bench model fails any request of the thread that comes before
   // the chain verb's response has been taken.
@@ -779,6 +849,8 @@ module shiba_veu_tb;
       late_wake_phase();
     if (case_name == "host_rotation")
       host_rotation_phase();
+    if (case_name == "idle_pick")
+      idle_pick_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -796,6 +868,7 @@ module shiba_veu_tb;
     full_ring_phase(16, 12, 60);
     due_run_phase();
     host_rotation_phase();
+    idle_pick_phase();
 
     // case: wake at F behind two or more woken threads
     // It holds treq_ready low, after which the bench times no request, so it runs last.
