@@ -130,7 +130,9 @@ and rows A3 and A4 by runs of ``test=host_mix`` over many seeds.
        which no woken thread is due, so a woken thread is at most one cycle
        late and the host operation gets its slot within about one round
        trip.
-     - ``test=host_mix``
+     - ``test=host_mix``; ``test=chains`` (case ``host_rotation``:
+       program-store writes and a completion read share the host slots of
+       a full ring)
    * - A1
      - Found by the bench on the first RTL, where every response woke its
        thread. With 32 threads holding one read each the wakes fill every
@@ -214,7 +216,9 @@ and rows A3 and A4 by runs of ``test=host_mix`` over many seeds.
        and first picks in cycles without a waiting woken thread. This change
        has not yet had a separate review round.
      - ``test=chains`` (case ``due_run``: a launch into a full ring, and a
-       run of due requests beyond 255 cycles) at ``NUM_TAGS`` 32 and 64;
+       run of due requests beyond 255 cycles; case ``idle_pick``: each
+       thread launched beside two idle threads in a ring that leaves one
+       cycle a round without a woken thread) at ``NUM_TAGS`` 32 and 64;
        ``test=host_mix`` at seeds 1 to 200 at 32 and 64; fault
        ``grant_against_due_head``
    * - A4
