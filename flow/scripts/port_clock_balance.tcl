@@ -49,7 +49,7 @@ foreach clock_name [lmap clock [all_clocks] { get_name $clock }] {
 
     foreach leaf_buffer $early {
       set input [$leaf_buffer findITerm A]
-      set buffer [odb::dbInst_create $block $delay_master "port_clock_delay_$delay_buffers"]
+      set buffer [odb::dbInst_create $block $delay_master "port_clock_delay_buffer_$delay_buffers"]
       set net [odb::dbNet_create $block "port_clock_delay_$delay_buffers"]
       $net setSigType CLOCK
       [$buffer findITerm A] connect [$input getNet]
