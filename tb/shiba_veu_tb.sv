@@ -675,6 +675,135 @@ module shiba_veu_tb;
         late_wake_trial((5 * offset + others) % THREADS, others, offset);
   endtask
 
+  // Fillers on verbs without fields take every other thread, so that round
+  // robin is full and a thread that loses its wake waits far past the limit.
+  task automatic start_fillers(int test, int budget);
+    for (int t = 0; t < THREADS; t++)
+      if (t != test)
+        model.start_thread(t, PROGRAM_NO_FIELD, budget);
+    for (int t = 0; t < THREADS; t++)
+      if (t != test)
+        wait_started(t, 1000);
+  endtask
+
+  task automatic check_fillers(int test, string name);
+    for (int t = 0; t < THREADS; t++)
+      if (t != test && model.th_state[t] != RUNNING)
+        bench_fail($sformatf("%s: thread %0d ended before thread %0d's last trial, so fewer than 32 threads were busy",
+                             name, t, test));
+  endtask
+
+  task automatic wait_free(int t, longint limit, string name);
+    while (model.th_state[t] != FREE) begin
+      @(posedge clk);
+      if (model.cycle > limit)
+        bench_fail($sformatf("%s: thread %0d did not complete", name, t));
+    end
+  endtask
+
+  // The response for r2 wakes the thread's fourth verb. The responses for r1
+  // and r5, which the last verb needs, follow it by first_gap and then by
+  // second_gap cycles, so that they meet the fourth verb in F or X, in the
+  // cycle after, or long after it has left.
+  task automatic two_wake_trial(int test, int first_gap, int second_gap);
+    longint deadline;
+    hold_thread = test;
+    model.start_thread(test, PROGRAM_TWO_WAKE, 8);
+    deadline = model.cycle + 1000;
+    while (model.th_outstanding[test] < 3) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("two wakes: thread %0d did not send its first three requests", test));
+    end
+    wait_cycles(10);
+    transport.release_tag(model.th_pending_tag[test][2], 2);
+    transport.release_tag(model.th_pending_tag[test][1], 2 + first_gap);
+    transport.release_tag(model.th_pending_tag[test][5], 2 + first_gap + second_gap);
+    wait_cycles(40);
+    hold_thread = -1;
+    transport.release_held();
+    wait_free(test, deadline + 2000, "two wakes");
+  endtask
+
+  task automatic two_wake_phase();
+    verb_t verbs [$];
+    int checks;
+    int trials;
+    round_trip = 12;
+    build_two_wake(verbs);
+    model.load_verbs(PC_TWO_WAKE, verbs);
+    wait_host_idle();
+    model.start_thread(0, PROGRAM_TWO_WAKE, 8);
+    wait_quiet(2000, "two wakes first pass");
+    checks = model.dependent_checks;
+    trials = 0;
+    for (int test = 0; test < THREADS; test += 11) begin
+      start_fillers(test, 80);
+      for (int first_gap = 1; first_gap <= 5; first_gap++)
+        for (int second_gap = 1; second_gap <= 2; second_gap++) begin
+          two_wake_trial(test, first_gap, second_gap);
+          trials++;
+        end
+      two_wake_trial(test, 12, 1);
+      trials++;
+      check_fillers(test, "two wakes");
+      wait_quiet(6000, $sformatf("two wakes, thread %0d", test));
+    end
+    if (model.dependent_checks - checks < 2 * trials)
+      bench_fail($sformatf("two wakes: only %0d requests were timed in %0d trials", model.dependent_checks - checks, trials));
+  endtask
+
+  // The response for r2 wakes the branch, and the response for r1 follows by
+  // gap cycles. With gap 4 it arrives while the branch is in X and is looked
+  // up in the cycle in which the wrong guess is found.
+  task automatic wrong_guess_trial(int test, int gap);
+    longint deadline;
+    hold_thread = test;
+    model.send_launch(test, PC_WRONG_GUESS, 8, model.random64() | 64'd1, PROGRAM_WRONG_GUESS);
+    deadline = model.cycle + 1000;
+    while (model.th_outstanding[test] < 2) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("wrong guess: thread %0d did not send its first two requests", test));
+    end
+    wait_cycles(10);
+    transport.release_tag(model.th_pending_tag[test][2], 2);
+    transport.release_tag(model.th_pending_tag[test][1], 2 + gap);
+    wait_cycles(40);
+    hold_thread = -1;
+    transport.release_held();
+    wait_free(test, deadline + 2000, "wrong guess");
+  endtask
+
+  // Two first passes, one down each way of the branch, fill the need cache
+  // for both of its successors.
+  task automatic wrong_guess_phase();
+    verb_t verbs [$];
+    int checks;
+    int trials;
+    round_trip = 12;
+    build_wrong_guess(verbs);
+    model.load_verbs(PC_WRONG_GUESS, verbs);
+    wait_host_idle();
+    model.send_launch(0, PC_WRONG_GUESS, 8, 64'd0, PROGRAM_WRONG_GUESS);
+    wait_quiet(2000, "wrong guess, first pass not taken");
+    model.send_launch(0, PC_WRONG_GUESS, 8, 64'd1, PROGRAM_WRONG_GUESS);
+    wait_quiet(2000, "wrong guess, first pass taken");
+    checks = model.dependent_checks;
+    trials = 0;
+    for (int test = 0; test < THREADS; test += 11) begin
+      start_fillers(test, 60);
+      for (int gap = 2; gap <= 6; gap++) begin
+        wrong_guess_trial(test, gap);
+        trials++;
+      end
+      check_fillers(test, "wrong guess");
+      wait_quiet(6000, $sformatf("wrong guess, thread %0d", test));
+    end
+    if (model.dependent_checks - checks < 2 * trials)
+      bench_fail($sformatf("wrong guess: only %0d requests were timed in %0d trials", model.dependent_checks - checks, trials));
+  endtask
+
   // +case=NAME runs one directed case alone.
   task automatic test_chains();
     string case_name;
@@ -694,6 +823,10 @@ module shiba_veu_tb;
       due_run_phase();
     if (case_name == "late_wake")
       late_wake_phase();
+    if (case_name == "two_wake")
+      two_wake_phase();
+    if (case_name == "wrong_guess")
+      wrong_guess_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -710,6 +843,8 @@ module shiba_veu_tb;
     full_ring_phase(0, 12, 60);
     full_ring_phase(16, 12, 60);
     due_run_phase();
+    two_wake_phase();
+    wrong_guess_phase();
 
     // case: wake at F behind two or more woken threads
     // It holds treq_ready low, after which the bench times no request, so it runs last.

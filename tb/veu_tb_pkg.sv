@@ -311,6 +311,8 @@ package veu_tb_pkg;
   localparam int PC_WAKE_IN_X = 416;
   localparam int PC_NO_FIELD = 424;
   localparam int PC_WAKE_IN_F = 432;
+  localparam int PC_TWO_WAKE = 440;
+  localparam int PC_WRONG_GUESS = 448;
   localparam int PC_SCRATCH = 500;
 
   // PROGRAM IDENTIFIERS
@@ -332,6 +334,8 @@ package veu_tb_pkg;
   localparam int PROGRAM_WAKE_IN_X = 15;
   localparam int PROGRAM_NO_FIELD = 16;
   localparam int PROGRAM_WAKE_IN_F = 17;
+  localparam int PROGRAM_TWO_WAKE = 18;
+  localparam int PROGRAM_WRONG_GUESS = 19;
 
   // RECORD TYPES
   typedef struct {
@@ -696,6 +700,60 @@ package veu_tb_pkg;
     verbs.push_back(v);
   endfunction
 
+  // The first three verbs write r2, r1 and r5. The fourth reads r2 only and
+  // can be in F or X when the response for r1 is looked up. The last reads r1
+  // and takes its length from r5, so it needs both responses.
+  function automatic void build_two_wake(ref verb_t verbs [$]);
+    verb_t v;
+    verbs.delete();
+    verbs.push_back(field_verb(0, 'h1600, 2, 4, 8));
+    verbs.push_back(field_verb(0, 'h1640, 1, 12, 8));
+    v = blank_verb();
+    v.offset = 'h1680;
+    add_field_b(v, 5, 20, 2);
+    verbs.push_back(v);
+    v = blank_verb();
+    v.register_a = 2;
+    v.offset = 'h10;
+    verbs.push_back(v);
+    v = blank_verb();
+    v.register_a = 1;
+    v.register_b = 5;
+    v.length_from_b = 1;
+    v.offset = 'h20;
+    v.end_flag = 1;
+    verbs.push_back(v);
+  endfunction
+
+  // The first two verbs write r2 and r1. The third reads r2 and branches
+  // forward when r0 is not zero, so the block assumes the verb after it,
+  // which reads r2 only. The target reads r1.
+  function automatic void build_wrong_guess(ref verb_t verbs [$]);
+    verb_t v;
+    verbs.delete();
+    verbs.push_back(field_verb(0, 'h1800, 2, 4, 8));
+    verbs.push_back(field_verb(0, 'h1840, 1, 12, 8));
+    v = blank_verb();
+    v.register_a = 2;
+    v.offset = 'h10;
+    add_compare(v, 0, COMPARE_NOT_EQUAL, 0, PC_WRONG_GUESS + 5);
+    verbs.push_back(v);
+    v = blank_verb();
+    v.register_a = 2;
+    v.offset = 'h30;
+    v.end_flag = 1;
+    verbs.push_back(v);
+    v = blank_verb();
+    v.offset = 'h40;
+    v.end_flag = 1;
+    verbs.push_back(v);
+    v = blank_verb();
+    v.register_a = 1;
+    v.offset = 'h20;
+    v.end_flag = 1;
+    verbs.push_back(v);
+  endfunction
+
   // One verb without fields that branches to itself, so the thread is always
   // eligible and never woken.
   function automatic void build_no_field(int base, ref verb_t verbs [$]);
@@ -737,6 +795,8 @@ package veu_tb_pkg;
       PROGRAM_WAKE_IN_X:   return PC_WAKE_IN_X;
       PROGRAM_NO_FIELD:    return PC_NO_FIELD;
       PROGRAM_WAKE_IN_F:   return PC_WAKE_IN_F;
+      PROGRAM_TWO_WAKE:    return PC_TWO_WAKE;
+      PROGRAM_WRONG_GUESS: return PC_WRONG_GUESS;
       default:             return 0;
     endcase
   endfunction
