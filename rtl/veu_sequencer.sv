@@ -579,6 +579,7 @@ module veu_sequencer #(
     logic                 wake_waiting;
     logic                 wake_fetched;
     logic                 wake_issued;
+    logic                 rewake_here;
     logic                 unknown_wait;
     logic                 round_robin_next;
     logic                 woken_next;
@@ -704,11 +705,15 @@ module veu_sequencer #(
     // is not woken. A thread whose verb is accepted at F or is in X has no
     // known next verb yet, so any field wakes it, and it is checked once
     // that verb has been in X (below).
+    // A head that fails its check in this cycle can be woken again by the
+    // response in lookup now, which the check made in X could not see. It
+    // goes back into the queue behind the others.
+    assign rewake_here = issued_onehot[thread] && woken_skip;
     assign need_wake = known_held ? need_held : 8'hff;
     assign wake_waiting = ready_state && free_held && !issue_here && (lookup_chain || (|(need_wake & lookup_mask)));
     assign wake_fetched = fetch_here && f_accept && !f_end && !f_chain && (|lookup_mask);
     assign wake_issued = issue_here && ready_state && (|lookup_mask);
-    assign wake_thread[thread] = lookup_here && !woken[thread] && !grant[thread] && (wake_waiting || wake_fetched || wake_issued);
+    assign wake_thread[thread] = lookup_here && (!woken[thread] || rewake_here) && !grant[thread] && (wake_waiting || wake_fetched || wake_issued);
     assign woken_next = (woken[thread] && !grant[thread] && !(issued_onehot[thread] && woken_skip)) || wake_thread[thread];
 
     // The need cache's guess in X tells whether the next verb uses the

@@ -183,3 +183,13 @@ fails = "bench:run/test=workload"
 name = "grant_against_due_head"
 patch = "tests/cases/fault_grant_against_due_head.patch"
 fails = "bench:run/test=chains"
+
+[[fault]]
+name = "head_check_loses_wake"
+patch = "tests/cases/fault_head_check_loses_wake.patch"
+fails = "bench:run/test=chains"
+
+[[fault]]
+name = "wrong_guess_loses_wake"
+patch = "tests/cases/fault_wrong_guess_loses_wake.patch"
+fails = "bench:run/test=chains"
