@@ -804,6 +804,44 @@ module shiba_veu_tb;
       bench_fail($sformatf("wrong guess: only %0d requests were timed in %0d trials", model.dependent_checks - checks, trials));
   endtask
 
+  // Three threads issue verbs without fields and thread 4 chases at an
+  // 8-cycle round trip. treq_ready is low for two cycles, which leaves
+  // requests waiting behind the head register. Once the port has been empty,
+  // or 20 cycles after the stall, every dependent request of the chasing
+  // thread must leave within six cycles of its response again.
+  task automatic backlog_trial(int stall);
+    longint deadline;
+    round_trip = 8;
+    for (int t = 1; t <= 3; t++)
+      model.start_thread(t, PROGRAM_NO_FIELD, 250);
+    model.start_thread(4, PROGRAM_CHASE, 40);
+    for (int t = 1; t <= 4; t++)
+      wait_started(t, 1000);
+    wait_host_idle();
+    wait_cycles(30);
+    ready_hold_low = 1;
+    wait_cycles(stall);
+    ready_hold_low = 0;
+    wait_cycles(20);
+    model.settled_from = model.cycle;
+    model.settled_worst = 0;
+    deadline = model.cycle + 2000;
+    while (model.th_state[4] == RUNNING && model.cycle < deadline)
+      @(posedge clk);
+    $display("backlog: after a stall of %0d cycles the chasing thread's requests left at most %0d cycles after their responses",
+             stall, model.settled_worst);
+    if (model.settled_worst > DEPENDENT_LIMIT)
+      bench_fail($sformatf("backlog: after a stall of %0d cycles a dependent request left %0d cycles after its response, limit %0d",
+                           stall, model.settled_worst, DEPENDENT_LIMIT));
+    model.settled_from = -1;
+    wait_quiet(4000, $sformatf("backlog after a stall of %0d cycles", stall));
+  endtask
+
+  task automatic backlog_phase();
+    for (int stall = 1; stall <= 4; stall++)
+      backlog_trial(stall);
+  endtask
+
   // +case=NAME runs one directed case alone.
   task automatic test_chains();
     string case_name;
@@ -827,6 +865,8 @@ module shiba_veu_tb;
       two_wake_phase();
     if (case_name == "wrong_guess")
       wrong_guess_phase();
+    if (case_name == "backlog")
+      backlog_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip

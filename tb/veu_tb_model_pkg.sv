@@ -80,6 +80,8 @@ package veu_tb_model_pkg;
     int     initial_credits;
     longint first_credit_deadline;
     bit     ready_clean;            // treq_ready high at every edge since the last core reset
+    longint settled_from;           // first response of the settled window, -1 for none
+    int     settled_worst;          // worst dependent delay of a response in the settled window
     bit     hq_ready_seen;
     realtime hq_open_deadline;
     bit     first_beat_after_reset;
@@ -224,6 +226,8 @@ package veu_tb_model_pkg;
       initial_credits = 0;
       first_credit_deadline = 0;
       ready_clean = 0;
+      settled_from = -1;
+      settled_worst = 0;
       hq_ready_seen = 1;
       hq_open_deadline = 0;
       first_beat_after_reset = 0;
@@ -598,6 +602,11 @@ package veu_tb_model_pkg;
       if (th_chain_release[t] > released_at)
         released_at = th_chain_release[t];
       mark_woken(t);
+      // After a stall only the directed case that asks for it is timed,
+      // from the cycle that it names.
+      if (released_at >= th_previous_request[t] - PICK_TO_REQUEST && released_at > core_reset_release &&
+          settled_from >= 0 && released_at >= settled_from && cycle - released_at > settled_worst)
+        settled_worst = int'(cycle - released_at);
       if (released_at >= th_previous_request[t] - PICK_TO_REQUEST && ready_clean && released_at > core_reset_release) begin
         int distance;
         distance = int'(cycle - released_at);
