@@ -442,6 +442,7 @@ class IssueOrder:
         self.host_slots = []              # (arrival, slot)
         self.first_picks = {}
         self.last_requests = {}
+        self.kills = {}
         self.due_cycles = set()
         self.queue_peak = 0
 
@@ -453,11 +454,13 @@ class IssueOrder:
         self.host_waiting.append(self.cycle)
 
     def _send(self, thread):
+        # A thread picked with no hops left is killed at F and sends nothing.
+        if self.hops_left[thread] == 0:
+            self.kills[thread] = self.cycle
+            return
         request = self.cycle + PICK_TO_REQUEST
         self.hops_left[thread] -= 1
         self.last_requests[thread] = request
-        if self.hops_left[thread] == 0:
-            return
         answer = request + self.round_trip
         while answer in self.answers:
             answer += 1

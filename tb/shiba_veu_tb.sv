@@ -112,7 +112,7 @@ module shiba_veu_tb;
   // MONITORS
   always @(posedge clk) begin
     scan_in <= 8'($urandom);
-    model.host_slot_bound = round_trip + jitter + 24 + ready_burst_length + 4 * ready_drop_percent;
+    model.host_slot_bound = round_trip + jitter + HOST_SLOT_MARGIN;
     model.transport_credits = transport_credits;
     model.transport_outstanding = transport_outstanding;
     model.core_edge(rst_n, treq_valid, treq_ready, treq_data, trsp_valid, trsp_tag, trsp_credit);
@@ -311,6 +311,8 @@ module shiba_veu_tb;
     int required;
     int figure;
     longint stop;
+    // +round_trip=N measures the rate at another round trip
+    void'($value$plusargs("round_trip=%d", round_trip));
     build_independent(PC_INDEPENDENT, verbs);
     model.load_verbs(PC_INDEPENDENT, verbs);
     for (int t = 0; t < THREADS; t++)
@@ -737,15 +739,22 @@ module shiba_veu_tb;
     wait_quiet(2000, "two wakes first pass");
     checks = model.dependent_checks;
     trials = 0;
-    for (int test = 0; test < THREADS; test += 11) begin
+    for (int test = 0; test < THREADS; test++) begin
       start_fillers(test, 80);
-      for (int first_gap = 1; first_gap <= 5; first_gap++)
-        for (int second_gap = 1; second_gap <= 2; second_gap++) begin
-          two_wake_trial(test, first_gap, second_gap);
-          trials++;
-        end
-      two_wake_trial(test, 12, 1);
-      trials++;
+      if (test % 11 == 0) begin
+        for (int first_gap = 1; first_gap <= 5; first_gap++)
+          for (int second_gap = 1; second_gap <= 2; second_gap++) begin
+            two_wake_trial(test, first_gap, second_gap);
+            trials++;
+          end
+        two_wake_trial(test, 12, 1);
+        trials++;
+      end else begin
+        // the check in the cycle after X, and the check of a held head
+        two_wake_trial(test, 3, 1);
+        two_wake_trial(test, 2, 2);
+        trials += 2;
+      end
       check_fillers(test, "two wakes");
       wait_quiet(6000, $sformatf("two wakes, thread %0d", test));
     end

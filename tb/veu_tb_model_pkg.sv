@@ -143,7 +143,8 @@ package veu_tb_model_pkg;
     // CYCLES SEEN FROM THE REQUEST PORT
     bit     woken_waiting [SLOT_HISTORY];
     bit     due_slot [SLOT_HISTORY];
-    longint host_clock;                // cycles in which no woken thread was due
+    bit     stalled_slot [SLOT_HISTORY]; // treq_ready was 0
+    longint host_clock;                // cycles in which treq_ready was 1 and no woken thread was due
     longint idle_clock;                // cycles in which no woken thread waited
     int     due_run_length;
     int     due_run_longest;
@@ -281,6 +282,7 @@ package veu_tb_model_pkg;
       for (int i = 0; i < SLOT_HISTORY; i++) begin
         woken_waiting[i] = 0;
         due_slot[i] = 0;
+        stalled_slot[i] = 0;
       end
       host_clock = 0;
       idle_clock = 0;
@@ -1040,6 +1042,7 @@ package veu_tb_model_pkg;
           bench_fail($sformatf("cycle %0d: treq_valid or treq_data changed before the request was taken", cycle));
         treq_stalled = treq_valid && !treq_ready;
         treq_held = treq_data;
+        stalled_slot[cycle % SLOT_HISTORY] = !treq_ready;
 
         // STRAY HISTORY FOR STATUS BOUNDS
         for (int i = 3; i > 0; i--)
@@ -1111,7 +1114,7 @@ package veu_tb_model_pkg;
       if (cycle <= SLOT_DELAY)
         return;
       slot = int'((cycle - SLOT_DELAY) % SLOT_HISTORY);
-      if (!due_slot[slot])
+      if (!due_slot[slot] && !stalled_slot[slot])
         host_clock++;
       if (!woken_waiting[slot])
         idle_clock++;
@@ -1120,6 +1123,7 @@ package veu_tb_model_pkg;
         due_run_longest = due_run_length;
       woken_waiting[slot] = 0;
       due_slot[slot] = 0;
+      stalled_slot[slot] = 0;
     endfunction
 
     function void host_write_done(int serial);

@@ -264,6 +264,7 @@ package veu_tb_pkg;
 
   // BENCH LIMITS
   localparam int PICK_ALLOWANCE = 250;    // first pick of a launched thread after its register write, in cycles without a waiting woken thread
+  localparam int HOST_SLOT_MARGIN = 24;   // host write carried out within the longest round trip and this, in counted cycles
   localparam int SLOT_DELAY = 8;          // a cycle is counted for the host and idle clocks this many cycles later
   localparam int SLOT_HISTORY = 16;
   localparam int DUE_RUN_SLACK = 16;      // first pick of an idle thread after the gap that an ended ring thread leaves
