@@ -413,7 +413,13 @@ A reset of one domain alone has these outcomes.
   completion that the host had started to take is finished first, so the
   host never sees part of a completion.
 * Host reset alone: packets in the host queue are lost, and so are the
-  completions in the completion FIFO and buffer. A completion that was being
+  completions in the completion FIFO and buffer. A packet that the core
+  side has already read out of the host queue is kept and carried out after
+  the reset. These are at most one packet waiting for its issue cycle or
+  its error or status completion, and up to two launches or register
+  writes waiting to write the register file. Which packets they are is not
+  seen at the ports, so a packet whose last beat moved before the host
+  reset may be carried out or lost. A completion that was being
   written into the FIFO is dropped whole, and its thread is freed. The
   threads go on running, and their later completions are sent after the
   reset. The stray and bad-packet counts keep their values.
@@ -459,15 +465,24 @@ Meeting requests
 Timing at the ports
 -------------------
 
+The bounds below start and end at events on the ports. R is the longest
+round trip seen on the ports during the run, from a request taken on
+``treq_*`` to the response with its tag on ``trsp_*``. A cycle is counted
+as due when a response for a thread was present on ``trsp_*`` three cycles
+earlier and that thread's next request is taken two or three cycles later.
+A cycle is counted as waking when it lies between two cycles after such a
+response and three cycles before that request.
+
 * A verb whose registers are not pending can issue in every core cycle, so
   with three or more ready threads the block sends one request a cycle,
-  while ``treq_ready`` is 1 and a tag is free. The block knows the
-  registers of a thread's next verb from its last fetch of a verb address
-  with the same bits 4:0, and forgets them all at a program-store write.
-  For the verb after a conditional branch it assumes the target when the
-  target is below the branch, and the next address otherwise. A cycle in
-  which it picks a thread and sends nothing is lost to the rate, and this
-  happens only in the cases below, at most once for each verb.
+  while ``treq_ready`` is 1 and R is at most ``NUM_TAGS`` - 6 (26 at 32
+  tags). The block knows the registers of a thread's next verb from its
+  last fetch of a verb address with the same bits 4:0, and forgets them all
+  at a program-store write. For the verb after a conditional branch it
+  assumes the target when the target is below the branch, and the next
+  address otherwise. A cycle in which it picks a thread and sends nothing
+  is lost to the rate, and this happens only in the cases below, at most
+  once for each verb between program-store writes.
 
   * The pick kills the thread at its hop budget.
   * After a conditional branch against that assumption, the next verb
@@ -480,28 +495,42 @@ Timing at the ports
 
 * A verb that waits for a pending register, or for the response of a chain
   verb, sends its request no later than six ``clk`` cycles after that
-  response is present on ``trsp_*``, while ``treq_ready`` stays 1. A thread's
-  requests can follow each other every three cycles, so the bound holds for
-  every verb whose thread's previous request was taken no later than three
-  cycles after the response. It holds however long host packets and
-  launched threads have waited.
-* A request is due when it leaves six cycles after a response for its own
-  thread. A launch, register write or program-store write takes one issue
-  cycle of its own, and so does the completion of a retired thread whose
-  end verb has field A. Each gets it within about one transport round
-  trip of reaching the head of the host queue or of the thread's end,
-  counting only cycles without a due request. The first verb of a
-  launched thread is picked in a cycle in which no thread that a response
-  has woken is waiting. Such threads are seen at the ports as requests
-  that leave five or six cycles after a response for their own thread.
-* Threads that each wait for their last read can keep a due request in
-  every cycle, and host packets and launched threads then wait. With a
-  round trip of R cycles such a run holds R + 6 threads. It ends once one
-  of them ends or sends a verb that does not wait for its read, at the
-  latest (b + 1) x (R + 6) cycles after it began, where b is the smallest
-  number of hops that those threads had left. A launched thread also
-  waits, with the same bound, while R + 5 such threads send a request in
-  every cycle without a due one.
+  response is present on ``trsp_*``, while ``treq_ready`` has been 1 at
+  every edge since the core reset ended. A thread's requests can follow
+  each other every three cycles, so the bound holds for every verb whose
+  thread's previous request was taken no later than three cycles after the
+  response. It holds however long host packets and launched threads have
+  waited, and also when the verb needs two responses that arrive in
+  consecutive cycles, or when a conditional branch went against the
+  block's assumption.
+* Once a request has waited with ``treq_ready`` at 0, the requests leave in
+  order and the request queue is back to its head within a few cycles of
+  ``treq_ready`` returning to 1. Threads whose responses arrived meanwhile
+  are then served one a cycle, so for about one round trip their requests
+  can leave later than six cycles after their responses. No bound is given
+  for this case.
+* A program-store write, register write or launch is carried out within
+  R + 24 counted cycles of the later of two events: its last beat on
+  ``hq_*`` and the carrying out of the host write before it. Only cycles in
+  which ``treq_ready`` is 1 and no cycle is due are counted. The completion
+  of a retired thread whose end verb has field A takes one such cycle of
+  its own. The carrying out of a launch is seen at the ports as its
+  thread's first request, or at a later launch behind it. The other writes
+  are seen through the launches behind them, since packets are carried out
+  in order.
+* The first verb of a launched thread is taken within 250 cycles, counting
+  only cycles that are not waking, once its launch is due by the bound
+  above.
+* Threads that each wait for their last read can make every cycle due, and
+  host packets and launched threads then wait. Such a run holds at most
+  R + 6 threads. It ends once one of them ends or sends a verb that does
+  not wait for its read. A host write waiting when the run began is carried
+  out at the latest (b + 2) x (R + 6) - 1 cycles after it began waiting,
+  where b is the smallest number of hops that those threads had left, and
+  one round of R + 6 cycles later for each host write ahead of it. A
+  launched thread also waits while R + 5 such threads send a request in
+  every cycle without a due one. It is picked only once the loop has fallen
+  to R + 4 threads, which can take a second thread of the loop to end.
 * ``treq_*`` and ``cpl_*`` outputs come from flops, ``trsp_*`` and
   ``hq_*`` inputs go to flops. ``treq_ready`` and ``cpl_ready`` each drive
   the load of their port's head register directly.

@@ -76,9 +76,20 @@ Units and pipeline
 ------------------
 
 The design parameter ``NUM_TAGS`` sets the outstanding-read limit. It is
-32. The sustained rate needs ``NUM_TAGS`` of at least the transport round
-trip plus about eight cycles, since a tag is held from X until its fields
-are written.
+32. A tag is taken in X, two cycles after the grant, and released after
+its fields are written, three cycles after the response. It is therefore
+held for R + 5 cycles, where R is the transport round trip from request to
+response at the ports, while the read is outstanding at the ports for R
+cycles only. The picker needs free tags for the verbs in F and X and its
+own grant, so one verb per cycle holds while R is at most ``NUM_TAGS`` - 5
+in the steady state. The bench's ``test=workload`` at 32 tags with
+``+round_trip=N`` sent 2000 requests in its 2000-cycle window at N up to
+26, 1999 and 2000 at 27 (two seeds), 1939 at 28 and 1776 at 31. At 64 tags
+it sent 1968 at 60 and 1881 at 63. The stated limit is therefore
+``NUM_TAGS`` - 6. With 28 to 31 reads outstanding at 32 tags the block
+cannot keep one verb per cycle, and an end verb's tag, which is held until
+its completion is queued, narrows the margin further (design review row
+S5, open).
 
 Planned size
 ~~~~~~~~~~~~
@@ -90,7 +101,7 @@ became possible once an idle turn could no longer take the tag of a woken
 thread (design review row P1). At 32 the block synthesizes to 56,315
 cells, of which 51,590 are logic cells, with 11,997 um2 of cell and macro
 area (run r09). The planned size is therefore 51,600 logic cells. At 32
-the rate holds up to a round trip of about 24 cycles, and half of each
+the rate holds up to a round trip of 26 cycles, and half of each
 response-buffer macro is unused.
 
 Ingress
@@ -144,18 +155,23 @@ write clears the entry that its address maps to. While a verb is in X the
 cache is read at the guessed next PC, which is the target for an always
 branch and for a backward conditional branch, and PC + 1 otherwise. One
 cycle later the guess is compared with the PC from the ALU, and after a
-wrong guess the cache is read again at that PC. A miss leaves the next-verb
-mask unknown, and so do a launch (for its thread) and any program-store
-write (for every thread).
+wrong guess the cache is read again at that PC in the same cycle. The wake
+test of that cycle already uses the mask read again, so a response looked
+up as the wrong guess is found wakes the thread for the right verb. A miss
+leaves the next-verb mask unknown, and so do a launch (for its thread) and
+any program-store write (for every thread).
 
 A thread is eligible when it is running, is not parked, has no verb that
 is picked or accepted at F in the current cycle, and its known next-verb
-mask has no pending register. An unknown mask counts as free. For this
-test the response in the tag lookup stage counts as written, because its
+mask has no pending register. An unknown mask counts as free. The test
+is made one cycle ahead, against the pending bits as they will be after
+the edge, so the response in the extract stage counts as written. The
+response in the tag lookup stage counts as written as well, because its
 fields enter the writeback registers at the edge at which a verb picked in
-the next cycle enters F. At F a register whose field is in the extract
-stage counts as not pending, and X then takes the value from the
-writeback register.
+the next cycle enters F. The wake test and the check of a head below use
+the same two stages. At F a register whose field is in the extract stage
+counts as not pending, and X then takes the value from the writeback
+register.
 
 A response wakes its thread when the thread is eligible after it, is not
 woken already, is not picked in the lookup cycle, and either the response
@@ -168,7 +184,12 @@ the lookup cycle has no known next verb yet, so any field wakes it, unless
 that verb ends or parks the thread. Once the verb has been in X, the need
 cache's guess is tested against the field and the pending registers, and a
 head that fails the test leaves the queue without a grant and returns to
-round robin (a wrong guess passes). A head woken at F is held in cycle 2,
+round robin (a wrong guess passes). The test is made while the verb is in
+X and cannot see a response that is looked up in the cycle of the check.
+That response can wake the thread again in the same cycle, and the thread
+then joins the queue behind the others. Without this, a verb that needs
+two responses one or two cycles apart waited for its round-robin turn
+(design review row S1). A head woken at F is held in cycle 2,
 while its verb is in X, and checked in cycle 3, its due cycle and the
 first in which its thread can be picked again. In the held cycle another
 thread is granted only with a tag beyond the head's. At most one response
@@ -196,8 +217,10 @@ A due head is never displaced, however long anything else has waited, so
 at most one other grant comes between a wake and its grant, and every
 woken thread is granted in cycle 2 or 3. Its request then leaves in cycle
 5 or 6. With three or more threads woken the head was woken at least three
-cycles earlier. This happens only after the picker has been stopped, and
-such a head is not protected.
+cycles earlier. This happens only after the picker has been stopped. Such
+a head is granted in the order above, except that a waiting host operation
+takes the cycle ahead of it. Neither an idle turn nor round robin goes
+ahead of it.
 
 The picker grants nothing in a cycle that it gives to the host (a
 program-store write, a register-file write, or the completion unit's
@@ -206,6 +229,26 @@ flight, or while free tags (counting those released in this cycle and the
 next) are fewer than the verbs in F and X plus one. A host operation takes
 a cycle in which no due head is waiting and no idle thread takes its turn,
 or any cycle in which the picker is stopped. The three kinds rotate.
+
+The request queue holds three requests behind the head register that
+drives ``treq_*``. The picker stops while the registered queue count (head
+and waiting entries) plus the verbs in F and X plus one exceeds four. The
+count does not credit the request that leaves in the same cycle, so
+whenever a request waits behind the head with F and X busy the picker
+skips a cycle, and the gap it leaves drains one waiting entry. A backlog
+that ``treq_ready`` left therefore does not outlast the back-pressure by
+more than a few cycles. In the bench's ``backlog`` case (stalls of one to
+four cycles at one verb per cycle) the count was back to the head alone
+within three cycles of ``treq_ready`` returning to 1.
+
+Threads woken while the picker is stopped wait in the wake queue, which
+then holds three or more and protects nothing. They are granted one a
+cycle, and a waiting host operation goes ahead of each. When every cycle
+brings a wake this backlog lasts until the gap that the stall left in the
+requests comes back as a gap in the responses, about one round trip later,
+and longer when host writes take cycles in between. The six-cycle bound is
+therefore stated only while ``treq_ready`` has stayed 1 (design review row
+S3).
 
 Threads that have an unknown next verb and reads outstanding are picked
 last, because F would probably refuse the verb and lose the slot. Their
@@ -227,9 +270,10 @@ With a transport round trip of R cycles, a thread that waits for its last
 read comes round every R + 5 cycles, or every R + 6 while heads are due. A
 host operation adds no thread to the loop, so a loop of at most R + 5
 threads has a cycle without a wake in every round of R + 6 cycles, which
-ends the run. A waiting host operation therefore gets its slot within
-about one round trip. A thread that joined the loop would add a wake per
-round. R + 5 threads fill every cycle without a due head, and one more
+ends the run. The first waiting host operation therefore gets its slot
+within one round of R + 6 cycles. The three kinds rotate, so an operation
+with k others ahead of it in the rotation needs up to k + 1 rounds. A
+thread that joined the loop would add a wake per round. R + 5 threads fill every cycle without a due head, and one more
 would leave a head due in every cycle for good. Idle turns therefore never
 go ahead of a woken thread, and an idle thread, such as a launched one,
 waits for a cycle in which no woken thread can be granted.
@@ -241,8 +285,16 @@ ones. Every cycle of such a run grants a hop to one of the R + 6 threads
 that then form the loop, and the run ends once one of them ends or issues
 a verb that does not wait for its read. A run is therefore bounded by the
 hop budgets that its threads have left (interface notes, Timing at the
-ports). Host operations wait for the run, and a launched thread's first
-verb waits as well, also while the loop is full without a due head.
+ports). A thread that is picked with no hops left is killed at F and sends
+nothing, and the empty slot that it leaves reaches the picker only one
+round later. A waiting operation therefore gets its cycle at the latest
+(b + 2)(R + 6) - 1 cycles after it started waiting, where b is the
+smallest number of hops left among the threads of the loop. Host
+operations wait for the run. A launched thread's first verb, or any thread
+in round robin, also waits while the loop is full without a due head, and
+needs the loop to fall to R + 4 threads. That takes one thread of the loop
+ending for a full ring, and two for a run that fills every cycle on its
+own, so the wait is bounded by the second-smallest budget left.
 
 Scoreboard
 ~~~~~~~~~~
