@@ -525,7 +525,7 @@ response and three cycles before that request.
   host packets and launched threads then wait. Such a run holds at most
   R + 6 threads. It ends once one of them ends or sends a verb that does
   not wait for its read. A host write waiting when the run began is carried
-  out at the latest (b + 2) x (R + 6) - 1 cycles after it began waiting,
+  out at the latest (b + 2) x (R + 6) + 1 cycles after it began waiting,
   where b is the smallest number of hops that those threads had left, and
   one round of R + 6 cycles later for each host write ahead of it. A
   launched thread also waits while R + 5 such threads send a request in

@@ -288,8 +288,10 @@ hop budgets that its threads have left (interface notes, Timing at the
 ports). A thread that is picked with no hops left is killed at F and sends
 nothing, and the empty slot that it leaves reaches the picker only one
 round later. A waiting operation therefore gets its cycle at the latest
-(b + 2)(R + 6) - 1 cycles after it started waiting, where b is the
-smallest number of hops left among the threads of the loop. Host
+(b + 2)(R + 6) + 1 cycles after it started waiting, where b is the
+smallest number of hops left among the threads of the loop. The two cycles
+over (b + 2)(R + 6) - 1 come from where in its round the kill falls, and
+the reference model's runs reached them at R = 4. Host
 operations wait for the run. A launched thread's first verb, or any thread
 in round robin, also waits while the loop is full without a due head, and
 needs the loop to fall to R + 4 threads. That takes one thread of the loop

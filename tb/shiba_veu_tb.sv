@@ -439,6 +439,7 @@ module shiba_veu_tb;
   // ends. The run must outlast 255 cycles, so that a wait limit of that
   // length would act in it.
   task automatic due_run_phase();
+    int hops_left;
     longint launched;
     longint ring_end;
     longint started;
@@ -481,6 +482,10 @@ module shiba_veu_tb;
     round_trip = 11;
     wait_cycles(100);
     model.due_run_longest = 0;
+    hops_left = 1000000;
+    for (int t = 0; t < 17; t++)
+      if (model.th_budget[t] - model.th_hops[t] < hops_left)
+        hops_left = model.th_budget[t] - model.th_hops[t];
     model.send_launch(18, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
     v = field_verb(0, 'h7400, 1, 0, 8);
     v.end_flag = 1;
@@ -490,6 +495,11 @@ module shiba_veu_tb;
     if (model.due_run_longest <= DUE_RUN_CASE)
       bench_fail($sformatf("cycle %0d: due run: the longest run of due requests lasted %0d cycles, the case needs more than %0d",
                            model.cycle, model.due_run_longest, DUE_RUN_CASE));
+    if (model.due_run_longest > (hops_left + 2) * (round_trip + DEPENDENT_LIMIT) + 1)
+      bench_fail($sformatf("cycle %0d: due run: a run of due requests lasted %0d cycles while a ring thread had %0d hops left, limit %0d",
+                           model.cycle, model.due_run_longest, hops_left, (hops_left + 2) * (round_trip + DEPENDENT_LIMIT) + 1));
+    $display("due run: the ring thread with the fewest hops had %0d left, so the run is limited to %0d cycles", hops_left,
+             (hops_left + 2) * (round_trip + DEPENDENT_LIMIT) + 1);
     wait_quiet(8000, "due run, over-full ring");
   endtask
 
