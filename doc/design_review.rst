@@ -9,7 +9,11 @@ first review, rows C1 to C3 from a second reading of the plan and the
 requirements, row A1 from the bench, and rows P1 to P3 from a reading of
 the picker, wake and tag rules as built, against the RTL. Row A2 was
 found by the bench once the window of its six-cycle check covered row P2,
-and rows A3 and A4 by runs of ``test=host_mix`` over many seeds.
+and rows A3 and A4 by runs of ``test=host_mix`` over many seeds. Rows S1
+to S5 and M1 to M5 come from a review of the picker rules of row A3 and of
+the interface notes' timing at the ports, which worked each case cycle by
+cycle through the plan. We checked each against the RTL with a bench case
+before changing anything.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +235,161 @@ and rows A3 and A4 by runs of ``test=host_mix`` over many seeds.
      - rate windows of ``test=workload``, ``test=two_field`` and
        ``test=host_mix``; ``test=host_mix`` at seeds 1 to 200 at
        ``NUM_TAGS`` 32 and 64
+   * - S1
+     - Thread T's next verb reads ``r1`` and ``r5``, whose responses arrive
+       one or two cycles apart. When T's previous verb is in X (or in F)
+       at the first lookup, T is woken and its head is checked in the
+       next cycle (or the cycle after) against the need cache's guess.
+       The check was made in X, so it cannot see the second response in
+       lookup in the check cycle. The head fails, leaves the queue, and
+       the second response cannot wake T, which is still in the queue in
+       that cycle. Case ``two_wake`` on the RTL before the fix: thread 0
+       verb 444 left 17 cycles after the response at cycle 1364 (limit
+       6). The review's plain case, with both responses arriving while T
+       waits, passed already, because the eligibility and wake tests use
+       the pending bits after the edge and so count the extract stage.
+     - serious
+     - A head that fails its check is woken again by the response looked
+       up in the check cycle, and joins the queue behind the others. The
+       new term (``issued_onehot`` and ``woken_skip``, both from flops
+       and the registered check) enters only the wake term in front of
+       the wake queue and the woken flags, beside ``!woken``. Nothing is
+       added to the picker's grant path. The specification states that
+       the extract stage counts as written for the wake and head tests.
+     - ``test=chains`` (case ``two_wake``: every thread, eleven gap pairs
+       at threads 0, 11 and 22) at ``NUM_TAGS`` 32 and 64; fault
+       ``head_check_loses_wake``
+   * - S2
+     - A wrong branch guess is found in the cycle in which the response
+       for the right verb's register is looked up. The plan has the wake
+       test use the guessed verb's mask in that cycle, so T is not woken
+       and waits in round robin.
+     - serious against the plan
+     - None in the design. The RTL reads the need cache again at the
+       ALU's PC in the compare cycle, and the wake test of that cycle
+       already uses that mask, so case ``wrong_guess`` passes. The
+       specification now says so. The fault ``wrong_guess_loses_wake``
+       plants the plan's rule, and the chains run fails on it (thread 0
+       verb 453 left 17 cycles after its response).
+     - ``test=chains`` (case ``wrong_guess``: response 2 to 6 cycles after
+       the branch's wake, at threads 0, 11 and 22); fault
+       ``wrong_guess_loses_wake``
+   * - S3
+     - ``treq_ready`` low for two cycles leaves two requests waiting
+       behind the head register, and a picker that grants in every cycle
+       keeps them there, so a chasing thread's requests leave seven cycles
+       after their responses for good.
+     - serious against the plan
+     - None needed for the request queue. It holds three requests behind
+       the head, and the picker stops while the registered count plus the
+       verbs in F and X plus one exceeds four, so a waiting request costs
+       a grant and drains. In case ``backlog`` (stalls of one to four
+       cycles) the count was back to the head within three cycles and the
+       chasing thread's requests left within five cycles. The specification
+       states the depth and the stop. Threads woken while the picker is
+       stopped are another matter. They form a long wake queue, which a
+       waiting host register write may go ahead of cycle after cycle
+       while its bank is written. Timing every request after a stall
+       with six cycles plus one for each stalled cycle since the port was
+       last empty failed ``test=stalls`` seed 3 (40 cycles against 39),
+       and timing those whose response came at least R + 6 cycles after
+       the last stall failed seeds 17 and 21 (14 and 10 cycles). The six-cycle
+       bound is therefore stated only while ``treq_ready`` has stayed 1,
+       and no bound is given after a stall. Open: a bound after a stall
+       needs the host write's slot to be given only when its bank is free
+       in the write cycle.
+     - ``test=chains`` (case ``backlog``) at ``NUM_TAGS`` 32 and 64
+   * - S4
+     - A launch or register write waits for a cycle without a field write
+       to its bank. With 16 threads writing field A every cycle and a
+       transport that fills each gap with a response held back, thread
+       20's launch waits until those threads end, up to about a million
+       cycles.
+     - serious against the plan, minor as built
+     - As built the waiting write asks for an issue slot in every cycle in
+       which the picker can give one, not once. Each slot given up removes
+       a request, and the transport holds at most ``NUM_TAGS`` responses,
+       so without woken threads the bank comes free within about
+       ``NUM_TAGS`` slots. With woken threads the run bound of row M1
+       comes first. The cost is up to ``NUM_TAGS`` issue cycles per host
+       write in that case. Open: no bound is stated, and the bench's
+       transport cannot hold a response back to fill a gap, so no case
+       covers it. The proposed fix gives the write the bank in the cycle
+       after its slot and holds that cycle's field for one cycle, with the
+       pending bit and the bypass following it. It touches the writeback
+       and bypass timing of the dependent-result loop, so it is not a
+       small change.
+     - none yet
+   * - S5
+     - A tag is held for R + 5 cycles while its read is outstanding at the
+       ports for R cycles, so one verb per cycle needs R at most
+       ``NUM_TAGS`` - 5. With 28 to 31 reads outstanding at 32 tags, or
+       60 to 63 at 64, fewer than ``NUM_TAGS`` reads are outstanding and
+       the rate falls short. ``test=workload +round_trip=N`` at 32 tags
+       sent 2000 of 2000 at N = 26, 1999 and 2000 at 27 (two seeds), 1939
+       at 28 and 1776 at 31. At 64 tags it sent 1968 at 60 and 1881 at 63.
+     - serious
+     - Open, for the block owner to decide. ``NUM_TAGS`` and the tag count
+       stay as they are. The interface notes state the rate only while R
+       is at most ``NUM_TAGS`` - 6, which the measurements support. The
+       proposed fix keeps five more tag entries with the outstanding-read
+       limit at ``NUM_TAGS`` (about 850 cells at 170 a tag). The
+       alternative is to have the restated rate accepted.
+     - ``test=workload`` with ``+round_trip=N`` at ``NUM_TAGS`` 32 and 64
+   * - M1
+     - A thread killed at its budget uses its last grant to send nothing,
+       and the gap comes back to the picker one round later. The run bound
+       (b + 1) x (R + 6) is one round short, a launched thread can need a
+       second thread of the loop to end, and the second of several host
+       writes waits a round more for each ahead of it.
+     - minor
+     - The bounds are restated from the start of the wait as
+       (b + 2)(R + 6) + 1, with one round more for each host write ahead,
+       and a launch needs the loop to fall to R + 4 threads. The reference
+       model kills a thread picked with no hops left, and its runs reach
+       the two cycles over (b + 2)(R + 6) - 1.
+     - ``make model`` (issue order tests); ``test=chains`` (case
+       ``due_run``: 875 cycles against 919)
+   * - M2
+     - Several bounds in the interface notes could not be checked at the
+       ports: "about one round trip", the head of the host queue, and
+       slots of writes that the ports do not show. Due requests were
+       classified by timing, and R was not one number.
+     - minor
+     - Every bound now starts and ends at port events. R is the longest
+       round trip seen. Due and waking cycles are defined at the ports, as
+       the bench counts them. Host writes are carried out within R + 24
+       counted cycles, counting cycles with ``treq_ready`` at 1 and no due
+       cycle, and are seen through the launches behind them. The
+       definition of a due cycle by timing still counts a round-robin
+       pick that leaves six cycles after an unrelated response, which
+       loosens the host bounds in the block's favour.
+     - every bench run at ``NUM_TAGS`` 32 and 64; ``test=host_mix`` seeds
+       1 to 200 at 32 and 64
+   * - M3
+     - "At most once for each verb" fails when program-store writes keep
+       making every next verb unknown, so the same verb is refused about
+       ten times in a round trip.
+     - minor
+     - The interface notes say "at most once for each verb between
+       program-store writes". The bench's rate windows already count every
+       next verb as unknown for 400 cycles after a program-store write.
+     - rate windows of ``test=workload``, ``test=two_field`` and
+       ``test=host_mix``
+   * - M4
+     - "Such a head is not protected" matched no rule, since nothing but a
+       host operation can go ahead of the head of a long wake queue.
+     - minor
+     - The specification says that a waiting host operation takes the
+       cycle ahead of such a head, and neither an idle turn nor round robin
+       does.
+     - ``test=chains`` (case ``late_wake``)
+   * - M5
+     - The notes did not say what becomes of a packet that the core side
+       holds for its slot when the host side is reset.
+     - minor
+     - It is kept and carried out, as are up to two launches or register
+       writes in the write queue. The interface notes say so, and that the
+       ports do not show which packets these are.
+     - ``test=reset_hq``, ``test=random_resets`` (packets taken shortly
+       before a reset may be carried out or lost)
