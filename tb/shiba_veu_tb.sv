@@ -823,6 +823,54 @@ module shiba_veu_tb;
       bench_fail($sformatf("wrong guess: only %0d requests were timed in %0d trials", model.dependent_checks - checks, trials));
   endtask
 
+  // Thread test is woken at F by its response for r1 and held, and fails its
+  // check because r5 comes later. The partner, picked in the cycle of that
+  // wake, is woken at F and again in X by responses for r3 and r6, while
+  // it waits behind the failing head. It must enter the wake queue once,
+  // or it is granted twice and sends one verb twice. The partner's phase in
+  // round robin is not known, so each pair runs at three offsets.
+  task automatic partner_wake_trial(int test, int partner, int offset);
+    longint deadline;
+    hold_threads = (32'd1 << test) | (32'd1 << partner);
+    model.start_thread(test, PROGRAM_TWO_WAKE, 8);
+    model.start_thread(partner, PROGRAM_PARTNER, 30);
+    deadline = model.cycle + 1000;
+    while (model.th_outstanding[test] < 3 || model.th_outstanding[partner] < 2) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("partner wake: thread %0d or %0d did not send its first requests", test, partner));
+    end
+    hold_threads = 32'd1 << test;
+    wait_cycles(10);
+    transport.release_tag(model.th_pending_tag[test][2], 2 + offset);
+    transport.release_tag(model.th_pending_tag[test][1], 4 + offset);
+    transport.release_tag(model.th_pending_tag[partner][3], 5 + offset);
+    transport.release_tag(model.th_pending_tag[partner][6], 6 + offset);
+    transport.release_tag(model.th_pending_tag[test][5], 8 + offset);
+    wait_cycles(40);
+    hold_threads = '0;
+    transport.release_held();
+    wait_free(test, deadline + 2000, "partner wake");
+    wait_free(partner, deadline + 3000, "partner wake");
+  endtask
+
+  task automatic partner_wake_phase();
+    verb_t verbs [$];
+    round_trip = 12;
+    build_two_wake(verbs);
+    model.load_verbs(PC_TWO_WAKE, verbs);
+    build_partner(verbs);
+    model.load_verbs(PC_PARTNER, verbs);
+    wait_host_idle();
+    model.start_thread(0, PROGRAM_TWO_WAKE, 8);
+    model.start_thread(1, PROGRAM_PARTNER, 12);
+    wait_quiet(2000, "partner wake first pass");
+    for (int partner = 0; partner < THREADS; partner++)
+      for (int offset = 0; offset < 3; offset++)
+        partner_wake_trial((partner + 5) % THREADS, partner, offset);
+    wait_quiet(4000, "partner wake");
+  endtask
+
   // Three threads issue verbs without fields and thread 4 chases at an
   // 8-cycle round trip. treq_ready is low for two cycles, which leaves
   // requests waiting behind the head register. Once the port has been empty,
@@ -886,6 +934,8 @@ module shiba_veu_tb;
       wrong_guess_phase();
     if (case_name == "backlog")
       backlog_phase();
+    if (case_name == "partner_wake")
+      partner_wake_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -904,6 +954,7 @@ module shiba_veu_tb;
     due_run_phase();
     two_wake_phase();
     wrong_guess_phase();
+    partner_wake_phase();
 
     // case: wake at F behind two or more woken threads
     // It holds treq_ready low, after which the bench times no request, so it runs last.

@@ -314,6 +314,7 @@ package veu_tb_pkg;
   localparam int PC_WAKE_IN_F = 432;
   localparam int PC_TWO_WAKE = 440;
   localparam int PC_WRONG_GUESS = 448;
+  localparam int PC_PARTNER = 464;
   localparam int PC_SCRATCH = 500;
 
   // PROGRAM IDENTIFIERS
@@ -337,6 +338,7 @@ package veu_tb_pkg;
   localparam int PROGRAM_WAKE_IN_F = 17;
   localparam int PROGRAM_TWO_WAKE = 18;
   localparam int PROGRAM_WRONG_GUESS = 19;
+  localparam int PROGRAM_PARTNER = 20;
 
   // RECORD TYPES
   typedef struct {
@@ -755,6 +757,24 @@ package veu_tb_pkg;
     verbs.push_back(v);
   endfunction
 
+  // Two verbs write r3 and r6, and three verbs without fields then loop, so
+  // that a verb picked twice in a row shows as a repeated address.
+  function automatic void build_partner(ref verb_t verbs [$]);
+    verb_t v;
+    verbs.delete();
+    verbs.push_back(field_verb(0, 'h1a00, 3, 4, 8));
+    v = blank_verb();
+    v.offset = 'h1a40;
+    add_field_b(v, 6, 8, 8);
+    verbs.push_back(v);
+    for (int i = 0; i < 3; i++) begin
+      v = blank_verb();
+      v.offset = 32'('h10 * (i + 1));
+      add_compare(v, 0, COMPARE_ALWAYS, 0, PC_PARTNER + 2 + (i + 1) % 3);
+      verbs.push_back(v);
+    end
+  endfunction
+
   // One verb without fields that branches to itself, so the thread is always
   // eligible and never woken.
   function automatic void build_no_field(int base, ref verb_t verbs [$]);
@@ -798,6 +818,7 @@ package veu_tb_pkg;
       PROGRAM_WAKE_IN_F:   return PC_WAKE_IN_F;
       PROGRAM_TWO_WAKE:    return PC_TWO_WAKE;
       PROGRAM_WRONG_GUESS: return PC_WRONG_GUESS;
+      PROGRAM_PARTNER:     return PC_PARTNER;
       default:             return 0;
     endcase
   endfunction
