@@ -23,7 +23,11 @@ failed groups were the configuration's (crossings, two stale pending
 rows, views not yet committed), and are fixed since (runs r12). After
 r12 the picker changed (design review A3): it never grants against a due
 woken thread, and idle turns go only where no woken thread can be
-granted. That RTL has been through the bench, coverage, mutants and the
+granted. A second review of those rules led to design review rows S1 to
+S5 and M1 to M5: a woken head that fails its check is now woken again by
+the response looked up in the check cycle (S1), and the bounds at the
+ports are restated from port events. Rows S3 to S5 stay partly open (see
+below). That RTL has been through the bench, coverage, mutants and the
 faults check, not yet through the flow.
 
 ## Targets and results
@@ -35,10 +39,10 @@ another source.
 | target | limit | measured | source |
 |---|---|---|---|
 | verbs per 1000 cycles, `+test=workload` | 1000 | 1000 | sign-off bench |
-| dependent request after its response | 6 cycles | 4 to 6 in every sign-off bench run, and in `test=host_mix` at seeds 1 to 200 at 32 and 64 tags | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` |
+| dependent request after its response, `treq_ready` at 1 | 6 cycles | 4 to 6 in every sign-off bench run, and in `test=host_mix` at seeds 1 to 200 at 32 and 64 tags | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90% (18 of 20) | `make mutants` on the RTL after design review A3 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.9% | `make mutants` on the RTL after design review A3 |
+| mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 90% (18 of 20) | `make mutants` on the RTL after design review S1 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.9% | `make mutants` on the RTL after design review S1 |
 | cells (planned size) | about 50,000 | 51,580 logic (56,305 at synthesis), 61,871 placed after routing | sign-off size, placement |
 | outline | 28,950 um2 | 26,902 um2 (133.92 x 200.88 um) | sign-off goals |
 | utilization | 50% at the floorplan | 54.5% routed | sign-off placement |
@@ -62,6 +66,20 @@ the macros, power, IR drop) are estimates. Power at the workload is
 86.3 mW, 74.1 mW of it in the macros (estimate).
 
 ## What is open
+
+- Design review S3: after a stall of `treq_ready`, threads woken while the
+  picker was stopped form a long wake queue, and waiting host register
+  writes may go ahead of it. Dependent requests then left up to 14 cycles
+  after their responses in trials over `test=stalls` seeds 1 to 40. The
+  six-cycle bound is stated only while `treq_ready` stays 1.
+- Design review S4: a launch or register write waits for a cycle without
+  a field write to its bank. The waiting write takes an issue slot in
+  every cycle it can, which bounds the wait in practice, but no bound is
+  stated and no bench case covers it.
+- Design review S5: one verb per cycle holds only while the round trip is
+  at most `NUM_TAGS` - 6 (26 at 32 tags), not up to `NUM_TAGS` reads
+  outstanding. Five more tag entries, or the restated rate, is the block
+  owner's decision.
 
 - Setup in `func` at SS: -9.1 ps from `u_response.capture_tag[0]` to
   `u_sequencer.u_wake_queue.count[3]` (3 endpoints, -16.8 ps in all). The
