@@ -112,7 +112,7 @@ module shiba_veu_tb;
   // MONITORS
   always @(posedge clk) begin
     scan_in <= 8'($urandom);
-    model.host_slot_bound = round_trip + jitter + 24 + ready_burst_length + 4 * ready_drop_percent;
+    model.host_slot_bound = round_trip + jitter + HOST_SLOT_MARGIN;
     model.transport_credits = transport_credits;
     model.transport_outstanding = transport_outstanding;
     model.core_edge(rst_n, treq_valid, treq_ready, treq_data, trsp_valid, trsp_tag, trsp_credit);
@@ -311,6 +311,8 @@ module shiba_veu_tb;
     int required;
     int figure;
     longint stop;
+    // +round_trip=N measures the rate at another round trip
+    void'($value$plusargs("round_trip=%d", round_trip));
     build_independent(PC_INDEPENDENT, verbs);
     model.load_verbs(PC_INDEPENDENT, verbs);
     for (int t = 0; t < THREADS; t++)
@@ -437,6 +439,7 @@ module shiba_veu_tb;
   // ends. The run must outlast 255 cycles, so that a wait limit of that
   // length would act in it.
   task automatic due_run_phase();
+    int hops_left;
     longint launched;
     longint ring_end;
     longint started;
@@ -479,6 +482,10 @@ module shiba_veu_tb;
     round_trip = 11;
     wait_cycles(100);
     model.due_run_longest = 0;
+    hops_left = 1000000;
+    for (int t = 0; t < 17; t++)
+      if (model.th_budget[t] - model.th_hops[t] < hops_left)
+        hops_left = model.th_budget[t] - model.th_hops[t];
     model.send_launch(18, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
     v = field_verb(0, 'h7400, 1, 0, 8);
     v.end_flag = 1;
@@ -488,6 +495,11 @@ module shiba_veu_tb;
     if (model.due_run_longest <= DUE_RUN_CASE)
       bench_fail($sformatf("cycle %0d: due run: the longest run of due requests lasted %0d cycles, the case needs more than %0d",
                            model.cycle, model.due_run_longest, DUE_RUN_CASE));
+    if (model.due_run_longest > (hops_left + 2) * (round_trip + DEPENDENT_LIMIT) + 1)
+      bench_fail($sformatf("cycle %0d: due run: a run of due requests lasted %0d cycles while a ring thread had %0d hops left, limit %0d",
+                           model.cycle, model.due_run_longest, hops_left, (hops_left + 2) * (round_trip + DEPENDENT_LIMIT) + 1));
+    $display("due run: the ring thread with the fewest hops had %0d left, so the run is limited to %0d cycles", hops_left,
+             (hops_left + 2) * (round_trip + DEPENDENT_LIMIT) + 1);
     wait_quiet(8000, "due run, over-full ring");
   endtask
 
@@ -828,6 +840,228 @@ module shiba_veu_tb;
         late_wake_trial((5 * offset + others) % THREADS, others, offset);
   endtask
 
+  // Fillers on verbs without fields take every other thread, so that round
+  // robin is full and a thread that loses its wake waits far past the limit.
+  task automatic start_fillers(int test, int budget);
+    for (int t = 0; t < THREADS; t++)
+      if (t != test)
+        model.start_thread(t, PROGRAM_NO_FIELD, budget);
+    for (int t = 0; t < THREADS; t++)
+      if (t != test)
+        wait_started(t, 1000);
+  endtask
+
+  task automatic check_fillers(int test, string name);
+    for (int t = 0; t < THREADS; t++)
+      if (t != test && model.th_state[t] != RUNNING)
+        bench_fail($sformatf("%s: thread %0d ended before thread %0d's last trial, so fewer than 32 threads were busy",
+                             name, t, test));
+  endtask
+
+  task automatic wait_free(int t, longint limit, string name);
+    while (model.th_state[t] != FREE) begin
+      @(posedge clk);
+      if (model.cycle > limit)
+        bench_fail($sformatf("%s: thread %0d did not complete", name, t));
+    end
+  endtask
+
+  // The response for r2 wakes the thread's fourth verb. The responses for r1
+  // and r5, which the last verb needs, follow it by first_gap and then by
+  // second_gap cycles, so that they meet the fourth verb in F or X, in the
+  // cycle after, or long after it has left.
+  task automatic two_wake_trial(int test, int first_gap, int second_gap);
+    longint deadline;
+    hold_thread = test;
+    model.start_thread(test, PROGRAM_TWO_WAKE, 8);
+    deadline = model.cycle + 1000;
+    while (model.th_outstanding[test] < 3) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("two wakes: thread %0d did not send its first three requests", test));
+    end
+    wait_cycles(10);
+    transport.release_tag(model.th_pending_tag[test][2], 2);
+    transport.release_tag(model.th_pending_tag[test][1], 2 + first_gap);
+    transport.release_tag(model.th_pending_tag[test][5], 2 + first_gap + second_gap);
+    wait_cycles(40);
+    hold_thread = -1;
+    transport.release_held();
+    wait_free(test, deadline + 2000, "two wakes");
+  endtask
+
+  task automatic two_wake_phase();
+    verb_t verbs [$];
+    int checks;
+    int trials;
+    round_trip = 12;
+    build_two_wake(verbs);
+    model.load_verbs(PC_TWO_WAKE, verbs);
+    wait_host_idle();
+    model.start_thread(0, PROGRAM_TWO_WAKE, 8);
+    wait_quiet(2000, "two wakes first pass");
+    checks = model.dependent_checks;
+    trials = 0;
+    for (int test = 0; test < THREADS; test++) begin
+      start_fillers(test, 80);
+      if (test % 11 == 0) begin
+        for (int first_gap = 1; first_gap <= 5; first_gap++)
+          for (int second_gap = 1; second_gap <= 2; second_gap++) begin
+            two_wake_trial(test, first_gap, second_gap);
+            trials++;
+          end
+        two_wake_trial(test, 12, 1);
+        trials++;
+      end else begin
+        // the check in the cycle after X, and the check of a held head
+        two_wake_trial(test, 3, 1);
+        two_wake_trial(test, 2, 2);
+        trials += 2;
+      end
+      check_fillers(test, "two wakes");
+      wait_quiet(6000, $sformatf("two wakes, thread %0d", test));
+    end
+    if (model.dependent_checks - checks < 2 * trials)
+      bench_fail($sformatf("two wakes: only %0d requests were timed in %0d trials", model.dependent_checks - checks, trials));
+  endtask
+
+  // The response for r2 wakes the branch, and the response for r1 follows by
+  // gap cycles. With gap 4 it arrives while the branch is in X and is looked
+  // up in the cycle in which the wrong guess is found.
+  task automatic wrong_guess_trial(int test, int gap);
+    longint deadline;
+    hold_thread = test;
+    model.send_launch(test, PC_WRONG_GUESS, 8, model.random64() | 64'd1, PROGRAM_WRONG_GUESS);
+    deadline = model.cycle + 1000;
+    while (model.th_outstanding[test] < 2) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("wrong guess: thread %0d did not send its first two requests", test));
+    end
+    wait_cycles(10);
+    transport.release_tag(model.th_pending_tag[test][2], 2);
+    transport.release_tag(model.th_pending_tag[test][1], 2 + gap);
+    wait_cycles(40);
+    hold_thread = -1;
+    transport.release_held();
+    wait_free(test, deadline + 2000, "wrong guess");
+  endtask
+
+  // Two first passes, one down each way of the branch, fill the need cache
+  // for both of its successors.
+  task automatic wrong_guess_phase();
+    verb_t verbs [$];
+    int checks;
+    int trials;
+    round_trip = 12;
+    build_wrong_guess(verbs);
+    model.load_verbs(PC_WRONG_GUESS, verbs);
+    wait_host_idle();
+    model.send_launch(0, PC_WRONG_GUESS, 8, 64'd0, PROGRAM_WRONG_GUESS);
+    wait_quiet(2000, "wrong guess, first pass not taken");
+    model.send_launch(0, PC_WRONG_GUESS, 8, 64'd1, PROGRAM_WRONG_GUESS);
+    wait_quiet(2000, "wrong guess, first pass taken");
+    checks = model.dependent_checks;
+    trials = 0;
+    for (int test = 0; test < THREADS; test += 11) begin
+      start_fillers(test, 60);
+      for (int gap = 2; gap <= 6; gap++) begin
+        wrong_guess_trial(test, gap);
+        trials++;
+      end
+      check_fillers(test, "wrong guess");
+      wait_quiet(6000, $sformatf("wrong guess, thread %0d", test));
+    end
+    if (model.dependent_checks - checks < 2 * trials)
+      bench_fail($sformatf("wrong guess: only %0d requests were timed in %0d trials", model.dependent_checks - checks, trials));
+  endtask
+
+  // Thread test is woken at F by its response for r1 and held, and fails its
+  // check because r5 comes later. The partner, picked in the cycle of that
+  // wake, is woken at F and again in X by responses for r3 and r6, while
+  // it waits behind the failing head. It must enter the wake queue once,
+  // or it is granted twice and sends one verb twice. The partner's phase in
+  // round robin is not known, so each pair runs at three offsets.
+  task automatic partner_wake_trial(int test, int partner, int offset);
+    longint deadline;
+    hold_threads = (32'd1 << test) | (32'd1 << partner);
+    model.start_thread(test, PROGRAM_TWO_WAKE, 8);
+    model.start_thread(partner, PROGRAM_PARTNER, 30);
+    deadline = model.cycle + 1000;
+    while (model.th_outstanding[test] < 3 || model.th_outstanding[partner] < 2) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("partner wake: thread %0d or %0d did not send its first requests", test, partner));
+    end
+    hold_threads = 32'd1 << test;
+    wait_cycles(10);
+    transport.release_tag(model.th_pending_tag[test][2], 2 + offset);
+    transport.release_tag(model.th_pending_tag[test][1], 4 + offset);
+    transport.release_tag(model.th_pending_tag[partner][3], 5 + offset);
+    transport.release_tag(model.th_pending_tag[partner][6], 6 + offset);
+    transport.release_tag(model.th_pending_tag[test][5], 8 + offset);
+    wait_cycles(40);
+    hold_threads = '0;
+    transport.release_held();
+    wait_free(test, deadline + 2000, "partner wake");
+    wait_free(partner, deadline + 3000, "partner wake");
+  endtask
+
+  task automatic partner_wake_phase();
+    verb_t verbs [$];
+    round_trip = 12;
+    build_two_wake(verbs);
+    model.load_verbs(PC_TWO_WAKE, verbs);
+    build_partner(verbs);
+    model.load_verbs(PC_PARTNER, verbs);
+    wait_host_idle();
+    model.start_thread(0, PROGRAM_TWO_WAKE, 8);
+    model.start_thread(1, PROGRAM_PARTNER, 12);
+    wait_quiet(2000, "partner wake first pass");
+    for (int partner = 0; partner < THREADS; partner++)
+      for (int offset = 0; offset < 3; offset++)
+        partner_wake_trial((partner + 5) % THREADS, partner, offset);
+    wait_quiet(4000, "partner wake");
+  endtask
+
+  // Three threads issue verbs without fields and thread 4 chases at an
+  // 8-cycle round trip. treq_ready is low for two cycles, which leaves
+  // requests waiting behind the head register. Once the port has been empty,
+  // or 20 cycles after the stall, every dependent request of the chasing
+  // thread must leave within six cycles of its response again.
+  task automatic backlog_trial(int stall);
+    longint deadline;
+    round_trip = 8;
+    for (int t = 1; t <= 3; t++)
+      model.start_thread(t, PROGRAM_NO_FIELD, 250);
+    model.start_thread(4, PROGRAM_CHASE, 40);
+    for (int t = 1; t <= 4; t++)
+      wait_started(t, 1000);
+    wait_host_idle();
+    wait_cycles(30);
+    ready_hold_low = 1;
+    wait_cycles(stall);
+    ready_hold_low = 0;
+    wait_cycles(20);
+    model.settled_from = model.cycle;
+    model.settled_worst = 0;
+    deadline = model.cycle + 2000;
+    while (model.th_state[4] == RUNNING && model.cycle < deadline)
+      @(posedge clk);
+    $display("backlog: after a stall of %0d cycles the chasing thread's requests left at most %0d cycles after their responses",
+             stall, model.settled_worst);
+    if (model.settled_worst > DEPENDENT_LIMIT)
+      bench_fail($sformatf("backlog: after a stall of %0d cycles a dependent request left %0d cycles after its response, limit %0d",
+                           stall, model.settled_worst, DEPENDENT_LIMIT));
+    model.settled_from = -1;
+    wait_quiet(4000, $sformatf("backlog after a stall of %0d cycles", stall));
+  endtask
+
+  task automatic backlog_phase();
+    for (int stall = 1; stall <= 4; stall++)
+      backlog_trial(stall);
+  endtask
+
   // +case=NAME runs one directed case alone.
   task automatic test_chains();
     string case_name;
@@ -851,6 +1085,14 @@ module shiba_veu_tb;
       host_rotation_phase();
     if (case_name == "idle_pick")
       idle_pick_phase();
+    if (case_name == "two_wake")
+      two_wake_phase();
+    if (case_name == "wrong_guess")
+      wrong_guess_phase();
+    if (case_name == "backlog")
+      backlog_phase();
+    if (case_name == "partner_wake")
+      partner_wake_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -869,6 +1111,9 @@ module shiba_veu_tb;
     due_run_phase();
     host_rotation_phase();
     idle_pick_phase();
+    two_wake_phase();
+    wrong_guess_phase();
+    partner_wake_phase();
 
     // case: wake at F behind two or more woken threads
     // It holds treq_ready low, after which the bench times no request, so it runs last.

@@ -80,6 +80,8 @@ package veu_tb_model_pkg;
     int     initial_credits;
     longint first_credit_deadline;
     bit     ready_clean;            // treq_ready high at every edge since the last core reset
+    longint settled_from;           // first response of the settled window, -1 for none
+    int     settled_worst;          // worst dependent delay of a response in the settled window
     bit     hq_ready_seen;
     realtime hq_open_deadline;
     bit     first_beat_after_reset;
@@ -142,7 +144,8 @@ package veu_tb_model_pkg;
     // CYCLES SEEN FROM THE REQUEST PORT
     bit     woken_waiting [SLOT_HISTORY];
     bit     due_slot [SLOT_HISTORY];
-    longint host_clock;                // cycles in which no woken thread was due
+    bit     stalled_slot [SLOT_HISTORY]; // treq_ready was 0
+    longint host_clock;                // cycles in which treq_ready was 1 and no woken thread was due
     longint idle_clock;                // cycles in which no woken thread waited
     int     due_run_length;
     int     due_run_longest;
@@ -225,6 +228,8 @@ package veu_tb_model_pkg;
       initial_credits = 0;
       first_credit_deadline = 0;
       ready_clean = 0;
+      settled_from = -1;
+      settled_worst = 0;
       hq_ready_seen = 1;
       hq_open_deadline = 0;
       first_beat_after_reset = 0;
@@ -279,6 +284,7 @@ package veu_tb_model_pkg;
       for (int i = 0; i < SLOT_HISTORY; i++) begin
         woken_waiting[i] = 0;
         due_slot[i] = 0;
+        stalled_slot[i] = 0;
       end
       host_clock = 0;
       idle_clock = 0;
@@ -602,6 +608,11 @@ package veu_tb_model_pkg;
       if (th_chain_release[t] > released_at)
         released_at = th_chain_release[t];
       mark_woken(t);
+      // After a stall only the directed case that asks for it is timed,
+      // from the cycle that it names.
+      if (released_at >= th_previous_request[t] - PICK_TO_REQUEST && released_at > core_reset_release &&
+          settled_from >= 0 && released_at >= settled_from && cycle - released_at > settled_worst)
+        settled_worst = int'(cycle - released_at);
       if (released_at >= th_previous_request[t] - PICK_TO_REQUEST && ready_clean && released_at > core_reset_release) begin
         int distance;
         distance = int'(cycle - released_at);
@@ -1035,6 +1046,7 @@ package veu_tb_model_pkg;
           bench_fail($sformatf("cycle %0d: treq_valid or treq_data changed before the request was taken", cycle));
         treq_stalled = treq_valid && !treq_ready;
         treq_held = treq_data;
+        stalled_slot[cycle % SLOT_HISTORY] = !treq_ready;
 
         // STRAY HISTORY FOR STATUS BOUNDS
         for (int i = 3; i > 0; i--)
@@ -1106,7 +1118,7 @@ package veu_tb_model_pkg;
       if (cycle <= SLOT_DELAY)
         return;
       slot = int'((cycle - SLOT_DELAY) % SLOT_HISTORY);
-      if (!due_slot[slot])
+      if (!due_slot[slot] && !stalled_slot[slot])
         host_clock++;
       if (!woken_waiting[slot])
         idle_clock++;
@@ -1115,6 +1127,7 @@ package veu_tb_model_pkg;
         due_run_longest = due_run_length;
       woken_waiting[slot] = 0;
       due_slot[slot] = 0;
+      stalled_slot[slot] = 0;
     endfunction
 
     function void host_write_done(int serial);
