@@ -128,3 +128,21 @@ last ``make signoff`` (``signoff run --record``).
      - 0
      - 0
      - 13,704
+   * - `r13 <r13_setup_margin.rst>`_
+     - 83b5334
+     - ``make signoff`` from an empty build folder, setup margin 20 ps
+     - -1.1 (routed)
+     - -2.8
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 13,704
+   * - `r14 <r14_port_clock_balance.rst>`_
+     - fb1b0ad
+     - ``make signoff`` from an empty build folder, port clock balance, ECO setup swap
+     - +16.0 (routed)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 13,713
