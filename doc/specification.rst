@@ -441,7 +441,12 @@ From west to east the bands follow the data:
 
 * Host band (about 14 um): the FIFO storage and host-side ends, with
   ``hq_*`` on the north half and ``cpl_*`` on the south half of the west
-  edge.
+  edge. No region holds the host link there, and the placer puts the
+  completion FIFO and about half of the completion slots east of the
+  program store, at the south end of the sequencer band, beside the
+  completion unit that writes them (runs r13 to r16). Their ``hq_clk``
+  leaves are the late ones that the port clock balance (Clock and test)
+  allows for.
 * Program store: both ``fakeram_256x128`` in one column, flush with the
   north and south core edges and mirrored so that their pins face east to
   the sequencer. The column needs 168 um plus halos. The floorplan script
@@ -600,7 +605,11 @@ estimates and the routed, extracted block:
   queue's count, read +0.9 ps at global routing and -9.1 ps at sign-off.
 * The ECO stage swaps LVT cells on paths that still miss setup to their
   SLVT twins, which have the same footprint and pins, so that no wire
-  changes.
+  changes. It swaps again after its own repairs.
+* The ECO stage reads the pins over the slew limit from the extracted
+  wires and moves them to a BUFx4 at their centre, because repair works
+  from estimates. In run r16 one BUFx10 net of 56 loads had 70 ps at its
+  driver and 342 ps at its far 16 pins at FF, against 320 ps.
 * Slew and capacitance repair at placement and global routing stops at
   80% of Liberty's limits. In run r06 the extracted slews at the
   scan-enable pins were up to 1.24 times the global-route estimate.

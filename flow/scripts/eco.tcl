@@ -47,33 +47,59 @@ foreach net [$block getNets] {
 
 # SETUP
 # LVT cells on failing setup paths swap to their SLVT twins. A twin has the same footprint
-# and pins, so the routed wires stay as they are.
-set setup_before [worst_slack -max]
-set swapped 0
-for { set round 0 } { $round < 10 && [worst_slack -max] < 0 } { incr round } {
-  set candidates [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set cell [get_cells -of_objects [get_property $point pin]]
-      set master [get_property $cell ref_name]
-      if { [regexp {^(SDF|DFF|ICG|DLL)} $master] || ![string match *_ASAP7_75t_L $master] } {
-        continue
-      }
-      set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
-      if { $twin ne "" } {
-        dict set candidates [get_full_name $cell] [lindex $twin 0]
+# and pins, so the routed wires stay as they are. The swap runs again after the repairs,
+# whose buffers can add delay to a path.
+proc swap_to_slvt {} {
+  set swapped 0
+  for { set round 0 } { $round < 10 && [worst_slack -max] < 0 } { incr round } {
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set cell [get_cells -of_objects [get_property $point pin]]
+        set master [get_property $cell ref_name]
+        if { [regexp {^(SDF|DFF|ICG|DLL)} $master] || ![string match *_ASAP7_75t_L $master] } {
+          continue
+        }
+        set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+        if { $twin ne "" } {
+          dict set candidates [get_full_name $cell] [lindex $twin 0]
+        }
       }
     }
+    if { [dict size $candidates] == 0 } {
+      break
+    }
+    dict for {name twin} $candidates {
+      replace_cell [get_cells $name] $twin
+      incr swapped
+    }
   }
-  if { [dict size $candidates] == 0 } {
-    break
+  return $swapped
+}
+
+set setup_before [worst_slack -max]
+set swapped [swap_to_slvt]
+puts "ECO: $swapped cells swapped to SLVT on setup paths, worst setup slack $setup_before ps before and [worst_slack -max] ps after"
+
+# DATA NETS OVER THE SLEW LIMIT
+# Repair works from estimates for the nets it changes and cannot see the routed wires, so
+# pins over the slew limit are read here from the extracted wires, and the far ones move to
+# a buffer of their own. On run r16 one BUFx10 net of 56 loads had 70 ps at its driver and
+# 342 ps at its far pins, which repair_design, on its own estimate, did not see.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_sinks [dict create]
+foreach line [split $slew_report "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+    continue
   }
-  dict for {name twin} $candidates {
-    replace_cell [get_cells $name] $twin
-    incr swapped
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  if { [$iterm isInputSignal] && [$net getSigType] ne "CLOCK" } {
+    dict lappend slow_sinks [$net getName] $iterm
   }
 }
-puts "ECO: $swapped cells swapped to SLVT on setup paths, worst setup slack $setup_before ps before and [worst_slack -max] ps after"
 
 # WORK LEFT BY THE FLOW
 set slew_misses [sta::max_slew_violation_count]
@@ -125,28 +151,43 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 
-# CLOCK LEAF SPLIT
-set index 0
-dict for {name sinks} $far_sinks {
-  set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$driver getMaster] "clock_split_buffer_$index"]
-  set leaf [odb::dbNet_create $block "clock_split_$index"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $leaf
+# SINK SPLIT
+# The far sinks of a net move to a new buffer placed at their centre, fed from the given net.
+proc split_sinks { sinks feed master name sig_type } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $sig_type
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
   set x 0
   set y 0
   foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $leaf
+    $iterm connect $net
     lassign [[$iterm getInst] getLocation] u v
     incr x $u
     incr y $v
   }
   $buffer setLocation [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]
   $buffer setPlacementStatus PLACED
-  puts "ECO: $name gives [llength $sinks] sinks over $slew_limit ps to clock_split_buffer_$index"
+}
+
+# CLOCK LEAF SPLIT
+set index 0
+dict for {name sinks} $far_sinks {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  split_sinks $sinks [[$driver findITerm A] getNet] [$driver getMaster] "clock_split_$index" CLOCK
+  puts "ECO: $name gives [llength $sinks] sinks over $slew_limit ps to clock_split_${index}_buffer"
+  incr index
+}
+
+# DATA NET SPLIT
+set index 0
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {name sinks} $slow_sinks {
+  split_sinks $sinks [$block findNet $name] $split_master "slew_split_$index" SIGNAL
+  puts "ECO: $name gives [llength $sinks] sinks over the slew limit to slew_split_${index}_buffer"
   incr index
 }
 global_connect
@@ -154,6 +195,13 @@ global_connect
 # HOLD
 # The moved sinks see their clock a little earlier, so hold is repaired again.
 repair_timing -hold -hold_margin 0 -verbose
+
+# SETUP AFTER REPAIR
+# Changed nets have no parasitics here, only their pins, as in the repair itself.
+set setup_before [worst_slack -max]
+set swapped_after [swap_to_slvt]
+incr swapped $swapped_after
+puts "ECO: $swapped_after more cells swapped to SLVT after repair, worst setup slack $setup_before ps before and [worst_slack -max] ps after"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move and
@@ -188,8 +236,11 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { ![dict exists $placement_before $name] } {
     dict incr added $master
-  } elseif { [lindex [dict get $placement_before $name] 2] ne $master } {
+  } elseif { [regsub {_ASAP7_75t_S?L$} [lindex [dict get $placement_before $name] 2] ""] ne [regsub {_ASAP7_75t_S?L$} $master ""] } {
     incr resized
+  } elseif { [lindex [dict get $placement_before $name] 2] ne $master } {
+    # A swap to the SLVT twin keeps the footprint, pins and wires.
+    continue
   } elseif { [dict get $placement_before $name] ne [placement_of $inst] } {
     incr moved
   } else {
