@@ -24,10 +24,9 @@ Pins
 ----
 
 Every signal pin sits on the die edge. The floorplan script sets the pin
-regions below from the outline, for the 32-tag block as for r06. Each
-region is measured from the ends or the middle of its edge, so each group
-of ports keeps its edge, its place along the edge and its layers, while
-the absolute positions move with the outline. Inside a region the
+regions below from the outline. Each region is measured from the ends or
+the middle of its edge, so each group of ports keeps its edge, its place
+along the edge and its layers if the outline changes. Inside a region the
 pin placer orders the bits by the cells that they connect to, and on the
 east and west edges it also chooses M4 or M6 for each bit. The bit order
 and the layer of each bit are therefore known only from the routed block.
@@ -65,10 +64,11 @@ and the layer of each bit are therefore known only from the routed block.
      - M5
 
 Pins on M4 and M5 are 0.024 um wide and 0.084 um deep, and pins on M6
-0.032 um wide and 0.069 um deep. Run r06 (``NUM_TAGS`` 64) placed the
-pins as follows. Positions are pin centres in um, along the edge from the
-south-west corner (y on the east and west edges, x on the north and south
-edges). The abstract gives every bit.
+0.032 um wide and 0.069 um deep. Run r16 placed the pins as follows, as
+read from the abstract that its ``make views`` wrote. Positions are pin
+centres in um, along the edge from the south-west corner (y on the east
+and west edges, x on the north and south edges). The abstract gives every
+bit.
 
 .. list-table::
    :header-rows: 1
@@ -81,77 +81,76 @@ edges). The abstract gives every bit.
    * - east
      - ``treq_data[127:0]``
      - M4
-     - 54.012
-     - 149.532
+     - 50.652
+     - 145.692
    * - east
      - ``treq_valid``, ``treq_ready``, ``trsp_credit``
      - M4
-     - 111.132, 122.652, 95.772
+     - 112.572, 116.412, 121.692
      -
    * - east
      - ``trsp_data[255:0]``
      - M6 (179 bits), M4 (77 bits)
-     - 56.784
-     - 153.552
+     - 50.640
+     - 150.012
    * - east
      - ``trsp_tag[7:0]``
      - M6
-     - 53.712
-     - 86.480
+     - 62.928
+     - 82.896
    * - east
      - ``trsp_valid``
      - M6
-     - 95.696
+     - 79.312
      -
    * - west
      - ``cpl_data[127:0]``
-     - M4
-     - 38.652
-     - 100.572
+     - M6
+     - 31.184
+     - 97.232
    * - west
      - ``cpl_valid``, ``cpl_ready``
-     - M4
-     - 69.852, 51.132
+     - M6
+     - 61.904, 84.944
      -
    * - west
      - ``hq_data[127:0]``
-     - M6 (113 bits), M4 (15 bits)
-     - 106.812
-     - 165.372
+     - M4 (77 bits), M6 (51 bits)
+     - 103.452
+     - 189.392
    * - west
      - ``hq_valid``, ``hq_ready``
-     - M6
-     - 164.816, 164.304
+     - M4
+     - 108.252, 108.732
      -
    * - west
      - ``hq_clk``, ``hq_rst_n``
-     - M4
-     - 105.852, 106.332
+     - M4, M6
+     - 102.972, 103.376
      -
    * - north
      - ``clk``, ``rst_n``
      - M5
-     - 71.292, 71.772
+     - 69.372, 69.852
      -
    * - south
      - ``scan_in[7:0]``, ``scan_en``
      - M5
      - 2.172
-     - 6.012
+     - 7.452
    * - south
      - ``scan_out[7:0]``
      - M5
-     - 37.692
-     - 74.652
+     - 5.532
+     - 98.172
 
 The supply pins are the M7 straps of the core grid. They are 0.544 um
 wide, VDD and VSS alternate every 5.4 um, so that each 10.8 um pitch holds
 one strap of each, and they run the height of the core. Their width and
 pitch stay, while their count, length and positions follow the outline.
-In run r06 (``NUM_TAGS`` 64) the 25 straps run from y = 2.151 um to
-y = 205.209 um. The 12 VDD straps have their west side at
-x = 9.988 + 10.8 k um (k = 0 to 11), and the 13 VSS straps at
-x = 4.588 + 10.8 k um (k = 0 to 12).
+In run r16 the 24 straps run from y = 2.151 um to y = 198.729 um. The
+12 VDD straps have their west side at x = 9.988 + 10.8 k um (k = 0 to 11),
+and the 12 VSS straps at x = 4.588 + 10.8 k um (k = 0 to 11).
 
 The abstract covers M1 to M6 whole. On M7 it obstructs only the block's
 signal wires. ``flow/scripts/write_views.tcl`` writes a second abstract
