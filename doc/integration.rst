@@ -173,10 +173,10 @@ run while either reset is asserted.
 The top balances its clocks at the block's clock pins against the
 insertion delay in the timing models. Each model gives it as the minimum
 and maximum clock-tree path of the clock pin, referred to the bare pin
-(no driving cell) and without derate. The
-table gives the rising edge, on which the registers capture, from the
-models of run r06 (``NUM_TAGS`` 64). The models also carry the falling
-edge, which arrives up to 25 ps later.
+(no driving cell) and without derate. The table gives the rising edge,
+on which the registers capture, from the models that ``make views`` wrote
+in run r16. The models also carry the falling edge, which arrives up to
+31 ps later (``clk`` maximum at SS).
 
 .. list-table::
    :header-rows: 1
@@ -189,40 +189,40 @@ edge, which arrives up to 25 ps later.
      - shift max (ps)
    * - ``clk``
      - SS
-     - 228.7
-     - 306.1
-     - 252.7
-     - 332.0
+     - 233.0
+     - 329.0
+     - 261.0
+     - 357.6
    * - ``clk``
      - TT
-     - 175.4
-     - 232.6
+     - 180.8
+     - 250.5
      - n/a
      - n/a
    * - ``clk``
      - FF
-     - 144.4
-     - 191.4
-     - 153.3
-     - 200.4
+     - 150.3
+     - 205.4
+     - 160.7
+     - 216.0
    * - ``hq_clk``
      - SS
-     - 146.9
-     - 181.9
-     - 168.0
-     - 204.1
+     - 156.3
+     - 201.6
+     - 176.8
+     - 223.6
    * - ``hq_clk``
      - TT
-     - 109.7
-     - 140.4
+     - 117.0
+     - 160.8
      - n/a
      - n/a
    * - ``hq_clk``
      - FF
-     - 88.6
-     - 118.0
-     - 97.4
-     - 127.1
+     - 94.6
+     - 138.4
+     - 103.8
+     - 148.1
 
 The block's own check of its port registers (``make clock-report``)
 reads the clock arrival at the registers one cone away from the transport
@@ -272,7 +272,8 @@ The transport ports are timed at 810 ps of input and output delay on
 on ``hq_clk``. Each delay counts from the clock arrival at one reference
 register, the register of that clock whose arrival at SS is nearest the
 mean arrival over all registers of the clock, not only the port
-registers. The reference registers of run r06 (``NUM_TAGS`` 64) are:
+registers. The constraints that ``make views`` wrote in run r16
+(``shiba_veu_func.sdc`` and ``shiba_veu_shift.sdc``) name these:
 
 .. list-table::
    :header-rows: 1
@@ -282,20 +283,20 @@ registers. The reference registers of run r06 (``NUM_TAGS`` 64) are:
      - reference register (its ``CLK`` pin)
    * - func
      - ``clk``
-     - ``u_sequencer.issued_pc[2]$_DFFE_PP_``
+     - ``u_sequencer.g_thread[7].next_need_q[7]$_DFFE_PP_``
    * - func
      - ``hq_clk``
-     - ``u_host_link.u_ingress_fifo.g_entry[1].value[70]$_DFF_P_``
+     - ``u_host_link.u_ingress_fifo.g_entry[3].value[131]$_DFF_P_``
    * - shift
      - ``clk``
-     - ``u_response.extract_line[70]$_DFFE_PP_``
+     - ``u_ingress.ps_data[6]$_DFFE_PP_``
    * - shift
      - ``hq_clk``
-     - ``u_host_link.cpl_data[25]$_DFFE_PP_``
+     - ``u_host_link.u_reset_ctrl.u_core_request_sync.q$_DFF_P_``
 
-The arrival of these registers at the block's clock pins is not given
-yet. It will be given here with the 32-tag block, so that the top can turn
-each budget into a time after the clock edge at the pin.
+The arrival of these registers at the block's clock pins has not been
+measured, so the top cannot yet turn each budget into a time after the
+clock edge at the pin (Open items).
 
 Views
 -----
