@@ -321,23 +321,23 @@ flow's own database instead.
    * - view
      - file
      - kept
-     - size (r06)
+     - size (r16)
    * - abstract
      - ``shiba_veu.lef``
      - committed
-     - 134 kB
+     - 137 kB
    * - timing, functional mode
      - ``shiba_veu_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - committed
-     - 489 kB each
+     - 487 kB each
    * - timing, shift mode
      - ``shiba_veu_shift_SS.lib``, ``_FF.lib``
      - committed
-     - 490 kB each
+     - 489 kB, 488 kB
    * - constraints
      - ``shiba_veu_func.sdc``, ``shiba_veu_shift.sdc``
      - committed
-     - 303 kB, 297 kB
+     - 315 kB, 302 kB
    * - track share of the supplies
      - ``track_share.txt``
      - committed
@@ -345,23 +345,23 @@ flow's own database instead.
    * - layout
      - ``shiba_veu.gds``
      - built
-     - 98.2 MB
+     - 91.9 MB
    * - netlist
      - ``shiba_veu.v``
      - built
-     - 9.3 MB
+     - 8.3 MB
    * - netlist with supplies and physical cells
      - ``shiba_veu.pg.v``
      - built
-     - 17.8 MB
+     - 16.0 MB
    * - parasitics, every corner
      - ``shiba_veu.spef``
      - built
-     - 120.4 MB
+     - 113.7 MB
 
 The GDS holds the ten SRAM macros as empty cells. The kit has no layout
 for them, so the flow streams them empty (``GDS_ALLOW_EMPTY`` in
-``flow/config.mk``), and in r06's GDS the three masters hold no shapes.
+``flow/config.mk``), and in r16's GDS the three masters hold no shapes.
 Sign-off's DRC and LVS take them as black boxes. For its own DRC, LVS,
 fill and density checks the top must merge a layout for each master or
 exclude the ten cells.
@@ -420,10 +420,10 @@ The models have these further limits:
   model writer does not write supply pins. There is no ``pg_pin``,
   voltage map or operating-conditions group.
 * No pin carries a maximum transition or capacitance.
-* The cell's area is the cell and macro area (14,593.6 um2 in r06), not
-  the outline.
-* The r06 models end the area attribute without a semicolon, which the
-  model writer leaves out. ``make views`` now adds it.
+* The cell's area is the cell and macro area (13,616.5 um2 in r16), not
+  the outline of 26,901.8 um2.
+* The model writer ends the area attribute without a semicolon.
+  ``make views`` adds it, and the r16 models have it.
 
 The block closed its timing with the drivers and loads of
 ``constraints/func.sdc``, which the top takes as the conditions at the
@@ -572,20 +572,20 @@ boundary itself. It copies these from the block's files:
 Each reset reaches only the first stage of its two-flop synchronizer. The
 models give it a setup arc and no hold arc, so without these exceptions
 the top would time it as a synchronous input. The functional models keep
-the setup and hold of ``scan_in`` to its chain's clock, up to 244 ps of
-hold after the clock edge at the pin at SS in r06, so the top's scan path
-must meet that hold in functional mode as well. The bound between the two
-clocks keeps the bits of each Gray-coded FIFO pointer within one period
-of either clock. The top sets it as a maximum delay, because declaring the
-clocks asynchronous with ``set_clock_groups`` would drop it.
+the setup and hold of ``scan_in`` to its chain's clock, up to 254 ps of
+hold after the clock edge at the pin at SS in r16 (``scan_in[7]``), so
+the top's scan path must meet that hold in functional mode as well. The
+bound between the two clocks keeps the bits of each Gray-coded FIFO
+pointer within one period of either clock. The top sets it as a maximum
+delay, because declaring the clocks asynchronous with
+``set_clock_groups`` would drop it.
 
 With ``NUM_TAGS`` at 32, 38 outputs are tied to 0: ``treq_data[85]`` to
 ``treq_data[87]``, the tag bits above the tag count, and ``treq_data[93]``
-to ``treq_data[127]``, the request's zero field. In r06 tie cells drive
-them, and the models have no arc on them, so the top sees them as
-unconstrained endpoints unless it excludes them. In the r06 models
-(64 tags) bit 85 still carries a tag bit, and 37 outputs are tied.
-Sign-off lists the tied outputs as allowed constant outputs.
+to ``treq_data[127]``, the request's zero field. In r16 a tie cell drives
+each of them, and the models have no arc on any of the 38, so the top sees
+them as unconstrained endpoints unless it excludes them. Sign-off lists
+the tied outputs as allowed constant outputs.
 
 The kit has one set of extraction rules, so OpenROAD extracts one set of
 parasitics with the seven-layer RC rules, and ``shiba_veu.spef`` serves
