@@ -599,7 +599,8 @@ on M6 and vertically on M7, and the M7 straps are the supply pins.
 ``views/track_share.txt`` gives, for every layer from M1 to M7, the tracks
 that VDD and VSS each take and the share of track length that they take.
 The specification allows power 20% of the M6 and M7 tracks, and
-``make track-share`` fails above that. Run r06 (``NUM_TAGS`` 64) gave:
+``make track-share`` fails above that. The ``track_share.txt`` that
+``make views`` wrote in run r16 gives:
 
 .. list-table::
    :header-rows: 1
@@ -609,17 +610,17 @@ The specification allows power 20% of the M6 and M7 tracks, and
      - VSS tracks
      - supply share of track length
    * - M5
-     - 86 of 2,790
-     - 94 of 2,790
-     - 10.6%
+     - 84 of 2,700
+     - 89 of 2,700
+     - 10.7%
    * - M6
-     - 276 of 3,173
-     - 276 of 3,173
-     - 15.5%
+     - 268 of 3,071
+     - 268 of 3,071
+     - 15.4%
    * - M7
-     - 135 of 2,093
-     - 146 of 2,093
-     - 13.4%
+     - 135 of 2,025
+     - 135 of 2,025
+     - 13.3%
 
 The specification's 3% of static drop covers the whole path from the
 chip's supply to a cell, so the drops of the block and the chip add.
@@ -728,7 +729,7 @@ ends on a synchronizer's first stage. The kit's scan flop has only an
 inverted output, so some chains invert. The flow writes each chain's
 ports, clock, length and flops to ``scan_chains.txt`` and
 ``scan_chains.json`` in its results folder, and ``make views`` does not
-copy them. Run r06 (``NUM_TAGS`` 64) stitched these chains:
+copy them. Run r16 stitched these chains (``scan_chains.json``):
 
 .. list-table::
    :header-rows: 1
@@ -738,12 +739,12 @@ copy them. Run r06 (``NUM_TAGS`` 64) stitched these chains:
      - flops
      - inverting
    * - 0
-     - ``hq_clk``
-     - 912
+     - ``clk``
+     - 1,354
      - no
    * - 1
      - ``clk``
-     - 1,534
+     - 1,354
      - no
    * - 2
      - ``hq_clk``
@@ -751,24 +752,24 @@ copy them. Run r06 (``NUM_TAGS`` 64) stitched these chains:
      - yes
    * - 3
      - ``clk``
-     - 1,533
+     - 1,355
      - yes
    * - 4
      - ``clk``
-     - 1,534
+     - 1,354
      - no
    * - 5
      - ``clk``
-     - 1,534
+     - 1,354
      - no
    * - 6
-     - ``clk``
-     - 1,533
-     - yes
+     - ``hq_clk``
+     - 912
+     - no
    * - 7
      - ``clk``
-     - 1,534
-     - no
+     - 1,355
+     - yes
 
 In shift mode both clock ports take the tester's clock at 10 ns, driven
 in phase, and ``scan_en`` stays at 1 throughout the shift. The tester
