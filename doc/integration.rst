@@ -626,10 +626,11 @@ The specification's 3% of static drop covers the whole path from the
 chip's supply to a cell, so the drops of the block and the chip add.
 Sign-off computes the block's drop with each M7 strap held at the supply
 along its whole length, since the straps are the block's supply pins on
-its highest layer. At SS, with the sign-off workload's power of 86.8 mW
-(74.1 mW of it the macros' stated power), it measured 1.54% (9.72 mV) on
-VDD and 1.06% (6.70 mV) on VSS in r06. These are estimates, because they
-rest on the SRAM macros' typical-only views.
+its highest layer. At SS, with the sign-off workload's power of 86.6 mW
+(74.1 mW of it the macros' stated power), its ``ir`` check measured
+1.04% (6.52 mV) on VDD and 1.54% (9.67 mV) on VSS in run r16, both worst
+at a response-buffer macro. These are estimates, because they rest on the
+SRAM macros' typical-only views.
 
 The seven-layer stack has nothing above M7 inside the derived kit, which
 removes V7, M8, V8, M9, V9 and Pad (Stack). The chip's own M7 can
@@ -818,8 +819,9 @@ linked unchanged, apart from these edits:
 For DRC the kit has the flow's KLayout deck (``drc/asap7.lydrc``), which
 the derived platform links unchanged. Its rules for the removed layers
 find no shapes. Sign-off runs this deck and fails on each rule that stock
-ASAP7 blocks keep. In r06 the deck was clean in the 59 windows that it ran,
-and 29,096 markers in 16 rules that stock blocks break were not judged.
+ASAP7 blocks keep. In r16 the deck was clean in the 59 windows that it
+ran, and 26,713 markers in 16 rules that stock blocks break were not
+judged.
 The kit has no LVS deck. Sign-off's LVS holds each cell's layout to its
 library's and traces the GDS's metal and vias to every pin, supplies
 included, with the SRAM macros as black boxes.
