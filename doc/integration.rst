@@ -231,7 +231,9 @@ drives each clock port, as in ``constraints/func.sdc``, the 5% derates
 apply, and the arrival is the late one at SS and the early one at FF, on
 the rising edge. These figures hold the port registers to 30 ps from
 their mean. They are not what the top balances against, because they
-include the driver and the derate. Run r06 (``NUM_TAGS`` 64) read:
+include the driver and the derate. In run r16 the check ran among the own
+checks of ``make signoff`` and passed at both corners, with the registers
+at most 17.5 ps from their mean (``hq_clk`` at SS). It read:
 
 .. list-table::
    :header-rows: 1
@@ -244,28 +246,34 @@ include the driver and the derate. Run r06 (``NUM_TAGS`` 64) read:
      - max (ps)
    * - ``clk``
      - SS
-     - 369
-     - 299.4
-     - 318.6
-     - 336.2
+     - 368
+     - 321.9
+     - 334.3
+     - 350.1
    * - ``clk``
      - FF
-     - 369
-     - 159.4
-     - 170.0
-     - 181.7
+     - 368
+     - 170.5
+     - 178.6
+     - 190.3
    * - ``hq_clk``
      - SS
      - 703
-     - 183.4
-     - 203.0
-     - 214.3
+     - 201.6
+     - 219.1
+     - 234.8
    * - ``hq_clk``
      - FF
      - 703
-     - 92.6
-     - 107.9
-     - 115.0
+     - 103.7
+     - 117.0
+     - 132.3
+
+The report also lists 32 clock gates of ``hq_clk`` whose enables come
+from the host ports. Each sits a gate and a subtree ahead of its
+registers, so the check lists the gates apart and does not hold them to
+the limit. In r16 they received the clock at 116.0 to 121.9 ps at SS and
+58.8 to 62.1 ps at FF.
 
 The transport ports are timed at 810 ps of input and output delay on
 ``clk``, and the host ports at 900 ps of input and 800 ps of output delay
