@@ -456,9 +456,10 @@ above needs margin of its own or flat timing.
 
 We read each functional model back into OpenSTA and compared it with the
 routed netlist and its parasitics at the same corner (``make
-views-compare``, r06). Both sides had propagated clocks, sharp edges at
-the ports, 4 fF on the outputs, no uncertainty and no derates. The table
-gives the worst bit of each bus, in ps from the clock edge at the port.
+views-compare`` in run r16). Both sides had propagated clocks, sharp
+edges at the ports, 4 fF on the outputs, no uncertainty and no derates.
+The table gives the worst bit of each bus, in ps from the clock edge at
+the port.
 
 .. list-table::
    :header-rows: 1
@@ -471,70 +472,70 @@ gives the worst bit of each bus, in ps from the clock edge at the port.
      - FF netlist
      - FF model
    * - ``treq_valid`` clock-to-output, late
-     - 496.5
-     - 494.2
-     - 368.8
-     - 366.4
-     - 294.9
-     - 292.2
+     - 525.4
+     - 523.8
+     - 386.1
+     - 384.9
+     - 305.2
+     - 303.8
    * - ``treq_valid`` clock-to-output, early
-     - 474.2
-     - 491.4
-     - 351.6
-     - 363.0
-     - 281.5
-     - 288.9
+     - 501.7
+     - 520.0
+     - 370.6
+     - 382.6
+     - 294.1
+     - 302.7
    * - ``cpl_valid`` clock-to-output, late
-     - 303.4
-     - 301.5
-     - 223.6
-     - 221.9
-     - 179.0
-     - 177.5
+     - 318.3
+     - 317.8
+     - 230.7
+     - 230.2
+     - 181.6
+     - 181.2
    * - ``cpl_valid`` clock-to-output, early
-     - 280.8
-     - 295.6
-     - 210.0
-     - 220.7
-     - 169.3
-     - 177.2
+     - 295.8
+     - 313.1
+     - 218.1
+     - 229.5
+     - 171.9
+     - 180.3
    * - ``trsp_data`` setup
-     - -95.5
-     - -95.5
-     - -91.3
-     - -91.3
-     - -84.2
-     - -84.2
+     - -71.3
+     - -71.3
+     - -74.6
+     - -74.6
+     - -71.3
+     - -71.3
    * - ``trsp_data`` hold
-     - 187.4
-     - 187.4
-     - 149.5
-     - 149.5
-     - 129.0
-     - 129.0
+     - 194.0
+     - 194.0
+     - 155.3
+     - 155.3
+     - 134.5
+     - 134.5
    * - ``hq_data`` setup
-     - -20.2
-     - -20.2
-     - -29.8
-     - -29.8
-     - -31.9
-     - -31.9
+     - -12.3
+     - -12.3
+     - -21.5
+     - -21.5
+     - -22.0
+     - -22.0
    * - ``hq_data`` hold
-     - 118.3
-     - 118.3
-     - 90.7
-     - 90.7
-     - 76.6
-     - 76.6
+     - 90.4
+     - 90.4
+     - 71.4
+     - 71.4
+     - 61.6
+     - 61.6
 
 Setup and hold of the inputs agree exactly. The late clock-to-output is
-1.5 to 2.7 ps early in the models (under 1%). The models hold one delay
+0.4 to 1.6 ps early in the models (under 1%). The models hold one delay
 for each output edge, taken from the late analysis, so their early
-clock-to-output is 7 to 17 ps later than the netlist's. That is optimistic
-for hold at the registers that take ``treq_*`` and ``cpl_*`` in the top,
-so the top must keep 17 ps of hold margin on those paths at SS and 8 ps at
-FF, or time them flat with the block's netlist and parasitics under the
-boundary constraints below.
+clock-to-output is 8.4 to 18.3 ps later than the netlist's. That is
+optimistic for hold at the registers that take ``treq_*`` and ``cpl_*``
+in the top, so the top must keep 19 ps of hold margin on those paths at
+SS and 9 ps at FF, or time them flat with the block's netlist and
+parasitics under the boundary constraints below.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
