@@ -8,17 +8,24 @@ ports are on the east edge, and the host queue and completions are on the
 west edge. The 32-tag block's outline is 133.92 um wide and 200.88 um
 high (specification, Floorplan).
 
-The views in ``views/`` come from the ECO database of run r12
-(``NUM_TAGS`` 32, commit ff5df6c, views written with commit 0ecbd52),
-whose die is 133.92 x 200.88 um. That block is not signed off, because
-setup at SS misses by 9.1 ps on three endpoints and the ``hq_clk`` port
-registers spread beyond the specification's 30 ps (README). The figures
-in these notes are still those of the routed block of run r06
-(``NUM_TAGS`` 64, commit b9f750b, die 138.24 x 207.36 um), the flow's own
-database before the ECO stage. Each table of r06 figures says so, and
-r12's figures will replace them. The plan behind the figures (pin
-edges and layers, strap pitch, clock structure and constraints) stays as
-described here.
+The figures in these notes are those of run r16 (``NUM_TAGS`` 32,
+commit 146abbe, die 133.92 x 200.88 um). Its ``make signoff`` built the
+ECO database from an empty build folder and wrote the views from it into
+``build/flow/views``, and each figure below names the target or view
+that it comes from. That block is not signed off. Setup, hold and the
+block's own checks passed, but sign-off failed on two checks:
+
+* ``electrical``, with 16 pins over the slew limit at FF in both modes
+  (0.337 ns against 0.32 ns at worst).
+* ``rebuilt``, because the views committed in ``views/`` are still those
+  of run r12 (commit ff5df6c, views written with commit 0ecbd52) and
+  differ from r16's. The r12 models give, for example, 294.3 ps where
+  r16's give 329.0 ps for the maximum ``clk`` insertion delay at SS, so
+  the committed views do not match these notes until they are rebuilt
+  from r16 (Open items).
+
+The plan behind the figures (pin edges and layers, strap pitch, clock
+structure and constraints) stays as described here.
 
 Pins
 ----
@@ -646,11 +653,11 @@ removes V7, M8, V8, M9, V9 and Pad (Stack). The chip's own M7 can
 therefore meet the block's straps only at their ends. How far apart the
 straps are fed decides the block's share of the drop. We cut the strap
 pins down to pads at the feed points and solved the grid again
-(``make feed-spacing``, r06, ``NUM_TAGS`` 64). Cells take OpenSTA's
-default activity there and the macros the specification's 3 mW and 5 mW,
-101 mW in all, which gives 9.7 mV on VDD with whole straps, as sign-off
-does. Each spacing was solved with the points at one or two positions
-along the straps.
+(``make feed-spacing`` in run r16). Cells take OpenSTA's default activity
+there and the macros the specification's 3 mW and 5 mW, 96.3 mW in all.
+With whole straps this gives 6.58 mV on VDD and 9.70 mV on VSS, against
+sign-off's 6.52 mV and 9.67 mV. Each spacing was solved with the points at
+one or two positions along the straps.
 
 .. list-table::
    :header-rows: 1
@@ -661,50 +668,54 @@ along the straps.
      - VSS drop (mV)
    * - whole straps
      - n/a
-     - 9.74
-     - 6.74
+     - 6.58
+     - 9.70
    * - 5
      - 0
-     - 10.06
-     - 7.09
+     - 6.92
+     - 9.70
    * - 10
      - 0, 5
-     - 12.66, 11.14
-     - 9.01, 10.43
+     - 9.12, 7.53
+     - 10.88, 10.46
    * - 15
      - 0, 7.5
-     - 12.65, 11.65
-     - 10.04, 11.85
+     - 9.18, 14.80
+     - 16.47, 11.72
    * - 20
      - 0, 10
-     - 30.31, 13.80
-     - 15.35, 11.00
+     - 11.48, 10.30
+     - 13.96, 22.70
    * - 30
      - 0
-     - 17.48
-     - 33.16
+     - 14.87
+     - 17.85
    * - 40
      - 0
-     - 59.07
-     - 48.13
+     - 20.95
+     - 30.77
    * - both ends only
      - n/a
-     - 236.54
-     - 223.86
+     - 207.61
+     - 221.03
 
-The worst drop is at a response-buffer macro in every run. Each of them
-draws 3 mW from the straps near it, and an M7 strap of 0.544 um has about
-0.74 ohm/um, so the drop rises steeply once the points are more than
-15 um apart. Where the points fall against these macros matters as much
-as their spacing (30.3 mV at 20 um, 13.8 mV with the same points moved by
-10 um). Fed at their ends alone, the straps dropped 236.5 mV on VDD and
-223.9 mV on VSS in r06, 37% of the supply.
+The worst drop is at a response-buffer macro in every solve but one (VSS
+fed at the ends, where it is at a clock buffer beside those macros). Each
+response-buffer macro draws 3 mW from the straps near it, and an M7 strap
+of 0.544 um has about 0.74 ohm/um, so the drop rises steeply once the
+points are more than 10 um apart. Where the points fall against these
+macros matters as much as their spacing. At 15 um the worst drop is 9.18
+or 14.80 mV on VDD and 16.47 or 11.72 mV on VSS, depending on where the
+points fall, and at 20 um it is 13.96 or 22.70 mV on VSS. Fed at their
+ends alone, the straps dropped 207.6 mV on VDD and 221.0 mV on VSS in
+r16, 35% of the supply.
 
 We share the 3% (18.9 mV) out on this basis. If the chip feeds each M7
-strap of the block at points at most 15 um apart along its length, the
-block takes at most 12.7 mV (2.0%) on VDD and 11.9 mV on VSS (r06), and
-the chip grid may drop at most 6.2 mV (1.0%) from its supply to those
-feed points. Such feed points cannot come from the chip's M7. They must
+strap of the block at points at most 10 um apart along its length, the
+block takes at most 9.1 mV on VDD and 10.9 mV (1.7%) on VSS (r16), and
+the chip grid may drop at most 8.0 mV (1.3%) from its supply to those
+feed points. At 15 um the block could take 16.5 mV, which would leave the
+chip 2.4 mV. Such feed points cannot come from the chip's M7. They must
 come from a level that the chip adds above M7, its bump or redistribution
 level or a chip-level grid there, and no such level is part of the
 derived kit.
@@ -849,13 +860,12 @@ Open items
 ----------
 
 * Feed points for the M7 straps. The block's share of the drop holds only
-  with feed points at most 15 um apart along each strap, which must come
+  with feed points at most 10 um apart along each strap, which must come
   from a level that the chip adds above M7 (Supplies and static IR drop).
   No feed scheme exists in the derived stack yet, and none has been
   analysed with the block.
-* Figures of the 32-tag block. Its outline is the planned one, and the
-  pin and strap positions, clock insertion delays, scan chains, track
-  share and static drop in these notes are still those of run r06 at 64
-  tags. The views are those of run r12.
+* Committed views. ``views/`` holds the views of run r12, which differ
+  from those of run r16 that these notes give, and sign-off's ``rebuilt``
+  check fails on them.
 * Arrival of the port budgets' reference registers at the block's clock
   pins (Clocks).
