@@ -8,26 +8,32 @@ ports are on the east edge, and the host queue and completions are on the
 west edge. The 32-tag block's outline is 133.92 um wide and 200.88 um
 high (specification, Floorplan).
 
-The views in ``views/`` come from the ECO database of run r12
-(``NUM_TAGS`` 32, commit ff5df6c, views written with commit 0ecbd52),
-whose die is 133.92 x 200.88 um. That block is not signed off, because
-setup at SS misses by 9.1 ps on three endpoints and the ``hq_clk`` port
-registers spread beyond the specification's 30 ps (README). The figures
-in these notes are still those of the routed block of run r06
-(``NUM_TAGS`` 64, commit b9f750b, die 138.24 x 207.36 um), the flow's own
-database before the ECO stage. Each table of r06 figures says so, and
-r12's figures will replace them. The plan behind the figures (pin
-edges and layers, strap pitch, clock structure and constraints) stays as
-described here.
+The figures in these notes are those of run r16 (``NUM_TAGS`` 32,
+commit 146abbe, die 133.92 x 200.88 um). Its ``make signoff`` built the
+ECO database from an empty build folder and wrote the views from it into
+``build/flow/views``, and each figure below names the target or view
+that it comes from. That block is not signed off. Setup, hold and the
+block's own checks passed, but sign-off failed on two checks:
+
+* ``electrical``, with 16 pins over the slew limit at FF in both modes
+  (0.337 ns against 0.32 ns at worst).
+* ``rebuilt``, because the views committed in ``views/`` are still those
+  of run r12 (commit ff5df6c, views written with commit 0ecbd52) and
+  differ from r16's. The r12 models give, for example, 294.3 ps where
+  r16's give 329.0 ps for the maximum ``clk`` insertion delay at SS, so
+  the committed views do not match these notes until they are rebuilt
+  from r16 (Open items).
+
+The plan behind the figures (pin edges and layers, strap pitch, clock
+structure and constraints) stays as described here.
 
 Pins
 ----
 
 Every signal pin sits on the die edge. The floorplan script sets the pin
-regions below from the outline, for the 32-tag block as for r06. Each
-region is measured from the ends or the middle of its edge, so each group
-of ports keeps its edge, its place along the edge and its layers, while
-the absolute positions move with the outline. Inside a region the
+regions below from the outline. Each region is measured from the ends or
+the middle of its edge, so each group of ports keeps its edge, its place
+along the edge and its layers if the outline changes. Inside a region the
 pin placer orders the bits by the cells that they connect to, and on the
 east and west edges it also chooses M4 or M6 for each bit. The bit order
 and the layer of each bit are therefore known only from the routed block.
@@ -65,10 +71,11 @@ and the layer of each bit are therefore known only from the routed block.
      - M5
 
 Pins on M4 and M5 are 0.024 um wide and 0.084 um deep, and pins on M6
-0.032 um wide and 0.069 um deep. Run r06 (``NUM_TAGS`` 64) placed the
-pins as follows. Positions are pin centres in um, along the edge from the
-south-west corner (y on the east and west edges, x on the north and south
-edges). The abstract gives every bit.
+0.032 um wide and 0.069 um deep. Run r16 placed the pins as follows, as
+read from the abstract that its ``make views`` wrote. Positions are pin
+centres in um, along the edge from the south-west corner (y on the east
+and west edges, x on the north and south edges). The abstract gives every
+bit.
 
 .. list-table::
    :header-rows: 1
@@ -81,77 +88,76 @@ edges). The abstract gives every bit.
    * - east
      - ``treq_data[127:0]``
      - M4
-     - 54.012
-     - 149.532
+     - 50.652
+     - 145.692
    * - east
      - ``treq_valid``, ``treq_ready``, ``trsp_credit``
      - M4
-     - 111.132, 122.652, 95.772
+     - 112.572, 116.412, 121.692
      -
    * - east
      - ``trsp_data[255:0]``
      - M6 (179 bits), M4 (77 bits)
-     - 56.784
-     - 153.552
+     - 50.640
+     - 150.012
    * - east
      - ``trsp_tag[7:0]``
      - M6
-     - 53.712
-     - 86.480
+     - 62.928
+     - 82.896
    * - east
      - ``trsp_valid``
      - M6
-     - 95.696
+     - 79.312
      -
    * - west
      - ``cpl_data[127:0]``
-     - M4
-     - 38.652
-     - 100.572
+     - M6
+     - 31.184
+     - 97.232
    * - west
      - ``cpl_valid``, ``cpl_ready``
-     - M4
-     - 69.852, 51.132
+     - M6
+     - 61.904, 84.944
      -
    * - west
      - ``hq_data[127:0]``
-     - M6 (113 bits), M4 (15 bits)
-     - 106.812
-     - 165.372
+     - M4 (77 bits), M6 (51 bits)
+     - 103.452
+     - 189.392
    * - west
      - ``hq_valid``, ``hq_ready``
-     - M6
-     - 164.816, 164.304
+     - M4
+     - 108.252, 108.732
      -
    * - west
      - ``hq_clk``, ``hq_rst_n``
-     - M4
-     - 105.852, 106.332
+     - M4, M6
+     - 102.972, 103.376
      -
    * - north
      - ``clk``, ``rst_n``
      - M5
-     - 71.292, 71.772
+     - 69.372, 69.852
      -
    * - south
      - ``scan_in[7:0]``, ``scan_en``
      - M5
      - 2.172
-     - 6.012
+     - 7.452
    * - south
      - ``scan_out[7:0]``
      - M5
-     - 37.692
-     - 74.652
+     - 5.532
+     - 98.172
 
 The supply pins are the M7 straps of the core grid. They are 0.544 um
 wide, VDD and VSS alternate every 5.4 um, so that each 10.8 um pitch holds
 one strap of each, and they run the height of the core. Their width and
 pitch stay, while their count, length and positions follow the outline.
-In run r06 (``NUM_TAGS`` 64) the 25 straps run from y = 2.151 um to
-y = 205.209 um. The 12 VDD straps have their west side at
-x = 9.988 + 10.8 k um (k = 0 to 11), and the 13 VSS straps at
-x = 4.588 + 10.8 k um (k = 0 to 12).
+In run r16 the 24 straps run from y = 2.151 um to y = 198.729 um. The
+12 VDD straps have their west side at x = 9.988 + 10.8 k um (k = 0 to 11),
+and the 12 VSS straps at x = 4.588 + 10.8 k um (k = 0 to 11).
 
 The abstract covers M1 to M6 whole. On M7 it obstructs only the block's
 signal wires. ``flow/scripts/write_views.tcl`` writes a second abstract
@@ -174,10 +180,10 @@ run while either reset is asserted.
 The top balances its clocks at the block's clock pins against the
 insertion delay in the timing models. Each model gives it as the minimum
 and maximum clock-tree path of the clock pin, referred to the bare pin
-(no driving cell) and without derate. The
-table gives the rising edge, on which the registers capture, from the
-models of run r06 (``NUM_TAGS`` 64). The models also carry the falling
-edge, which arrives up to 25 ps later.
+(no driving cell) and without derate. The table gives the rising edge,
+on which the registers capture, from the models that ``make views`` wrote
+in run r16. The models also carry the falling edge, which arrives up to
+31 ps later (``clk`` maximum at SS).
 
 .. list-table::
    :header-rows: 1
@@ -190,40 +196,40 @@ edge, which arrives up to 25 ps later.
      - shift max (ps)
    * - ``clk``
      - SS
-     - 228.7
-     - 306.1
-     - 252.7
-     - 332.0
+     - 233.0
+     - 329.0
+     - 261.0
+     - 357.6
    * - ``clk``
      - TT
-     - 175.4
-     - 232.6
+     - 180.8
+     - 250.5
      - n/a
      - n/a
    * - ``clk``
      - FF
-     - 144.4
-     - 191.4
-     - 153.3
-     - 200.4
+     - 150.3
+     - 205.4
+     - 160.7
+     - 216.0
    * - ``hq_clk``
      - SS
-     - 146.9
-     - 181.9
-     - 168.0
-     - 204.1
+     - 156.3
+     - 201.6
+     - 176.8
+     - 223.6
    * - ``hq_clk``
      - TT
-     - 109.7
-     - 140.4
+     - 117.0
+     - 160.8
      - n/a
      - n/a
    * - ``hq_clk``
      - FF
-     - 88.6
-     - 118.0
-     - 97.4
-     - 127.1
+     - 94.6
+     - 138.4
+     - 103.8
+     - 148.1
 
 The block's own check of its port registers (``make clock-report``)
 reads the clock arrival at the registers one cone away from the transport
@@ -232,7 +238,9 @@ drives each clock port, as in ``constraints/func.sdc``, the 5% derates
 apply, and the arrival is the late one at SS and the early one at FF, on
 the rising edge. These figures hold the port registers to 30 ps from
 their mean. They are not what the top balances against, because they
-include the driver and the derate. Run r06 (``NUM_TAGS`` 64) read:
+include the driver and the derate. In run r16 the check ran among the own
+checks of ``make signoff`` and passed at both corners, with the registers
+at most 17.5 ps from their mean (``hq_clk`` at SS). It read:
 
 .. list-table::
    :header-rows: 1
@@ -245,35 +253,42 @@ include the driver and the derate. Run r06 (``NUM_TAGS`` 64) read:
      - max (ps)
    * - ``clk``
      - SS
-     - 369
-     - 299.4
-     - 318.6
-     - 336.2
+     - 368
+     - 321.9
+     - 334.3
+     - 350.1
    * - ``clk``
      - FF
-     - 369
-     - 159.4
-     - 170.0
-     - 181.7
+     - 368
+     - 170.5
+     - 178.6
+     - 190.3
    * - ``hq_clk``
      - SS
      - 703
-     - 183.4
-     - 203.0
-     - 214.3
+     - 201.6
+     - 219.1
+     - 234.8
    * - ``hq_clk``
      - FF
      - 703
-     - 92.6
-     - 107.9
-     - 115.0
+     - 103.7
+     - 117.0
+     - 132.3
+
+The report also lists 32 clock gates of ``hq_clk`` whose enables come
+from the host ports. Each sits a gate and a subtree ahead of its
+registers, so the check lists the gates apart and does not hold them to
+the limit. In r16 they received the clock at 116.0 to 121.9 ps at SS and
+58.8 to 62.1 ps at FF.
 
 The transport ports are timed at 810 ps of input and output delay on
 ``clk``, and the host ports at 900 ps of input and 800 ps of output delay
 on ``hq_clk``. Each delay counts from the clock arrival at one reference
 register, the register of that clock whose arrival at SS is nearest the
 mean arrival over all registers of the clock, not only the port
-registers. The reference registers of run r06 (``NUM_TAGS`` 64) are:
+registers. The constraints that ``make views`` wrote in run r16
+(``shiba_veu_func.sdc`` and ``shiba_veu_shift.sdc``) name these:
 
 .. list-table::
    :header-rows: 1
@@ -283,20 +298,20 @@ registers. The reference registers of run r06 (``NUM_TAGS`` 64) are:
      - reference register (its ``CLK`` pin)
    * - func
      - ``clk``
-     - ``u_sequencer.issued_pc[2]$_DFFE_PP_``
+     - ``u_sequencer.g_thread[7].next_need_q[7]$_DFFE_PP_``
    * - func
      - ``hq_clk``
-     - ``u_host_link.u_ingress_fifo.g_entry[1].value[70]$_DFF_P_``
+     - ``u_host_link.u_ingress_fifo.g_entry[3].value[131]$_DFF_P_``
    * - shift
      - ``clk``
-     - ``u_response.extract_line[70]$_DFFE_PP_``
+     - ``u_ingress.ps_data[6]$_DFFE_PP_``
    * - shift
      - ``hq_clk``
-     - ``u_host_link.cpl_data[25]$_DFFE_PP_``
+     - ``u_host_link.u_reset_ctrl.u_core_request_sync.q$_DFF_P_``
 
-The arrival of these registers at the block's clock pins is not given
-yet. It will be given here with the 32-tag block, so that the top can turn
-each budget into a time after the clock edge at the pin.
+The arrival of these registers at the block's clock pins has not been
+measured, so the top cannot yet turn each budget into a time after the
+clock edge at the pin (Open items).
 
 Views
 -----
@@ -321,23 +336,23 @@ flow's own database instead.
    * - view
      - file
      - kept
-     - size (r06)
+     - size (r16)
    * - abstract
      - ``shiba_veu.lef``
      - committed
-     - 134 kB
+     - 137 kB
    * - timing, functional mode
      - ``shiba_veu_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - committed
-     - 489 kB each
+     - 487 kB each
    * - timing, shift mode
      - ``shiba_veu_shift_SS.lib``, ``_FF.lib``
      - committed
-     - 490 kB each
+     - 489 kB, 488 kB
    * - constraints
      - ``shiba_veu_func.sdc``, ``shiba_veu_shift.sdc``
      - committed
-     - 303 kB, 297 kB
+     - 315 kB, 302 kB
    * - track share of the supplies
      - ``track_share.txt``
      - committed
@@ -345,23 +360,23 @@ flow's own database instead.
    * - layout
      - ``shiba_veu.gds``
      - built
-     - 98.2 MB
+     - 91.9 MB
    * - netlist
      - ``shiba_veu.v``
      - built
-     - 9.3 MB
+     - 8.3 MB
    * - netlist with supplies and physical cells
      - ``shiba_veu.pg.v``
      - built
-     - 17.8 MB
+     - 16.0 MB
    * - parasitics, every corner
      - ``shiba_veu.spef``
      - built
-     - 120.4 MB
+     - 113.7 MB
 
 The GDS holds the ten SRAM macros as empty cells. The kit has no layout
 for them, so the flow streams them empty (``GDS_ALLOW_EMPTY`` in
-``flow/config.mk``), and in r06's GDS the three masters hold no shapes.
+``flow/config.mk``), and in r16's GDS the three masters hold no shapes.
 Sign-off's DRC and LVS take them as black boxes. For its own DRC, LVS,
 fill and density checks the top must merge a layout for each master or
 exclude the ten cells.
@@ -420,10 +435,10 @@ The models have these further limits:
   model writer does not write supply pins. There is no ``pg_pin``,
   voltage map or operating-conditions group.
 * No pin carries a maximum transition or capacitance.
-* The cell's area is the cell and macro area (14,593.6 um2 in r06), not
-  the outline.
-* The r06 models end the area attribute without a semicolon, which the
-  model writer leaves out. ``make views`` now adds it.
+* The cell's area is the cell and macro area (13,616.5 um2 in r16), not
+  the outline of 26,901.8 um2.
+* The model writer ends the area attribute without a semicolon.
+  ``make views`` adds it, and the r16 models have it.
 
 The block closed its timing with the drivers and loads of
 ``constraints/func.sdc``, which the top takes as the conditions at the
@@ -448,9 +463,10 @@ above needs margin of its own or flat timing.
 
 We read each functional model back into OpenSTA and compared it with the
 routed netlist and its parasitics at the same corner (``make
-views-compare``, r06). Both sides had propagated clocks, sharp edges at
-the ports, 4 fF on the outputs, no uncertainty and no derates. The table
-gives the worst bit of each bus, in ps from the clock edge at the port.
+views-compare`` in run r16). Both sides had propagated clocks, sharp
+edges at the ports, 4 fF on the outputs, no uncertainty and no derates.
+The table gives the worst bit of each bus, in ps from the clock edge at
+the port.
 
 .. list-table::
    :header-rows: 1
@@ -463,70 +479,70 @@ gives the worst bit of each bus, in ps from the clock edge at the port.
      - FF netlist
      - FF model
    * - ``treq_valid`` clock-to-output, late
-     - 496.5
-     - 494.2
-     - 368.8
-     - 366.4
-     - 294.9
-     - 292.2
+     - 525.4
+     - 523.8
+     - 386.1
+     - 384.9
+     - 305.2
+     - 303.8
    * - ``treq_valid`` clock-to-output, early
-     - 474.2
-     - 491.4
-     - 351.6
-     - 363.0
-     - 281.5
-     - 288.9
+     - 501.7
+     - 520.0
+     - 370.6
+     - 382.6
+     - 294.1
+     - 302.7
    * - ``cpl_valid`` clock-to-output, late
-     - 303.4
-     - 301.5
-     - 223.6
-     - 221.9
-     - 179.0
-     - 177.5
+     - 318.3
+     - 317.8
+     - 230.7
+     - 230.2
+     - 181.6
+     - 181.2
    * - ``cpl_valid`` clock-to-output, early
-     - 280.8
-     - 295.6
-     - 210.0
-     - 220.7
-     - 169.3
-     - 177.2
+     - 295.8
+     - 313.1
+     - 218.1
+     - 229.5
+     - 171.9
+     - 180.3
    * - ``trsp_data`` setup
-     - -95.5
-     - -95.5
-     - -91.3
-     - -91.3
-     - -84.2
-     - -84.2
+     - -71.3
+     - -71.3
+     - -74.6
+     - -74.6
+     - -71.3
+     - -71.3
    * - ``trsp_data`` hold
-     - 187.4
-     - 187.4
-     - 149.5
-     - 149.5
-     - 129.0
-     - 129.0
+     - 194.0
+     - 194.0
+     - 155.3
+     - 155.3
+     - 134.5
+     - 134.5
    * - ``hq_data`` setup
-     - -20.2
-     - -20.2
-     - -29.8
-     - -29.8
-     - -31.9
-     - -31.9
+     - -12.3
+     - -12.3
+     - -21.5
+     - -21.5
+     - -22.0
+     - -22.0
    * - ``hq_data`` hold
-     - 118.3
-     - 118.3
-     - 90.7
-     - 90.7
-     - 76.6
-     - 76.6
+     - 90.4
+     - 90.4
+     - 71.4
+     - 71.4
+     - 61.6
+     - 61.6
 
 Setup and hold of the inputs agree exactly. The late clock-to-output is
-1.5 to 2.7 ps early in the models (under 1%). The models hold one delay
+0.4 to 1.6 ps early in the models (under 1%). The models hold one delay
 for each output edge, taken from the late analysis, so their early
-clock-to-output is 7 to 17 ps later than the netlist's. That is optimistic
-for hold at the registers that take ``treq_*`` and ``cpl_*`` in the top,
-so the top must keep 17 ps of hold margin on those paths at SS and 8 ps at
-FF, or time them flat with the block's netlist and parasitics under the
-boundary constraints below.
+clock-to-output is 8.4 to 18.3 ps later than the netlist's. That is
+optimistic for hold at the registers that take ``treq_*`` and ``cpl_*``
+in the top, so the top must keep 19 ps of hold margin on those paths at
+SS and 9 ps at FF, or time them flat with the block's netlist and
+parasitics under the boundary constraints below.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,20 +588,20 @@ boundary itself. It copies these from the block's files:
 Each reset reaches only the first stage of its two-flop synchronizer. The
 models give it a setup arc and no hold arc, so without these exceptions
 the top would time it as a synchronous input. The functional models keep
-the setup and hold of ``scan_in`` to its chain's clock, up to 244 ps of
-hold after the clock edge at the pin at SS in r06, so the top's scan path
-must meet that hold in functional mode as well. The bound between the two
-clocks keeps the bits of each Gray-coded FIFO pointer within one period
-of either clock. The top sets it as a maximum delay, because declaring the
-clocks asynchronous with ``set_clock_groups`` would drop it.
+the setup and hold of ``scan_in`` to its chain's clock, up to 254 ps of
+hold after the clock edge at the pin at SS in r16 (``scan_in[7]``), so
+the top's scan path must meet that hold in functional mode as well. The
+bound between the two clocks keeps the bits of each Gray-coded FIFO
+pointer within one period of either clock. The top sets it as a maximum
+delay, because declaring the clocks asynchronous with
+``set_clock_groups`` would drop it.
 
 With ``NUM_TAGS`` at 32, 38 outputs are tied to 0: ``treq_data[85]`` to
 ``treq_data[87]``, the tag bits above the tag count, and ``treq_data[93]``
-to ``treq_data[127]``, the request's zero field. In r06 tie cells drive
-them, and the models have no arc on them, so the top sees them as
-unconstrained endpoints unless it excludes them. In the r06 models
-(64 tags) bit 85 still carries a tag bit, and 37 outputs are tied.
-Sign-off lists the tied outputs as allowed constant outputs.
+to ``treq_data[127]``, the request's zero field. In r16 a tie cell drives
+each of them, and the models have no arc on any of the 38, so the top sees
+them as unconstrained endpoints unless it excludes them. Sign-off lists
+the tied outputs as allowed constant outputs.
 
 The kit has one set of extraction rules, so OpenROAD extracts one set of
 parasitics with the seven-layer RC rules, and ``shiba_veu.spef`` serves
@@ -599,7 +615,8 @@ on M6 and vertically on M7, and the M7 straps are the supply pins.
 ``views/track_share.txt`` gives, for every layer from M1 to M7, the tracks
 that VDD and VSS each take and the share of track length that they take.
 The specification allows power 20% of the M6 and M7 tracks, and
-``make track-share`` fails above that. Run r06 (``NUM_TAGS`` 64) gave:
+``make track-share`` fails above that. The ``track_share.txt`` that
+``make views`` wrote in run r16 gives:
 
 .. list-table::
    :header-rows: 1
@@ -609,37 +626,38 @@ The specification allows power 20% of the M6 and M7 tracks, and
      - VSS tracks
      - supply share of track length
    * - M5
-     - 86 of 2,790
-     - 94 of 2,790
-     - 10.6%
+     - 84 of 2,700
+     - 89 of 2,700
+     - 10.7%
    * - M6
-     - 276 of 3,173
-     - 276 of 3,173
-     - 15.5%
+     - 268 of 3,071
+     - 268 of 3,071
+     - 15.4%
    * - M7
-     - 135 of 2,093
-     - 146 of 2,093
-     - 13.4%
+     - 135 of 2,025
+     - 135 of 2,025
+     - 13.3%
 
 The specification's 3% of static drop covers the whole path from the
 chip's supply to a cell, so the drops of the block and the chip add.
 Sign-off computes the block's drop with each M7 strap held at the supply
 along its whole length, since the straps are the block's supply pins on
-its highest layer. At SS, with the sign-off workload's power of 86.8 mW
-(74.1 mW of it the macros' stated power), it measured 1.54% (9.72 mV) on
-VDD and 1.06% (6.70 mV) on VSS in r06. These are estimates, because they
-rest on the SRAM macros' typical-only views.
+its highest layer. At SS, with the sign-off workload's power of 86.6 mW
+(74.1 mW of it the macros' stated power), its ``ir`` check measured
+1.04% (6.52 mV) on VDD and 1.54% (9.67 mV) on VSS in run r16, both worst
+at a response-buffer macro. These are estimates, because they rest on the
+SRAM macros' typical-only views.
 
 The seven-layer stack has nothing above M7 inside the derived kit, which
 removes V7, M8, V8, M9, V9 and Pad (Stack). The chip's own M7 can
 therefore meet the block's straps only at their ends. How far apart the
 straps are fed decides the block's share of the drop. We cut the strap
 pins down to pads at the feed points and solved the grid again
-(``make feed-spacing``, r06, ``NUM_TAGS`` 64). Cells take OpenSTA's
-default activity there and the macros the specification's 3 mW and 5 mW,
-101 mW in all, which gives 9.7 mV on VDD with whole straps, as sign-off
-does. Each spacing was solved with the points at one or two positions
-along the straps.
+(``make feed-spacing`` in run r16). Cells take OpenSTA's default activity
+there and the macros the specification's 3 mW and 5 mW, 96.3 mW in all.
+With whole straps this gives 6.58 mV on VDD and 9.70 mV on VSS, against
+sign-off's 6.52 mV and 9.67 mV. Each spacing was solved with the points at
+one or two positions along the straps.
 
 .. list-table::
    :header-rows: 1
@@ -650,50 +668,54 @@ along the straps.
      - VSS drop (mV)
    * - whole straps
      - n/a
-     - 9.74
-     - 6.74
+     - 6.58
+     - 9.70
    * - 5
      - 0
-     - 10.06
-     - 7.09
+     - 6.92
+     - 9.70
    * - 10
      - 0, 5
-     - 12.66, 11.14
-     - 9.01, 10.43
+     - 9.12, 7.53
+     - 10.88, 10.46
    * - 15
      - 0, 7.5
-     - 12.65, 11.65
-     - 10.04, 11.85
+     - 9.18, 14.80
+     - 16.47, 11.72
    * - 20
      - 0, 10
-     - 30.31, 13.80
-     - 15.35, 11.00
+     - 11.48, 10.30
+     - 13.96, 22.70
    * - 30
      - 0
-     - 17.48
-     - 33.16
+     - 14.87
+     - 17.85
    * - 40
      - 0
-     - 59.07
-     - 48.13
+     - 20.95
+     - 30.77
    * - both ends only
      - n/a
-     - 236.54
-     - 223.86
+     - 207.61
+     - 221.03
 
-The worst drop is at a response-buffer macro in every run. Each of them
-draws 3 mW from the straps near it, and an M7 strap of 0.544 um has about
-0.74 ohm/um, so the drop rises steeply once the points are more than
-15 um apart. Where the points fall against these macros matters as much
-as their spacing (30.3 mV at 20 um, 13.8 mV with the same points moved by
-10 um). Fed at their ends alone, the straps dropped 236.5 mV on VDD and
-223.9 mV on VSS in r06, 37% of the supply.
+The worst drop is at a response-buffer macro in every solve but one (VSS
+fed at the ends, where it is at a clock buffer beside those macros). Each
+response-buffer macro draws 3 mW from the straps near it, and an M7 strap
+of 0.544 um has about 0.74 ohm/um, so the drop rises steeply once the
+points are more than 10 um apart. Where the points fall against these
+macros matters as much as their spacing. At 15 um the worst drop is 9.18
+or 14.80 mV on VDD and 16.47 or 11.72 mV on VSS, depending on where the
+points fall, and at 20 um it is 13.96 or 22.70 mV on VSS. Fed at their
+ends alone, the straps dropped 207.6 mV on VDD and 221.0 mV on VSS in
+r16, 35% of the supply.
 
 We share the 3% (18.9 mV) out on this basis. If the chip feeds each M7
-strap of the block at points at most 15 um apart along its length, the
-block takes at most 12.7 mV (2.0%) on VDD and 11.9 mV on VSS (r06), and
-the chip grid may drop at most 6.2 mV (1.0%) from its supply to those
-feed points. Such feed points cannot come from the chip's M7. They must
+strap of the block at points at most 10 um apart along its length, the
+block takes at most 9.1 mV on VDD and 10.9 mV (1.7%) on VSS (r16), and
+the chip grid may drop at most 8.0 mV (1.3%) from its supply to those
+feed points. At 15 um the block could take 16.5 mV, which would leave the
+chip 2.4 mV. Such feed points cannot come from the chip's M7. They must
 come from a level that the chip adds above M7, its bump or redistribution
 level or a chip-level grid there, and no such level is part of the
 derived kit.
@@ -728,7 +750,7 @@ ends on a synchronizer's first stage. The kit's scan flop has only an
 inverted output, so some chains invert. The flow writes each chain's
 ports, clock, length and flops to ``scan_chains.txt`` and
 ``scan_chains.json`` in its results folder, and ``make views`` does not
-copy them. Run r06 (``NUM_TAGS`` 64) stitched these chains:
+copy them. Run r16 stitched these chains (``scan_chains.json``):
 
 .. list-table::
    :header-rows: 1
@@ -738,12 +760,12 @@ copy them. Run r06 (``NUM_TAGS`` 64) stitched these chains:
      - flops
      - inverting
    * - 0
-     - ``hq_clk``
-     - 912
+     - ``clk``
+     - 1,354
      - no
    * - 1
      - ``clk``
-     - 1,534
+     - 1,354
      - no
    * - 2
      - ``hq_clk``
@@ -751,24 +773,24 @@ copy them. Run r06 (``NUM_TAGS`` 64) stitched these chains:
      - yes
    * - 3
      - ``clk``
-     - 1,533
+     - 1,355
      - yes
    * - 4
      - ``clk``
-     - 1,534
+     - 1,354
      - no
    * - 5
      - ``clk``
-     - 1,534
+     - 1,354
      - no
    * - 6
-     - ``clk``
-     - 1,533
-     - yes
+     - ``hq_clk``
+     - 912
+     - no
    * - 7
      - ``clk``
-     - 1,534
-     - no
+     - 1,355
+     - yes
 
 In shift mode both clock ports take the tester's clock at 10 ns, driven
 in phase, and ``scan_en`` stays at 1 throughout the shift. The tester
@@ -817,8 +839,9 @@ linked unchanged, apart from these edits:
 For DRC the kit has the flow's KLayout deck (``drc/asap7.lydrc``), which
 the derived platform links unchanged. Its rules for the removed layers
 find no shapes. Sign-off runs this deck and fails on each rule that stock
-ASAP7 blocks keep. In r06 the deck was clean in the 59 windows that it ran,
-and 29,096 markers in 16 rules that stock blocks break were not judged.
+ASAP7 blocks keep. In r16 the deck was clean in the 59 windows that it
+ran, and 26,713 markers in 16 rules that stock blocks break were not
+judged.
 The kit has no LVS deck. Sign-off's LVS holds each cell's layout to its
 library's and traces the GDS's metal and vias to every pin, supplies
 included, with the SRAM macros as black boxes.
@@ -837,13 +860,12 @@ Open items
 ----------
 
 * Feed points for the M7 straps. The block's share of the drop holds only
-  with feed points at most 15 um apart along each strap, which must come
+  with feed points at most 10 um apart along each strap, which must come
   from a level that the chip adds above M7 (Supplies and static IR drop).
   No feed scheme exists in the derived stack yet, and none has been
   analysed with the block.
-* Figures of the 32-tag block. Its outline is the planned one, and the
-  pin and strap positions, clock insertion delays, scan chains, track
-  share and static drop in these notes are still those of run r06 at 64
-  tags. The views are those of run r12.
+* Committed views. ``views/`` holds the views of run r12, which differ
+  from those of run r16 that these notes give, and sign-off's ``rebuilt``
+  check fails on them.
 * Arrival of the port budgets' reference registers at the block's clock
   pins (Clocks).
