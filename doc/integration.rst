@@ -8,21 +8,17 @@ ports are on the east edge, and the host queue and completions are on the
 west edge. The 32-tag block's outline is 133.92 um wide and 200.88 um
 high (specification, Floorplan).
 
-The figures in these notes are those of run r16 (``NUM_TAGS`` 32,
-commit 146abbe, die 133.92 x 200.88 um). Its ``make signoff`` built the
-ECO database from an empty build folder and wrote the views from it into
-``build/flow/views``, and each figure below names the target or view
-that it comes from. That block is not signed off. Setup, hold and the
-block's own checks passed, but sign-off failed on two checks:
-
-* ``electrical``, with 16 pins over the slew limit at FF in both modes
-  (0.337 ns against 0.32 ns at worst).
-* ``rebuilt``, because the views committed in ``views/`` are still those
-  of run r12 (commit ff5df6c, views written with commit 0ecbd52) and
-  differ from r16's. The r12 models give, for example, 294.3 ps where
-  r16's give 329.0 ps for the maximum ``clk`` insertion delay at SS, so
-  the committed views do not match these notes until they are rebuilt
-  from r16 (Open items).
+The views in ``views/`` come from run r16b, which is run r16's routed
+block (``NUM_TAGS`` 32, commit 146abbe, built from an empty build folder,
+die 133.92 x 200.88 um) with the ECO stage, the views and sign-off run
+again at commit f2f1f9e. The ECO of r16b moves the 16 far loads of one
+net to a new buffer, which r16's ECO had left over the slew limit at FF.
+Sign-off passes on r16b in every group but ``rebuilt``, which compared
+the views built against those committed before them (runs r16b). The
+figures in these notes are those of run r16 and name the target or view
+that they come from. The views of r16b differ from r16's by less than
+0.1 ps in the clock and port timing that these notes quote, and in the
+model's area (13,616.6 against 13,616.5 um2).
 
 The plan behind the figures (pin edges and layers, strap pitch, clock
 structure and constraints) stays as described here.
@@ -864,8 +860,5 @@ Open items
   from a level that the chip adds above M7 (Supplies and static IR drop).
   No feed scheme exists in the derived stack yet, and none has been
   analysed with the block.
-* Committed views. ``views/`` holds the views of run r12, which differ
-  from those of run r16 that these notes give, and sign-off's ``rebuilt``
-  check fails on them.
 * Arrival of the port budgets' reference registers at the block's clock
   pins (Clocks).

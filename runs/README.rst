@@ -146,3 +146,21 @@ last ``make signoff`` (``signoff run --record``).
      - 0
      - 0
      - 13,713
+   * - `r16 <r16_review_fixes.rst>`_
+     - 146abbe
+     - ``make signoff`` from an empty build folder, picker review RTL
+     - +15.4 (routed)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,716
+   * - `r16b <r16b_eco_slew_split.rst>`_
+     - f2f1f9e
+     - ECO, views and sign-off again on r16's routed block
+     - +8.0 (routed)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,716

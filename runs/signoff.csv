@@ -4,16 +4,16 @@ shiba_veu,bench_long_round_trip_verbs_per_kcycle,299
 shiba_veu,bench_looper_verbs_per_kcycle,1000
 shiba_veu,bench_two_field_verbs_per_kcycle,1000
 shiba_veu,bench_verbs_per_kcycle,1000
-shiba_veu,cell_area_um2,8835.2
+shiba_veu,cell_area_um2,8847.63
 shiba_veu,core_area_um2,25474.2
 shiba_veu,die_area_um2,26901.8
 shiba_veu,excepted_endpoints,2728
 shiba_veu,exceptions,20
-shiba_veu,hold_slack_ns,0.006492
+shiba_veu,hold_slack_ns,0.00822
 shiba_veu,max_delays_ns,13.25
 shiba_veu,period_ns,1.25
-shiba_veu,power_mw,86.322
-shiba_veu,setup_slack_ns,-0.009086
-shiba_veu,synth_cells,56305
-shiba_veu,timed_endpoints,42682
-shiba_veu,wire_length_um,504227
+shiba_veu,power_mw,86.5547
+shiba_veu,setup_slack_ns,0.008026
+shiba_veu,synth_cells,56307
+shiba_veu,timed_endpoints,42678
+shiba_veu,wire_length_um,513312

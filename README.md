@@ -8,126 +8,106 @@ or compare value. It issues one verb per 800 MHz cycle. The block is one
 flat ASAP7 hard macro on a seven-layer stack (signals on M2 to M7), about
 52,000 logic cells and ten SRAM macros.
 
-<img src="runs/r12_layout.png" width="210" alt="routed Shiba-VEU at 32 tags: program store west, register files mid, response buffers east">
+<img src="runs/r16b_layout.png" width="300" alt="routed Shiba-VEU at 32 tags: host band and program store west, sequencer and register files mid, response band and buffers east">
 
-Routed layout of run r12 (commit ff5df6c), a reduced copy of the flow's
-own final image of the ECO variant.
+Routed layout of run r16b, drawn by `make picture` from the ECO database
+and reduced with ImageMagick: macros, floorplan bands, cells coloured by
+unit, M6 and M7 straps and the pin buses.
 
-The block is not signed off. Run r12 rebuilt it from an empty build
-folder at `NUM_TAGS` 32 with `make signoff` (commit ff5df6c, 307 minutes
-with the own checks). It reads SIGNOFF FAIL with 25 groups passed. Two
-misses of the block remain: setup in `func` at SS (-9.1 ps on 3
-endpoints) and the own clock report (`hq_clk` port registers 60.5 ps
-from their mean against the specification's 30 ps). The other three
-failed groups were the configuration's (crossings, two stale pending
-rows, views not yet committed), and are fixed since (runs r12). After
-r12 the picker changed (design review A3): it never grants against a due
-woken thread, and idle turns go only where no woken thread can be
-granted. A second review of those rules led to design review rows S1 to
-S5 and M1 to M5: a woken head that fails its check is now woken again by
-the response looked up in the check cycle (S1), and the bounds at the
-ports are restated from port events. Rows S3 to S5 stay partly open (see
-below). That RTL has been through the bench, coverage, mutants and the
-faults check, not yet through the flow.
+The block is not signed off yet. Run r16 rebuilt it from an empty build
+folder at commit 146abbe with `make signoff` (128 minutes with the own
+checks), and r16b ran its ECO stage, views and sign-off again at commit
+f2f1f9e on r16's routed block. Sign-off of r16b passed 29 groups and
+failed only `rebuilt`, because the views committed at that commit were
+r12's. With r16b's views committed, `signoff run --only lock,rebuilt`
+passes (9 of 9), and every own check passes. What remains is a
+`make signoff` of a clean checkout with an empty build folder at the
+commit that holds these views, which release 1.0 needs.
 
 ## Targets and results
 
-Figures are those of run r12 (`make signoff`, commit ff5df6c), and
-`runs/signoff.csv` holds its sign-off figures, unless a row names
-another source.
+Figures are those of run r16b (runs r16 and r16b, commit f2f1f9e on
+r16's routed block of commit 146abbe), and `runs/signoff.csv` holds its
+sign-off figures, unless a row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | verbs per 1000 cycles, `+test=workload` | 1000 | 1000 | sign-off bench |
 | dependent request after its response, `treq_ready` at 1 | 6 cycles | 4 to 6 in every sign-off bench run, and in `test=host_mix` at seeds 1 to 200 at 32 and 64 tags | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | `make mutants` on the RTL after design review A3 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.9% | `make mutants` on the RTL after design review A3 |
-| cells (planned size) | about 50,000 | 51,580 logic (56,305 at synthesis), 61,871 placed after routing | sign-off size, placement |
+| mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off mutants |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.9% | sign-off coverage |
+| faults of the design review's fixes | each caught | 18 of 18 | sign-off faults |
+| cells (planned size) | about 50,000 | 51,561 logic (56,307 at synthesis), 61,952 placed after routing | sign-off size, placement |
 | outline | 28,950 um2 | 26,902 um2 (133.92 x 200.88 um) | sign-off goals |
 | utilization | 50% at the floorplan | 54.5% routed | sign-off placement |
-| setup slack, `func`, SS / TT / FF | 0 | -9.1 ps on 3 of 21,111 endpoints (open) / +118 ps / +173 ps; `shift` +6.0 ns | sign-off slack |
-| hold slack, SS / TT / FF, both modes | 0 | +27.0 / +17.6 / +6.5 ps | sign-off slack |
-| hold buffers | half of r06's 9,808 | 1,205 (959 after the tree, 245 at global routing, 1 in the ECO) | flow logs, runs r12 |
-| skew at port registers, SS, `clk` / `hq_clk` | 62.5 / 100 ps | 14.9 / 60.1 ps | sign-off clocks |
-| port registers from their mean, SS | 30 ps (specification) | `clk` 12.0 ps, `hq_clk` 60.5 ps (open) | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 25.8 ps | sign-off clocks |
-| slew and capacitance | Liberty | 0 pins over (worst 0.285 ns, 18.3 fF at SS) | sign-off electrical |
+| setup slack, `func`, SS / TT / FF | 0 | +8.0 / +114.4 / +156.6 ps; `shift` +6.0 ns at SS | sign-off slack |
+| hold slack, SS / TT / FF, both modes | 0 | +17.4 / +12.5 / +8.2 ps | sign-off slack |
+| hold buffers | half of r06's 9,808 | 1,177 (953 after the tree, 224 at global routing, 0 in the ECO) | flow logs, runs r16 |
+| skew at port registers, SS, `clk` / `hq_clk` | 62.5 / 100 ps | 15.2 / 22.2 ps | sign-off clocks |
+| port registers from their mean, SS / FF | 30 ps (specification) | `clk` 15.8 / 11.7 ps, `hq_clk` 17.5 / 15.3 ps | `make clock-report` |
+| clock-pin slew at TT | 60 ps | 25.1 ps | sign-off clocks |
+| slew and capacitance | Liberty | 0 pins over (worst 0.312 ns at FF against 0.32) | sign-off electrical |
 | power on M6 and M7 tracks | 20% | 15.4% and 13.3% | `make track-share` |
-| static IR drop | 3% | 1.54% (9.7 mV) (estimate) | sign-off ir |
-| SLVT share | 28% | 6.2% of standard cells | `make block-report` |
-| scan chains | 8, shift clean | 8 chains of 911 to 1,357 flops flushed, no mismatch | `make scan-shift` |
-| control outputs after reset, four-state | known | proof from every start state, no X on any control output from three start states | `make reset-x-check` |
-| routing DRC, DRC deck, LVS | clean | router 0 markers; deck clean (26,931 markers in classes that stock blocks break are not judged); LVS traced metal to cell pins (the kit has no LVS deck) | sign-off routing, drc, lvs |
-| equivalence and crossings | pass | equiv pass; crossings 5,270, pass with the corrected entry (`signoff run --only crossings` on r12's database) | sign-off equiv, rtl, crossings |
+| static IR drop | 3% | 1.54% (9.67 mV on VSS) (estimate) | sign-off ir |
+| SLVT share | 28% | 6.6% of standard cells | `make block-report` |
+| scan chains | 8, shift clean | 8 chains of 911 to 1,355 flops flushed, no mismatch | `make scan-shift` |
+| control outputs after reset, four-state | known | proof from every start state, and no X on any control output from three start states | `make reset-x-check` |
+| routing DRC, DRC deck, LVS | clean | router 0 markers; deck clean (26,713 markers in classes that stock blocks break are not judged); LVS traced metal to cell pins (the kit has no LVS deck) | sign-off routing, drc, lvs |
+| equivalence and crossings | pass | pass; 5,270 crossings | sign-off equiv, rtl, crossings |
 
 Figures that rest on the SRAM macros' typical-only Liberty (paths through
 the macros, power, IR drop) are estimates. Power at the workload is
-86.3 mW, 74.1 mW of it in the macros (estimate).
+86.6 mW, 74.1 mW of it in the macros (estimate).
 
 ## What is open
 
-- Design review S3: after a stall of `treq_ready`, threads woken while the
-  picker was stopped form a long wake queue, and waiting host register
-  writes may go ahead of it. Dependent requests then left up to 14 cycles
-  after their responses in trials over `test=stalls` seeds 1 to 40. The
-  six-cycle bound is stated only while `treq_ready` stays 1.
-- Design review S4: a launch or register write waits for a cycle without
-  a field write to its bank. The waiting write takes an issue slot in
-  every cycle it can, which bounds the wait in practice, but no bound is
-  stated and no bench case covers it.
-- Design review S5: one verb per cycle holds only while the round trip is
-  at most `NUM_TAGS` - 6 (26 at 32 tags), not up to `NUM_TAGS` reads
-  outstanding. Five more tag entries, or the restated rate, is the block
-  owner's decision.
-
-- Setup in `func` at SS: -9.1 ps from `u_response.capture_tag[0]` to
-  `u_sequencer.u_wake_queue.count[3]` (3 endpoints, -16.8 ps in all). The
-  flow's own view read -27.8 ps after routing and +0.9 ps at global
-  routing. The ECO stage repairs slew, capacitance, clock leaves and hold,
-  not setup. A setup step in it stopped with RSZ-0074 and is not in the
-  repository.
-- Port registers of `hq_clk` reach 60.5 ps from their mean at SS (703
-  registers from 172.9 to 277.3 ps), against the 30 ps of the
-  specification's clock plan. Sign-off's port skew (60.1 of 100 ps)
-  passes. Not yet traced.
-- A launched thread waits while the threads that chase their reads keep
-  a woken thread waiting in every cycle, at the latest until one of them
-  ends (interface notes, Timing at the ports). `test=chains` case
-  `due_run` shows 875 cycles of due requests in a row. The change of the
-  idle-turn order has not had its own review round yet.
-- The ECO's detailed route stopped three times with DRT-1231 in run r12,
-  on pins of nets it had not touched, and routed clean at the fourth and
-  last attempt allowed.
-- One mutant survives `make mutants` (30 of 30 caught over all modules,
-  19 of 20 in control logic): the core reset of a thread's outstanding-read
-  count stuck at 0. The count is read only in the running and draining
-  states. A core reset sends every thread to the free state, and only a
-  launch leaves it, which clears the count on the same edge, so no port
-  can show the change. Sign-off's proof ran out of time on it.
+- Sign-off in one run. r16b passes every group but `rebuilt`, which
+  passes once its views are committed. A `make signoff` of a clean
+  checkout at the commit that holds them has not run yet, and release 1.0
+  waits for it.
+- Design review S5 (serious, for the block owner): a tag stays taken for
+  R + 5 cycles of a round trip of R, so the block keeps one verb per
+  cycle only while R is at most `NUM_TAGS` - 6 (26 at 32 tags), not up
+  to `NUM_TAGS` reads outstanding. `test=workload +round_trip=28` sent
+  1,939 verbs in 2,000 cycles. Five more tag entries, or the restated
+  rate, is the owner's decision.
+- Design review S3 and S4. Threads woken while `treq_ready` is low form a
+  long wake queue that a waiting host register write may go ahead of, so
+  the six-cycle bound is stated only while `treq_ready` stays at 1. A
+  launch or register write that waits for a free register-file bank has
+  no stated bound, and the bench's transport cannot hold a response back
+  to fill the gaps that would show it.
+- Feed points for the M7 straps. The block's share of the drop holds
+  with feed points at most 10 um apart along each strap, which a level
+  above M7 must provide (integration notes, Supplies and static IR drop).
+- The arrival of the port budgets' reference registers at the block's
+  clock pins is not given in the integration notes.
+- The ECO's detailed route stopped once with DRT-1231 in r16 and r16b,
+  on the scan-enable net of a flop that it had not touched, and routed
+  clean at its second attempt.
+- The placer puts the completion FIFO and half of the completion slots
+  east of the program store, not in the host band. Their `hq_clk` leaves
+  arrive late, and the clock tree stage delays the early leaves to match
+  (45 BUFx2 in r16).
+- One mutant survives `make mutants`: the core reset of a thread's
+  outstanding-read count stuck at 0. The count is read only in the
+  running and draining states. A core reset sends every thread to the
+  free state, and only a launch leaves it, which clears the count on the
+  same edge, so no port can show the change.
 - Bench weaknesses: the bench does not reach counter saturation or a kill
-  at budget 65,535, and infers pick and F-stage timing only from the ports.
-  It takes a request five or six cycles after a response for its thread as
-  a woken thread's, and times host writes and first picks in the cycles
-  that this leaves. Its rate windows allow the picks that send nothing
-  after a wrong branch guess, for an unknown next verb at a response and
-  for a kill, but not the fallback pick that the interface notes also
-  list.
-  Sign-off runs it at the design's default `NUM_TAGS` only. `make bench-64`
-  runs the same twelve runs at 64, outside sign-off and without gate-level
-  runs.
-- The timing models carry no on-chip variation (integration notes, Timing
-  models).
-- The block's static drop depends on how densely the chip feeds its M7
-  straps. Nothing lies above M7 in the seven-layer stack, and feeding the
-  straps at their ends alone is far over the limit (integration notes,
-  Supplies and static IR drop).
-- The integration notes still give r06's pin positions, clock insertion
-  delays and feed-spacing figures. The views in `views/` are those of
-  r12.
-- Release 1.0 has not been made.
+  at budget 65,535, and infers pick and F-stage timing only from the
+  ports. It takes a request five or six cycles after a response for its
+  thread as a woken thread's, which can count an unrelated round-robin
+  pick as due and loosens the host bounds in the block's favour.
+  Sign-off runs it at the design's default `NUM_TAGS` only. `make
+  bench-64` runs the same twelve runs at 64, outside sign-off and without
+  gate-level runs.
+- The timing models carry no on-chip variation, no maximum transition or
+  capacitance on their pins, and setup and hold that do not follow input
+  slew (integration notes, Timing models).
 
-Each open sign-off item is a row in `signoff/pending`.
+`signoff/pending` is empty: sign-off of r16b had no open item.
 
 ## Layout of the repository
 
@@ -162,7 +142,7 @@ make mutants          # the same with coverage and mutants
 make bench-64         # the bench's twelve runs with NUM_TAGS at 64 (Verilator, outside sign-off)
 make place-check      # flow through global placement, its checks, signoff --early, floorplan check
 make eco              # the whole flow to GDS, with the ECO on the routed block
-make signoff          # the above and the views, then signoff run in full and the own checks (about 5 hours)
+make signoff          # the above and the views, then signoff run in full and the own checks (about 2 hours, runs r16)
 make own-checks       # scan shift, four-state reset check, Vt mix, port-register clocks, track share
 make stack-check      # the derived seven-layer platform against the installed kit
 make views            # GDS, LEF, Liberty per corner and mode, SPEF, netlists, SDC of both modes, in build/flow/views
