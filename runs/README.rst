@@ -164,3 +164,12 @@ last ``make signoff`` (``signoff run --record``).
      - 0
      - 0
      - 13,716
+   * - `r17 <r17_empty_folder_repeat.rst>`_
+     - f2f1f9e
+     - ``make signoff`` from an empty build folder, repeat of r16b
+     - +8.0 (routed)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,716

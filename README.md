@@ -20,9 +20,12 @@ checks), and r16b ran its ECO stage, views and sign-off again at commit
 f2f1f9e on r16's routed block. Sign-off of r16b passed 29 groups and
 failed only `rebuilt`, because the views committed at that commit were
 r12's. With r16b's views committed, `signoff run --only lock,rebuilt`
-passes (9 of 9), and every own check passes. What remains is a
-`make signoff` of a clean checkout with an empty build folder at the
-commit that holds these views, which release 1.0 needs.
+passes (9 of 9), and every own check passes. Run r17, a `make signoff`
+of a clean checkout of f2f1f9e with an empty build folder, repeated r16b
+exactly: the same sign-off figures, the same 29 groups passed, and views
+byte for byte equal to those committed. What remains is a `make signoff`
+of a clean checkout at a commit that holds these views, which would end
+SIGNOFF PASS in one run and which release 1.0 needs.
 
 ## Targets and results
 
