@@ -3,7 +3,7 @@ r17: make signoff from an empty build folder at commit f2f1f9e
 
 ``make signoff`` ran on a clean checkout of commit f2f1f9e with an empty
 build folder, 4 threads for every stage but detailed routing (8), in
-parallel with r16b, and took 140 minutes with the own checks, which all
+parallel with r16b, and took 138 minutes with the own checks, which all
 passed. It repeated r16 and r16b exactly: the flow's netlist
 before the ECO is byte for byte r16's, the ECO logged the same lines as
 r16b's (84 swaps, the split of net10883, one retry after DRT-1231), and
