@@ -13,12 +13,12 @@ block (``NUM_TAGS`` 32, commit 146abbe, built from an empty build folder,
 die 133.92 x 200.88 um) with the ECO stage, the views and sign-off run
 again at commit f2f1f9e. The ECO of r16b moves the 16 far loads of one
 net to a new buffer, which r16's ECO had left over the slew limit at FF.
-Sign-off passes on r16b in every group but ``rebuilt``, which compared
-the views built against those committed before them (runs r16b). The
-figures in these notes are those of run r16 and name the target or view
-that they come from. The views of r16b differ from r16's by less than
-0.1 ps in the clock and port timing that these notes quote, and in the
-model's area (13,616.6 against 13,616.5 um2).
+Run r17, a ``make signoff`` of a clean checkout of f2f1f9e with an empty
+build folder, built every view byte for byte equal to those committed.
+Each figure in these notes names the run and the target or view that it
+comes from. Figures of run r16 that the ECO of r16b could change were
+read again from the views of r17, and those of r16 that stay differ from
+r17's by less than 0.1 ps in the clock and port timing quoted here.
 
 The plan behind the figures (pin edges and layers, strap pitch, clock
 structure and constraints) stays as described here.
@@ -67,7 +67,23 @@ and the layer of each bit are therefore known only from the routed block.
      - M5
 
 Pins on M4 and M5 are 0.024 um wide and 0.084 um deep, and pins on M6
-0.032 um wide and 0.069 um deep. Run r16 placed the pins as follows, as
+0.032 um wide and 0.069 um deep. Each pin lies on a routing track of its
+layer as the block's own tracks run (M4 and M5 at 0.048 um pitch from
+0.012 um, M6 at 0.064 um pitch from 0.016 um), and the block's M7 wiring
+follows the 0.064 um pitch of M7. The top must therefore place the block unflipped (R0), with
+its origin on a multiple of 0.192 um in x and y, so that the chip's tracks
+meet the pins and straps. The abstract carries no ``SYMMETRY`` for this
+reason. In a pin-access trial in OpenROAD, with the abstract placed in a
+small top, every one of the 679 pins had access at R0 with the origin on
+the 0.048 um grid, while an origin off that grid, or a mirrored or
+rotated block, left ``hq_clk`` or ``clk`` without an access point
+(DRT-0073).
+
+The kit's technology and cell abstracts carry no antenna rules and no
+gate or diffusion areas, so the block's abstract has no antenna data
+either, and sign-off's antenna group does not apply to this kit. A top
+that checks antennas with rules of its own must take every input pin as a
+gate connection. Run r16 placed the pins as follows, as
 read from the abstract that its ``make views`` wrote. Positions are pin
 centres in um, along the edge from the south-west corner (y on the east
 and west edges, x on the north and south edges). The abstract gives every
@@ -280,11 +296,26 @@ the limit. In r16 they received the clock at 116.0 to 121.9 ps at SS and
 
 The transport ports are timed at 810 ps of input and output delay on
 ``clk``, and the host ports at 900 ps of input and 800 ps of output delay
-on ``hq_clk``. Each delay counts from the clock arrival at one reference
+on ``hq_clk``. These are maximum delays, and the minimum input and output
+delay is 0 ps. Each delay counts from the clock arrival at one reference
 register, the register of that clock whose arrival at SS is nearest the
 mean arrival over all registers of the clock, not only the port
-registers. The constraints that ``make views`` wrote in run r16
-(``shiba_veu_func.sdc`` and ``shiba_veu_shift.sdc``) name these:
+registers. The constraints choose it again from each build's clock tree,
+so the reference belongs to the views that it came with.
+
+To place a budget at the block's pins, the top adds the reference
+register's arrival after the clock edge at the pin. An input delay D of
+the block's constraints is D plus that arrival at the pin, and an output
+delay D is D minus it. For setup the input side takes the late arrival
+and the output side the early one. At SS the transport outputs, for
+example, must then be valid 1,250 - 810 + 277.1 = 717.1 ps after the edge
+at ``clk``.
+``make views-compare`` reads the arrivals from the routed netlist and its
+wires, with the clock pins driven by sharp edges and without derates, as
+the models give their clock-tree paths, and writes them to
+``reference_arrival_SS.txt``, ``_TT.txt`` and ``_FF.txt`` beside the
+views. The committed constraints name these registers, and run r17 read
+(rising edge, ps after the edge at the clock pin, early and late):
 
 .. list-table::
    :header-rows: 1
@@ -292,22 +323,37 @@ registers. The constraints that ``make views`` wrote in run r16
    * - mode
      - clock
      - reference register (its ``CLK`` pin)
+     - SS
+     - TT
+     - FF
    * - func
      - ``clk``
-     - ``u_sequencer.g_thread[7].next_need_q[7]$_DFFE_PP_``
+     - ``u_response.rb_write_data[196]$_DFF_P_``
+     - 277.1, 287.1
+     - 213.1, 220.6
+     - 175.9, 181.7
    * - func
      - ``hq_clk``
      - ``u_host_link.u_ingress_fifo.g_entry[3].value[131]$_DFF_P_``
+     - 168.7, 177.9
+     - 126.0, 132.3
+     - 101.5, 106.1
    * - shift
      - ``clk``
      - ``u_ingress.ps_data[6]$_DFFE_PP_``
+     - 273.6, 282.0
+     - 211.4, 217.6
+     - 175.0, 179.9
    * - shift
      - ``hq_clk``
      - ``u_host_link.u_reset_ctrl.u_core_request_sync.q$_DFF_P_``
+     - 178.9, 186.0
+     - 134.7, 139.6
+     - 109.5, 113.1
 
-The arrival of these registers at the block's clock pins has not been
-measured, so the top cannot yet turn each budget into a time after the
-clock edge at the pin (Open items).
+The shift references were read with ``scan_en`` at 0. A clock gate's
+delay does not depend on its enable, so their arrival is the same in
+shift mode.
 
 Views
 -----
@@ -320,7 +366,9 @@ integration reads into ``views/``, where they are committed. Sign-off's
 ``rebuilt`` check holds each committed view equal to the one just built,
 and the Liberty figures to within 1%. The larger views are built only.
 ``make views-compare`` and ``make feed-spacing`` read ``build/flow/views``
-and do not build it, so ``make views`` must run first.
+and do not build it, so ``make views`` must run first. From an empty build
+folder ``make views`` runs the whole flow to the ECO's routed block first,
+which took 110 minutes with 4 threads (8 in detailed routing) in run r17.
 
 The committed views come from the ECO variant, as the first line of each
 file says. ``VIEW_VARIANT=base`` and ``REPORT_VARIANT=base`` take the
@@ -332,7 +380,7 @@ flow's own database instead.
    * - view
      - file
      - kept
-     - size (r16)
+     - size (r17)
    * - abstract
      - ``shiba_veu.lef``
      - committed
@@ -340,15 +388,15 @@ flow's own database instead.
    * - timing, functional mode
      - ``shiba_veu_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - committed
-     - 487 kB each
+     - 549 kB each
    * - timing, shift mode
      - ``shiba_veu_shift_SS.lib``, ``_FF.lib``
      - committed
-     - 489 kB, 488 kB
+     - 550 kB, 549 kB
    * - constraints
      - ``shiba_veu_func.sdc``, ``shiba_veu_shift.sdc``
      - committed
-     - 315 kB, 302 kB
+     - 306 kB, 302 kB
    * - track share of the supplies
      - ``track_share.txt``
      - committed
@@ -370,9 +418,18 @@ flow's own database instead.
      - built
      - 113.7 MB
 
+The built views carry no line that names their generator, since the
+writers give them none. The netlists and the SPEF name the block as
+their design, and they come only from ``make views``. Besides the layers
+of the kit, the GDS holds one rectangle on layer 26/0 at (14.20, 88.16) to
+(34.92, 112.72) um. It is the soft placement blockage that keeps cells
+out of the routing channel beside the program store, which KLayout's DEF
+reader streams on its placement-blockage layer. It is not a mask layer,
+and the top can drop it.
+
 The GDS holds the ten SRAM macros as empty cells. The kit has no layout
 for them, so the flow streams them empty (``GDS_ALLOW_EMPTY`` in
-``flow/config.mk``), and in r16's GDS the three masters hold no shapes.
+``flow/config.mk``), and in r17's GDS the three masters hold no shapes.
 Sign-off's DRC and LVS take them as black boxes. For its own DRC, LVS,
 fill and density checks the top must merge a layout for each master or
 exclude the ten cells.
@@ -425,16 +482,36 @@ gates would lose their scan arcs. The shift models are therefore written
 with ``scan_en`` free. They carry the arcs of both values, including the
 setup and hold of ``scan_en`` itself to both clocks.
 
-The models have these further limits:
+The model writer gives the supplies as plain input pins and no pin a
+limit. ``make views`` therefore finishes each model with
+``flow/scripts/model_limits.py``, which adds:
 
-* ``VDD`` and ``VSS`` appear as plain input pins of 0 fF, because the
-  model writer does not write supply pins. There is no ``pg_pin``,
-  voltage map or operating-conditions group.
-* No pin carries a maximum transition or capacitance.
-* The cell's area is the cell and macro area (13,616.5 um2 in r16), not
+* the corner's operating conditions and a voltage map, and ``VDD`` and
+  ``VSS`` as supply pins (``pg_pin``), to which every signal pin relates;
+* a maximum transition of 320 ps on every input, the kit's limit for the
+  cells behind it, and as the library's default;
+* on every output with arcs, a maximum capacitance at which the slower of
+  its rising and falling transitions reaches 320 ps in its own tables.
+  In the r17 models this is 54.5 to 54.7 fF at SS, against the 4 fF at
+  which the block was closed.
+
+The models keep these limits:
+
+* Their clock-tree paths and arcs hold for the sharp clock edges that
+  they were written with. The top drives the clock pins as the block's
+  constraints do (below), since a slower edge at a clock pin adds delay
+  that the models do not show.
+* The cell's area is the cell and macro area (13,616.6 um2 in r17), not
   the outline of 26,901.8 um2.
 * The model writer ends the area attribute without a semicolon.
-  ``make views`` adds it, and the r16 models have it.
+  ``make views`` adds it, and the r17 models have it.
+* The models carry no power. ``make views-compare`` writes OpenSTA's power
+  report of the routed netlist at each corner beside the views
+  (``power_SS.txt``, ``_TT.txt``, ``_FF.txt``). Leakage in run r17 was
+  2.20 mW at SS, 1.40 mW at TT and 1.35 mW at FF, 1.29 mW of it in the
+  macros at each corner from their typical-only views. At the sign-off
+  workload the block draws 86.6 mW at SS (Supplies and static IR drop).
+  These are estimates, as the macros' views are.
 
 The block closed its timing with the drivers and loads of
 ``constraints/func.sdc``, which the top takes as the conditions at the
@@ -453,13 +530,21 @@ block's pins:
      - 4 fF
 
 The models' clock-to-output tables follow the load from 1.44 to
-92.16 fF. Their setup and hold are single values that do not follow the
+92.16 fF. The pin capacitance of an output is the block's own wire to its
+driver, up to 23.8 fF (``treq_data[26]``, 10.1 fF on ``treq_valid``), and
+the tables expect the timer to add it to the top's load, as OpenSTA does.
+A timer that leaves it out would be optimistic by up to about 60 ps. The
+clock pins take 17.5 fF (``clk``) and 8.4 fF (``hq_clk``) at SS, most data
+inputs under 8 fF, and four inputs more: ``scan_in[1]`` 18.6 fF,
+``scan_in[7]`` 17.1 fF, ``treq_ready`` 16.8 fF and ``scan_in[5]``
+15.3 fF, each at SS in the r17 models. Their setup and hold are single values that do not follow the
 input slew, so an input that the top drives more slowly than its driver
 above needs margin of its own or flat timing.
 
 We read each functional model back into OpenSTA and compared it with the
 routed netlist and its parasitics at the same corner (``make
-views-compare`` in run r16). Both sides had propagated clocks, sharp
+views-compare`` in run r16, repeated exactly in run r17). Both sides had
+propagated clocks, sharp
 edges at the ports, 4 fF on the outputs, no uncertainty and no derates.
 The table gives the worst bit of each bus, in ps from the clock edge at
 the port.
@@ -611,8 +696,9 @@ on M6 and vertically on M7, and the M7 straps are the supply pins.
 ``views/track_share.txt`` gives, for every layer from M1 to M7, the tracks
 that VDD and VSS each take and the share of track length that they take.
 The specification allows power 20% of the M6 and M7 tracks, and
-``make track-share`` fails above that. The ``track_share.txt`` that
-``make views`` wrote in run r16 gives:
+``make track-share`` fails when the supplies take more than 20% of the
+track length of either layer. The ``track_share.txt`` that ``make views``
+wrote in run r17 gives:
 
 .. list-table::
    :header-rows: 1
@@ -620,18 +706,22 @@ The specification allows power 20% of the M6 and M7 tracks, and
    * - layer
      - VDD tracks
      - VSS tracks
+     - supply share of tracks
      - supply share of track length
    * - M5
      - 84 of 2,700
      - 89 of 2,700
+     - 6.4%
      - 10.7%
    * - M6
      - 268 of 3,071
      - 268 of 3,071
+     - 17.5%
      - 15.4%
    * - M7
      - 135 of 2,025
      - 135 of 2,025
+     - 13.3%
      - 13.3%
 
 The specification's 3% of static drop covers the whole path from the
@@ -715,8 +805,13 @@ chip 2.4 mV. Such feed points cannot come from the chip's M7. They must
 come from a level that the chip adds above M7, its bump or redistribution
 level or a chip-level grid there, and no such level is part of the
 derived kit.
-No such feed scheme has been built or analysed with the block, so the
-feed is an open integration item (Open items).
+
+On the seven-layer stack as derived, the chip can therefore reach the
+straps only at their ends, and the drop of 35% is far beyond the 3%. The
+block meets its share only if the chip adds a feed level above M7, which
+the stack set-up script would then have to keep or add. This decision
+belongs to the chip's architecture, not to the block, and no feed scheme
+has been built or analysed with the block (Open items).
 
 Transport engine
 ----------------
@@ -790,8 +885,8 @@ copy them. Run r16 stitched these chains (``scan_chains.json``):
 
 In shift mode both clock ports take the tester's clock at 10 ns, driven
 in phase, and ``scan_en`` stays at 1 throughout the shift. The tester
-drives and samples every pin 3 ns from the clock, as
-``shiba_veu_shift.sdc`` states. ``scan_en`` must be 0 in functional mode.
+drives and samples every pin 3 ns from the clock at the shift mode's
+reference registers, as ``shiba_veu_shift.sdc`` states (Clocks). ``scan_en`` must be 0 in functional mode.
 
 Shifting does not depend on the reset pins. Each reaches only the D pin
 of its synchronizer's first stage, which ``scan_en`` bypasses, and
@@ -807,8 +902,9 @@ Stack
 The seven-layer platform is not a separate kit.
 ``flow/stack/derive_platform.py`` derives it at build time from the
 installed ASAP7 platform (``make platform``). The script writes under the
-``build/`` folder of the repository that holds it, so the top keeps a copy
-of ``flow/stack`` in its own repository and runs it before synthesis::
+``build/`` folder two levels above the script, and refuses any other
+``--out``. The top therefore keeps a copy of ``flow/stack`` at the same
+place in its own repository and runs it before synthesis::
 
     python3 flow/stack/derive_platform.py --out build/platform/asap7_7m
 
@@ -849,8 +945,9 @@ difference otherwise. ``make stack-check``, which CI runs, derives the
 platform and checks it. It then plants the case
 ``tests/cases/stack_m7_pitch.sed``, which widens M7's pitch, in a copy,
 and requires the check to reject the copy with the message that the case
-file names. A top that copies ``flow/stack`` takes the case and the target
-with it, so that it sees its check fail once.
+file names. A top that copies ``flow/stack`` takes the case and the
+``platform`` and ``stack-check`` targets of the block's ``Makefile`` with
+it, so that it sees its check fail once.
 
 Open items
 ----------
@@ -858,7 +955,6 @@ Open items
 * Feed points for the M7 straps. The block's share of the drop holds only
   with feed points at most 10 um apart along each strap, which must come
   from a level that the chip adds above M7 (Supplies and static IR drop).
-  No feed scheme exists in the derived stack yet, and none has been
+  The derived stack has no such level, so fed only at the strap ends the
+  block drops 35% of the supply. No feed scheme exists, and none has been
   analysed with the block.
-* Arrival of the port budgets' reference registers at the block's clock
-  pins (Clocks).

@@ -79,6 +79,41 @@ dict for {port clock} $inputs {
   dict set figures "$port hold" [expr { -[worst_slack min -from [get_ports $port*]] }]
 }
 
+# POWER
+# The models carry no power, so the netlist's is written beside them. Leakage needs no
+# activity; internal and switching power take OpenSTA's default activity.
+if { $side eq "netlist" } {
+  report_power > $views/power_$kit_corner.txt
+}
+
+# REFERENCE REGISTERS
+# The port budgets count from one register's clock pin in each clock. Its arrival after the
+# edge at the port turns a budget into a time at the block's pin.
+if { $side eq "netlist" } {
+  set lines [list [format "%-6s %-8s %-6s %9s %9s  %s" mode clock corner min max "reference pin (rising edge, ps after the clock port)"]]
+  foreach mode {func shift} {
+    set file [open $views/shiba_veu_$mode.sdc]
+    set constraints [read $file]
+    close $file
+    set references [dict create]
+    foreach {match clock pin} [regexp -all -inline -line {get_clocks \{([^\}]+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\]} $constraints] {
+      dict set references $clock $pin
+    }
+    if { [dict size $references] != [dict size $periods] } {
+      error "compare_model: $mode reference pins found for [dict keys $references] only"
+    }
+    dict for {clock pin} $references {
+      set arrival_max [get_property [get_pins $pin] arrival_max_rise]
+      set arrival_min [get_property [get_pins $pin] arrival_min_rise]
+      lappend lines [format "%-6s %-8s %-6s %9.1f %9.1f  %s" $mode $clock $kit_corner $arrival_min $arrival_max $pin]
+    }
+  }
+  set file [open $views/reference_arrival_$kit_corner.txt w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
+
 if { $side eq "model" } {
   dict for {name value} $figures {
     puts "FIGURE $name = $value"
