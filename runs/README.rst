@@ -173,3 +173,12 @@ last ``make signoff`` (``signoff run --record``).
      - 0
      - 0
      - 13,716
+   * - `r18 <r18_signoff_pass.rst>`_
+     - b1aa340
+     - ``make signoff`` from an empty build folder, SIGNOFF PASS
+     - +8.0 (routed)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,716

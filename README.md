@@ -14,24 +14,21 @@ Routed layout of run r16b, drawn by `make picture` from the ECO database
 and reduced with ImageMagick: macros, floorplan bands, cells coloured by
 unit, M6 and M7 straps and the pin buses.
 
-The block is not signed off yet. Run r16 rebuilt it from an empty build
-folder at commit 146abbe with `make signoff` (128 minutes with the own
-checks), and r16b ran its ECO stage, views and sign-off again at commit
-f2f1f9e on r16's routed block. Sign-off of r16b passed 29 groups and
-failed only `rebuilt`, because the views committed at that commit were
-r12's. With r16b's views committed, `signoff run --only lock,rebuilt`
-passes (9 of 9), and every own check passes. Run r17, a `make signoff`
-of a clean checkout of f2f1f9e with an empty build folder, repeated r16b
-exactly: the same sign-off figures, the same 29 groups passed, and views
-byte for byte equal to those committed. What remains is a `make signoff`
-of a clean checkout at a commit that holds these views, which would end
-SIGNOFF PASS in one run and which release 1.0 needs.
+The block is signed off. Run r18, a `make signoff` of a clean checkout
+of commit b1aa340 with an empty build folder (130 minutes with the own
+checks), ended `SIGNOFF PASS shiba_veu: 30 passed; not applicable: frozen,
+antenna, levels, record`, and every own check passed. It repeated runs
+r16b and r17 exactly: the same sign-off figures and views byte for byte
+equal to those committed. `signoff run --release` passed on r17's build.
+Release 1.0 is made from the commit after it, which adds limits and
+supply pins to the timing models and the fixes of the hand-off
+read-through, and is signed off by its own run (runs/README.rst).
 
 ## Targets and results
 
-Figures are those of run r16b (runs r16 and r16b, commit f2f1f9e on
-r16's routed block of commit 146abbe), and `runs/signoff.csv` holds its
-sign-off figures, unless a row names another source.
+Figures are those of run r18 (commit b1aa340), which are also those of
+runs r16b and r17, and `runs/signoff.csv` holds its sign-off figures,
+unless a row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -65,10 +62,6 @@ the macros, power, IR drop) are estimates. Power at the workload is
 
 ## What is open
 
-- Sign-off in one run. r16b passes every group but `rebuilt`, which
-  passes once its views are committed. A `make signoff` of a clean
-  checkout at the commit that holds them has not run yet, and release 1.0
-  waits for it.
 - Design review S5 (serious, for the block owner): a tag stays taken for
   R + 5 cycles of a round trip of R, so the block keeps one verb per
   cycle only while R is at most `NUM_TAGS` - 6 (26 at 32 tags), not up
@@ -88,9 +81,10 @@ the macros, power, IR drop) are estimates. Power at the workload is
   207.6 mV on VDD and 221.0 mV on VSS (35%, `make feed-spacing`, run r16).
   Sign-off's `ir` check holds each strap at the supply along its length
   and passes at 1.54% (integration notes, Supplies and static IR drop).
-- The ECO's detailed route stopped once with DRT-1231 in r16 and r16b,
-  on the scan-enable net of a flop that it had not touched, and routed
-  clean at its second attempt.
+- The ECO's detailed route stops once with DRT-1231 (r16 to r18), on the
+  scan-enable pin of a flop that the ECO leaves in place with all its
+  neighbours and the same access points, and routes clean at its second
+  attempt, which routes that net from its guides (runs r18).
 - The placer puts the completion FIFO and half of the completion slots
   east of the program store, not in the host band. Their `hq_clk` leaves
   arrive late, and the clock tree stage delays the early leaves to match
@@ -112,7 +106,7 @@ the macros, power, IR drop) are estimates. Power at the workload is
   and hold do not follow input slew (integration notes, Timing models).
   Their pin limits and supply pins are added by `make views`.
 
-`signoff/pending` is empty: sign-off of r16b had no open item.
+`signoff/pending` is empty: sign-off of r18 had no open item.
 
 ## Layout of the repository
 
