@@ -14,9 +14,11 @@ die 133.92 x 200.88 um) with the ECO stage, the views and sign-off run
 again at commit f2f1f9e. The ECO of r16b moves the 16 far loads of one
 net to a new buffer, which r16's ECO had left over the slew limit at FF.
 Run r17, a ``make signoff`` of a clean checkout of f2f1f9e with an empty
-build folder, built every view byte for byte equal to those committed.
-Each figure in these notes names the run and the target or view that it
-comes from. Figures of run r16 that the ECO of r16b could change were
+build folder, built every view byte for byte equal to those. The timing
+models were then finished with their pin limits and supply pins (Timing
+models), and run r19, the sign-off run of release 1.0 at commit 765a71a,
+built every committed view byte for byte as it stands. Each figure in
+these notes names the run and the target or view that it comes from. Figures of run r16 that the ECO of r16b could change were
 read again from the views of r17, and those of r16 that stay differ from
 r17's by less than 0.1 ps in the clock and port timing quoted here.
 
@@ -314,8 +316,9 @@ at ``clk``.
 wires, with the clock pins driven by sharp edges and without derates, as
 the models give their clock-tree paths, and writes them to
 ``reference_arrival_SS.txt``, ``_TT.txt`` and ``_FF.txt`` beside the
-views. The committed constraints name these registers, and run r17 read
-(rising edge, ps after the edge at the clock pin, early and late):
+views. The committed constraints name these registers, and runs r17 and
+r19 read (rising edge, ps after the edge at the clock pin, early and
+late):
 
 .. list-table::
    :header-rows: 1

@@ -14,13 +14,20 @@ signals on M2 to M7 and its supply pins on M7.
 Sign-off
 --------
 
-The release was built from a clean checkout with an empty build folder by
-``make signoff``, which runs the flow, writes the views, runs the
-machine's ``signoff`` command in full and then the block's own checks.
-The run that signed it off, its commit and its verdict line are given in
-the README and in the record of that run under ``runs/``. The figures
-below are those of run r17, a ``make signoff`` of a clean checkout of
-commit f2f1f9e, which built the same netlist, routed block and views.
+Release 1.0 is commit 765a71a. Run r19 built it from a clean checkout of
+that commit with an empty build folder by ``make signoff``, which runs the
+flow, writes the views, runs the machine's ``signoff`` command in full and
+then the block's own checks. It took 127 minutes with 4 threads (8 in
+detailed routing) and ended::
+
+    SIGNOFF PASS shiba_veu: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every own check passed (scan shift through all eight chains, four-state
+reset check, Vt mix, port-register clocks, track share), every view that
+it built is byte for byte the one committed, and ``runs/signoff.csv`` was
+left unchanged. ``signoff run --release`` on its build passed as well
+(31 passed). The figures below are those of run r19. Runs r16b, r17
+and r18 gave the same.
 
 Targets and results
 -------------------
@@ -30,7 +37,7 @@ Targets and results
 
    * - target
      - limit
-     - measured (run r17)
+     - measured (run r19)
    * - verbs per 1,000 cycles (``+test=workload``)
      - 1,000
      - 1,000

@@ -182,3 +182,12 @@ last ``make signoff`` (``signoff run --record``).
      - 0
      - 0
      - 13,716
+   * - `r19 <r19_release_1.0.rst>`_
+     - 765a71a
+     - ``make signoff`` from an empty build folder, release 1.0, SIGNOFF PASS
+     - +8.0 (routed)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 13,716

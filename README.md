@@ -10,25 +10,25 @@ flat ASAP7 hard macro on a seven-layer stack (signals on M2 to M7), about
 
 <img src="runs/r16b_layout.png" width="300" alt="routed Shiba-VEU at 32 tags: host band and program store west, sequencer and register files mid, response band and buffers east">
 
-Routed layout of run r16b, drawn by `make picture` from the ECO database
-and reduced with ImageMagick: macros, floorplan bands, cells coloured by
-unit, M6 and M7 straps and the pin buses.
+Routed layout of run r16b, which is also that of release 1.0 (runs r19),
+drawn by `make picture` from the ECO database and reduced with
+ImageMagick: macros, floorplan bands, cells coloured by unit, M6 and M7
+straps and the pin buses.
 
-The block is signed off. Run r18, a `make signoff` of a clean checkout
-of commit b1aa340 with an empty build folder (130 minutes with the own
-checks), ended `SIGNOFF PASS shiba_veu: 30 passed; not applicable: frozen,
-antenna, levels, record`, and every own check passed. It repeated runs
-r16b and r17 exactly: the same sign-off figures and views byte for byte
-equal to those committed. `signoff run --release` passed on r17's build.
-Release 1.0 is made from the commit after it, which adds limits and
-supply pins to the timing models and the fixes of the hand-off
-read-through, and is signed off by its own run (runs/README.rst).
+The block is signed off, and release 1.0 is commit 765a71a (release note
+Shiba-VEU release 1.0). Run r19, a `make signoff` of a clean checkout of
+that commit with an empty build folder (127 minutes with the own checks),
+ended `SIGNOFF PASS shiba_veu: 30 passed; not applicable: frozen,
+antenna, levels, record`, every own check passed, and every view that it
+built is byte for byte the one committed. `signoff run --release` on its
+build, with the release bars, passed too (31 passed). Runs r16b, r17 and
+r18 (commit b1aa340, also SIGNOFF PASS) gave the same sign-off figures.
 
 ## Targets and results
 
-Figures are those of run r18 (commit b1aa340), which are also those of
-runs r16b and r17, and `runs/signoff.csv` holds its sign-off figures,
-unless a row names another source.
+Figures are those of run r19 (commit 765a71a, release 1.0), which are
+also those of runs r16b to r18, and `runs/signoff.csv` holds its sign-off
+figures, unless a row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -106,7 +106,7 @@ the macros, power, IR drop) are estimates. Power at the workload is
   and hold do not follow input slew (integration notes, Timing models).
   Their pin limits and supply pins are added by `make views`.
 
-`signoff/pending` is empty: sign-off of r18 had no open item.
+`signoff/pending` is empty: sign-off of r19 had no open item.
 
 ## Layout of the repository
 
@@ -141,7 +141,7 @@ make mutants          # the same with coverage and mutants
 make bench-64         # the bench's twelve runs with NUM_TAGS at 64 (Verilator, outside sign-off)
 make place-check      # flow through global placement, its checks, signoff --early, floorplan check
 make eco              # the whole flow to GDS, with the ECO on the routed block
-make signoff          # the above and the views, then signoff run in full and the own checks (about 2 hours, runs r16)
+make signoff          # the above and the views, then signoff run in full and the own checks (about 2 hours, runs r19)
 make own-checks       # scan shift, four-state reset check, Vt mix, port-register clocks, track share
 make stack-check      # the derived seven-layer platform against the installed kit
 make views            # GDS, LEF, Liberty per corner and mode, SPEF, netlists, SDC of both modes, in build/flow/views
