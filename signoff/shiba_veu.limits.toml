@@ -90,7 +90,7 @@ figure = "bench_verbs_per_kcycle"
 min = 1000
 
 # OUTLINE
-# The 3:2 die at 50% starting utilization is 28,665 um2 at NUM_TAGS 64; the bound leaves 1% for fixes from review.
+# The 3:2 die at 50% starting utilization is 26,902 um2 at NUM_TAGS 32 (release 1.0); the bound leaves 2% for the tag entries of design review S5 and fixes from review.
 [[goal]]
 figure = "die_area_um2"
-max = 28950
+max = 27450
