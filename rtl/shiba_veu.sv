@@ -34,8 +34,9 @@ module shiba_veu #(
   output logic [7:0]   scan_out
 );
 
-  localparam int TAG_WIDTH = $clog2(NUM_TAGS);
-  localparam int COUNT_WIDTH = $clog2(NUM_TAGS + 1);
+  localparam int NUM_ENTRIES = NUM_TAGS + 5;
+  localparam int TAG_WIDTH = $clog2(NUM_ENTRIES);
+  localparam int COUNT_WIDTH = $clog2(NUM_ENTRIES + 1);
 
   // SCAN
   // The chains are stitched by the flow, which also connects scan_in.
@@ -167,6 +168,7 @@ module shiba_veu #(
   logic [1:0][63:0]       last_lane_data;
   logic [TAG_WIDTH-1:0]   next_tag;
   logic [COUNT_WIDTH-1:0] tag_budget;
+  logic [$clog2(NUM_TAGS + 8)-1:0] port_budget;
   logic                   allocate;
   logic [4:0]             allocate_thread;
   logic [10:0]            allocate_field_a;
@@ -189,7 +191,6 @@ module shiba_veu #(
   logic                   info_field_a_enable;
   logic [1:0]             info_field_a_register;
   logic                   info_line;
-  logic [TAG_WIDTH-1:0]   info_tag;
   logic                   read_request;
   logic [4:0]             read_thread;
   logic [1:0]             read_register;
@@ -253,6 +254,7 @@ module shiba_veu #(
     .allocate_line           (allocate_line),
     .allocate_chain          (allocate_chain),
     .queue_count             (queue_count),
+    .port_budget             (port_budget),
     .request_valid           (request_valid),
     .request_data            (request_data),
     .thread_done             (thread_done),
@@ -267,7 +269,6 @@ module shiba_veu #(
     .info_field_a_enable     (info_field_a_enable),
     .info_field_a_register   (info_field_a_register),
     .info_line               (info_line),
-    .info_tag                (info_tag),
     .read_request            (read_request),
     .read_thread             (read_thread),
     .read_register           (read_register),
@@ -275,26 +276,33 @@ module shiba_veu #(
   );
 
   // REQUEST QUEUE
-  veu_request_queue u_request_queue (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .enqueue      (request_valid),
-    .enqueue_data (request_data),
-    .treq_ready   (treq_ready),
-    .treq_valid   (treq_valid),
-    .treq_data    (treq_data),
-    .count        (queue_count)
+  logic response_hit;
+
+  veu_request_queue #(
+    .NUM_TAGS (NUM_TAGS)
+  ) u_request_queue (
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .enqueue       (request_valid),
+    .enqueue_data  (request_data),
+    .response_hit  (response_hit),
+    .treq_ready    (treq_ready),
+    .treq_valid    (treq_valid),
+    .treq_data     (treq_data),
+    .count         (queue_count),
+    .port_budget   (port_budget)
   );
 
   // RESPONSE PATH
-  logic                 completion_release;
-  logic [TAG_WIDTH-1:0] completion_release_tag;
+  logic                 request_sent;
   logic [1:0]           rf_write_enable;
   logic [1:0][6:0]      rf_write_address;
   logic [1:0][63:0]     rf_write_data;
   logic                 rb_write_enable;
   logic [5:0]           rb_write_address;
   logic [255:0]         rb_write_data;
+
+  assign request_sent = treq_valid && treq_ready;
 
   veu_response #(
     .NUM_TAGS (NUM_TAGS)
@@ -315,8 +323,9 @@ module shiba_veu #(
     .allocate_chain          (allocate_chain),
     .next_tag                (next_tag),
     .tag_budget              (tag_budget),
-    .completion_release      (completion_release),
-    .completion_release_tag  (completion_release_tag),
+    .request_sent            (request_sent),
+    .request_sent_tag        (treq_data[80 +: TAG_WIDTH]),
+    .response_hit            (response_hit),
     .host_write_valid        (host_write_valid),
     .host_write_thread       (host_write_thread),
     .host_write_register     (host_write_register),
@@ -351,9 +360,7 @@ module shiba_veu #(
   logic [5:0]   rb_read_address;
   logic [255:0] rb_read_data;
 
-  veu_completion #(
-    .NUM_TAGS (NUM_TAGS)
-  ) u_completion (
+  veu_completion u_completion (
     .clk                    (clk),
     .core_reset             (core_reset),
     .thread_done            (thread_done),
@@ -368,7 +375,6 @@ module shiba_veu #(
     .info_field_a_enable    (info_field_a_enable),
     .info_field_a_register  (info_field_a_register),
     .info_line              (info_line),
-    .info_tag               (info_tag),
     .read_request           (read_request),
     .read_thread            (read_thread),
     .read_register          (read_register),
@@ -377,8 +383,6 @@ module shiba_veu #(
     .rb_read_enable         (rb_read_enable),
     .rb_read_address        (rb_read_address),
     .rb_read_data           (rb_read_data),
-    .release_valid          (completion_release),
-    .release_tag            (completion_release_tag),
     .host_completion_valid  (host_completion_valid),
     .host_completion_header (host_completion_header),
     .host_completion_ready  (host_completion_ready),
@@ -452,7 +456,7 @@ module shiba_veu #(
   );
 
   // RESPONSE BUFFER
-  // One macro per 64-bit quarter of the line, addressed by tag.
+  // One macro per 64-bit quarter of the line, addressed by thread.
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_response_buffer
     veu_sram_rb64x64 u_response_buffer (
       .clk          (clk),

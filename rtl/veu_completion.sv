@@ -1,8 +1,5 @@
 // Completion unit that builds header and line beats for the completion FIFO.
-module veu_completion #(
-  parameter int  NUM_TAGS  = 32,
-  localparam int TAG_WIDTH = $clog2(NUM_TAGS)
-) (
+module veu_completion (
   input  logic                 clk,
   input  logic                 core_reset,
 
@@ -21,7 +18,6 @@ module veu_completion #(
   input  logic                 info_field_a_enable,
   input  logic [1:0]           info_field_a_register,
   input  logic                 info_line,
-  input  logic [TAG_WIDTH-1:0] info_tag,
 
   // field A read from register-file copy A in a host slot
   output logic                 read_request,
@@ -30,12 +26,10 @@ module veu_completion #(
   input  logic                 read_slot,
   input  logic [63:0]          read_data,
 
-  // response buffer read and the held tag
+  // end verb's line in the response buffer
   output logic                 rb_read_enable,
   output logic [5:0]           rb_read_address,
   input  logic [255:0]         rb_read_data,
-  output logic                 release_valid,
-  output logic [TAG_WIDTH-1:0] release_tag,
 
   // error and status completions from ingress
   input  logic                 host_completion_valid,
@@ -77,7 +71,6 @@ module veu_completion #(
   logic [4:0]  thread;
   logic        killed;
   logic        line;
-  logic [TAG_WIDTH-1:0] tag;
   logic [15:0] cookie;
   logic [15:0] hops;
   logic [1:0]  field_a_register;
@@ -134,7 +127,7 @@ module veu_completion #(
 
   // BEAT HANDSHAKE
   // No beat is offered while the host side is flushed. A completion that
-  // has already sent a beat is dropped, and its thread and tag are freed.
+  // has already sent a beat is dropped, and its thread is freed.
   // One not yet started is offered again after the flush.
   assign cbeat_valid = beat_valid && !cpl_flush;
   assign beat_taken = cbeat_valid && cbeat_ready;
@@ -155,11 +148,9 @@ module veu_completion #(
   assign read_thread = thread;
   assign read_register = field_a_register;
   assign rb_read_enable = (state == LINE_ADDRESS);
-  assign rb_read_address = 6'(tag);
+  assign rb_read_address = {1'b0, thread};
   assign free = (state == FINISH) && !from_host;
   assign free_thread = thread;
-  assign release_valid = (state == FINISH) && !from_host && line;
-  assign release_tag = tag;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -293,7 +284,6 @@ module veu_completion #(
   always_ff @(posedge clk) begin
     if (state == INFO) begin
       killed <= info_killed;
-      tag <= info_tag;
       cookie <= info_cookie;
       hops <= info_hops;
       field_a_register <= info_field_a_register;

@@ -7,7 +7,6 @@ module veu_credit_counter #(
   input  logic core_reset,
   input  logic return_a,
   input  logic return_b,
-  input  logic return_c,
   output logic trsp_credit
 );
 
@@ -22,7 +21,7 @@ module veu_credit_counter #(
       owed <= COUNT_WIDTH'(NUM_TAGS);
       trsp_credit <= 1'b0;
     end else begin
-      owed <= owed - COUNT_WIDTH'(send) + COUNT_WIDTH'(return_a) + COUNT_WIDTH'(return_b) + COUNT_WIDTH'(return_c);
+      owed <= owed - COUNT_WIDTH'(send) + COUNT_WIDTH'(return_a) + COUNT_WIDTH'(return_b);
       trsp_credit <= send;
     end
   end

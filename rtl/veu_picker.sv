@@ -15,6 +15,7 @@ module veu_picker (
   input  logic             woken_skip,            // head fails its check and leaves
   input  logic [31:0][8:0] thread_pc,
   input  logic             stop,
+  input  logic             others_stop,           // stops every grant but the woken head's
   input  logic             tag_spare,             // a tag beyond this grant's
 
   input  logic             ps_request,
@@ -119,12 +120,12 @@ module veu_picker (
 
   assign host_request = ps_request || wq_request || cpl_request;
   assign idle_go = idle_turn && round_robin_valid && (!woken_valid || woken_hold);
-  assign host_slot = host_request && ((!protect && !idle_go) || stop);
   assign use_woken = woken_valid && !woken_hold && !woken_skip;
+  assign host_slot = host_request && ((!protect && !idle_go) || stop || (others_stop && !use_woken));
   assign use_round_robin = !use_woken && round_robin_valid;
   assign candidate = use_woken ? woken_head : (round_robin_valid ? round_robin_pick : unknown_pick);
   assign candidate_valid = use_woken || round_robin_valid || unknown_valid;
-  assign grant_valid = candidate_valid && !host_slot && !stop && (!woken_hold || tag_spare);
+  assign grant_valid = candidate_valid && !host_slot && !stop && (use_woken || !others_stop) && (!woken_hold || tag_spare);
   assign grant = grant_valid ? candidate : 32'd0;
   assign woken_pop = grant_valid && use_woken;
 

@@ -1,30 +1,64 @@
 // Four-entry request queue whose head register drives the transport request port.
-module veu_request_queue (
-  input  logic         clk,
-  input  logic         core_reset,
-  input  logic         enqueue,
-  input  logic [127:0] enqueue_data,
-  input  logic         treq_ready,
-  output logic         treq_valid,
-  output logic [127:0] treq_data,
-  output logic [2:0]   count            // head plus waiting entries
+module veu_request_queue #(
+  parameter int  NUM_TAGS     = 32,
+  localparam int COUNT_WIDTH  = $clog2(NUM_TAGS + 1),
+  localparam int BUDGET_WIDTH = $clog2(NUM_TAGS + 8)
+) (
+  input  logic                    clk,
+  input  logic                    core_reset,
+  input  logic                    enqueue,
+  input  logic [127:0]            enqueue_data,
+  input  logic                    response_hit,    // a response for an outstanding read is captured at this edge
+  input  logic                    treq_ready,
+  output logic                    treq_valid,
+  output logic [127:0]            treq_data,
+  output logic [2:0]              count,           // head plus waiting entries
+  output logic [BUDGET_WIDTH-1:0] port_budget      // requests the port can take in the next cycles
 );
 
   logic [127:0] entry [3];
   logic [1:0]   read_pointer;
   logic [1:0]   write_pointer;
   logic [1:0]   waiting;
+  logic         head_full;
   logic         head_load;
+  logic         taken;
   logic         from_queue;
   logic         bypass;
   logic [127:0] next_data;
   logic         next_valid;
   logic [1:0]   waiting_next;
 
+  // READS OUTSTANDING AT THE PORT
+  // Up on a taken request, down when a response that hits an outstanding
+  // tag is captured. The limit tests for the count after this edge are
+  // formed from the flop, so treq_ready and the response hit each meet a
+  // mux only.
+  logic [COUNT_WIDTH-1:0] port_count;
+  logic [COUNT_WIDTH-1:0] port_count_next;
+  logic                   room_if_taken;
+  logic                   room_if_kept;
+  logic                   room;
+
+  assign taken = treq_valid && treq_ready;
+  assign port_count_next = port_count + COUNT_WIDTH'(taken) - COUNT_WIDTH'(response_hit);
+  assign room_if_taken = (port_count < COUNT_WIDTH'(NUM_TAGS - 1));
+  assign room_if_kept = (port_count < COUNT_WIDTH'(NUM_TAGS));
+
+  always_comb begin
+    if (taken) begin
+      room = response_hit ? room_if_kept : room_if_taken;
+    end else begin
+      room = response_hit || room_if_kept;
+    end
+  end
+
   // HEAD REGISTER
   // treq_ready selects the load directly. The candidate word is formed from
-  // flops and the X stage beforehand, so the ready input meets one mux.
-  assign head_load = !treq_valid || treq_ready;
+  // flops and the X stage beforehand, so the ready input meets one mux. A
+  // request that the port limit holds stays in the head, which is full but
+  // not valid, and is not loaded again.
+  assign head_load = !head_full || taken;
   assign from_queue = (waiting != 2'd0);
   assign next_data = from_queue ? entry[read_pointer] : enqueue_data;
   assign next_valid = from_queue || enqueue;
@@ -32,15 +66,79 @@ module veu_request_queue (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      head_full <= 1'b0;
       treq_valid <= 1'b0;
     end else if (head_load) begin
-      treq_valid <= next_valid;
+      head_full <= next_valid;
+      treq_valid <= next_valid && room;
+    end else begin
+      treq_valid <= room;
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
       treq_data <= next_data;
+    end
+  end
+
+  // PORT BUDGET
+  // A request granted now reaches the head three cycles later, and while
+  // every outstanding read is younger than NUM_TAGS - 1 cycles, which holds
+  // whenever the round trip is below NUM_TAGS, it may count on the five
+  // responses due by the time it can leave, so that the spare tags keep one
+  // verb per cycle. Once a read is older, the grants stay within the port,
+  // so that none of them waits at the head ahead of a woken thread's
+  // request. The budget is NUM_TAGS plus that allowance, less the reads
+  // outstanding and the requests in the queue. A response counts only from
+  // the cycle after its capture, so that the port slot it frees goes to the
+  // thread that it wakes.
+  localparam int SUM_WIDTH = BUDGET_WIDTH + 2;
+  localparam int WINDOW = NUM_TAGS - 1;
+  localparam int ALLOWANCE = 5;
+
+  logic [WINDOW-1:0]      sent_history;
+  logic [COUNT_WIDTH-1:0] sent_recently;
+  logic                   old_read;
+  logic [2:0]             count_if_load;
+  logic [2:0]             count_if_hold;
+  logic [2:0]             count_kept;
+  logic [SUM_WIDTH-1:0]   budget_base;
+  logic [SUM_WIDTH-1:0]   budget_taken;
+  logic [SUM_WIDTH-1:0]   budget_kept;
+
+  function automatic logic [BUDGET_WIDTH-1:0] clamp(input logic [SUM_WIDTH-1:0] value);
+    clamp = value[SUM_WIDTH-1] ? '0 : BUDGET_WIDTH'(value);
+  endfunction
+
+  // More reads outstanding than were sent in the last NUM_TAGS - 1 cycles
+  // means that one of them is older than that.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sent_history <= '0;
+      sent_recently <= '0;
+      old_read <= 1'b0;
+    end else begin
+      sent_history <= {sent_history[WINDOW-2:0], taken};
+      sent_recently <= sent_recently + COUNT_WIDTH'(taken) - COUNT_WIDTH'(sent_history[WINDOW-1]);
+      old_read <= port_count > sent_recently;
+    end
+  end
+
+  assign count_if_load = 3'(waiting + 2'(enqueue && from_queue) - 2'(from_queue)) + 3'(next_valid);
+  assign count_if_hold = 3'(waiting + 2'(enqueue)) + 3'(head_full);
+  assign count_kept = head_full ? count_if_hold : count_if_load;
+  assign budget_base = SUM_WIDTH'(NUM_TAGS) + (old_read ? SUM_WIDTH'(0) : SUM_WIDTH'(ALLOWANCE)) - SUM_WIDTH'(port_count);
+  assign budget_taken = budget_base - SUM_WIDTH'(1) - SUM_WIDTH'(count_if_load);
+  assign budget_kept = budget_base - SUM_WIDTH'(count_kept);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      port_count <= '0;
+      port_budget <= '0;
+    end else begin
+      port_count <= port_count_next;
+      port_budget <= taken ? clamp(budget_taken) : clamp(budget_kept);
     end
   end
 
@@ -70,7 +168,7 @@ module veu_request_queue (
         read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       end
       waiting <= waiting_next;
-      count <= 3'(waiting_next) + 3'(head_load ? next_valid : treq_valid);
+      count <= 3'(waiting_next) + 3'(head_load ? next_valid : head_full);
     end
   end
 

@@ -1,8 +1,9 @@
 // Response path from capture through tag lookup and two-lane extract to register-file writeback.
 module veu_response #(
   parameter int  NUM_TAGS    = 32,
-  localparam int TAG_WIDTH   = $clog2(NUM_TAGS),
-  localparam int COUNT_WIDTH = $clog2(NUM_TAGS + 1)
+  localparam int NUM_ENTRIES = NUM_TAGS + 5,
+  localparam int TAG_WIDTH   = $clog2(NUM_ENTRIES),
+  localparam int COUNT_WIDTH = $clog2(NUM_ENTRIES + 1)
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
@@ -25,9 +26,10 @@ module veu_response #(
   output logic [TAG_WIDTH-1:0]   next_tag,
   output logic [COUNT_WIDTH-1:0] tag_budget,
 
-  // held tag released by the completion unit
-  input  logic                   completion_release,
-  input  logic [TAG_WIDTH-1:0]   completion_release_tag,
+  // requests taken at the port, and responses that hit them
+  input  logic                   request_sent,
+  input  logic [TAG_WIDTH-1:0]   request_sent_tag,
+  output logic                   response_hit,
 
   // host register write
   input  logic                   host_write_valid,
@@ -74,7 +76,6 @@ module veu_response #(
 
   // CAPTURE
   logic         capture_valid;
-  logic [7:0]   capture_tag;
   logic [255:0] capture_data;
 
   always_ff @(posedge clk) begin
@@ -86,7 +87,6 @@ module veu_response #(
   end
 
   always_ff @(posedge clk) begin
-    capture_tag <= trsp_tag;
     capture_data <= trsp_data;
   end
 
@@ -97,13 +97,13 @@ module veu_response #(
   logic [10:0]            lookup_field_b;
   logic                   lookup_end;
   logic                   lookup_line;
-  logic                   lookup_release;
+  logic [TAG_WIDTH-1:0]   lookup_tag;
   logic                   stray;
 
   assign allocate_entry = {allocate_chain, allocate_line, allocate_end, allocate_field_b, allocate_field_a, allocate_thread};
 
   veu_tag_table #(
-    .NUM_TAGS    (NUM_TAGS),
+    .NUM_ENTRIES (NUM_ENTRIES),
     .ENTRY_WIDTH (ENTRY_WIDTH)
   ) u_tag_table (
     .clk            (clk),
@@ -112,9 +112,13 @@ module veu_response #(
     .allocate       (allocate),
     .allocate_tag   (next_tag),
     .allocate_entry (allocate_entry),
-    .lookup_valid   (capture_valid),
-    .lookup_tag     (capture_tag),
+    .sent           (request_sent),
+    .sent_tag       (request_sent_tag),
+    .response_valid (trsp_valid),
+    .response_tag   (trsp_tag),
+    .response_hit   (response_hit),
     .lookup_hit     (lookup_hit),
+    .lookup_index   (lookup_tag),
     .lookup_entry   (lookup_entry)
   );
 
@@ -124,21 +128,20 @@ module veu_response #(
   assign lookup_end = lookup_entry[27];
   assign lookup_line = lookup_entry[28];
   assign lookup_chain = lookup_hit && lookup_entry[29];
-  assign lookup_release = !(lookup_end && lookup_line);
   assign stray = capture_valid && !lookup_hit;
 
   assign lookup_mask = ((lookup_hit && lookup_field_a[10]) ? (8'h01 << {1'b0, lookup_field_a[1:0]}) : 8'h00)
                      | ((lookup_hit && lookup_field_b[10]) ? (8'h01 << {1'b1, lookup_field_b[1:0]}) : 8'h00);
 
   // RESPONSE BUFFER WRITE
-  // A stray response is not written, because its tag may be held for a
-  // completion that still has to read the line.
-  assign rb_write_enable = lookup_hit;
-  assign rb_write_address = 6'(capture_tag[TAG_WIDTH-1:0]);
+  // Only an end verb's line is kept, at its thread's entry, because the tag
+  // is released at writeback and may carry another read before the
+  // completion reads the line.
+  assign rb_write_enable = lookup_hit && lookup_end && lookup_line;
+  assign rb_write_address = {1'b0, lookup_thread};
   assign rb_write_data = capture_data;
 
   // EXTRACT STAGE
-  logic                 extract_release;
   logic [TAG_WIDTH-1:0] extract_tag;
   logic [10:0]          extract_field_a;
   logic [10:0]          extract_field_b;
@@ -157,8 +160,7 @@ module veu_response #(
   always_ff @(posedge clk) begin
     if (lookup_hit) begin
       extract_thread <= lookup_thread;
-      extract_tag <= capture_tag[TAG_WIDTH-1:0];
-      extract_release <= lookup_release;
+      extract_tag <= lookup_tag;
       extract_field_a <= lookup_field_a;
       extract_field_b <= lookup_field_b;
       extract_mask <= lookup_mask;
@@ -191,7 +193,6 @@ module veu_response #(
   );
 
   // WRITEBACK STAGE
-  logic                 writeback_release;
   logic [TAG_WIDTH-1:0] writeback_tag;
 
   always_ff @(posedge clk) begin
@@ -208,7 +209,6 @@ module veu_response #(
     if (extract_valid) begin
       writeback_thread <= extract_thread;
       writeback_tag <= extract_tag;
-      writeback_release <= extract_release;
       writeback_lane_register <= extract_lane_register;
       writeback_lane_data[0] <= lane_a_value;
       writeback_lane_data[1] <= lane_b_value;
@@ -240,23 +240,19 @@ module veu_response #(
   end
 
   // TAG RELEASE AND BUDGET
-  // The budget counts the tags released in this cycle and the next, which
-  // the writeback and extract stages already show one cycle ahead.
-  logic                   response_release;
+  // Every tag is released at writeback. The budget counts the tags released
+  // in this cycle and the next, which the writeback and extract stages
+  // already show one cycle ahead.
   logic [COUNT_WIDTH-1:0] free_count_next;
 
-  assign response_release = writeback_valid && writeback_release;
-
   veu_free_tags #(
-    .NUM_TAGS (NUM_TAGS)
+    .NUM_ENTRIES (NUM_ENTRIES)
   ) u_free_tags (
     .clk             (clk),
     .core_reset      (core_reset),
     .allocate        (allocate),
-    .release_a       (response_release),
-    .release_a_tag   (writeback_tag),
-    .release_b       (completion_release),
-    .release_b_tag   (completion_release_tag),
+    .release_valid   (writeback_valid),
+    .release_tag     (writeback_tag),
     .next_tag        (next_tag),
     .free_count_next (free_count_next)
   );
@@ -265,7 +261,7 @@ module veu_response #(
     if (core_reset) begin
       tag_budget <= '0;
     end else begin
-      tag_budget <= free_count_next + COUNT_WIDTH'(extract_valid && extract_release) + COUNT_WIDTH'(lookup_hit && lookup_release);
+      tag_budget <= free_count_next + COUNT_WIDTH'(extract_valid) + COUNT_WIDTH'(lookup_hit);
     end
   end
 
@@ -276,8 +272,7 @@ module veu_response #(
     .clk         (clk),
     .core_reset  (core_reset),
     .return_a    (stray),
-    .return_b    (response_release),
-    .return_c    (completion_release),
+    .return_b    (writeback_valid),
     .trsp_credit (trsp_credit)
   );
 

@@ -1,8 +1,10 @@
 // Thread contexts, scoreboard and the three-stage issue pipeline of pick, fetch and execute.
 module veu_sequencer #(
   parameter int  NUM_TAGS    = 32,
-  localparam int TAG_WIDTH   = $clog2(NUM_TAGS),
-  localparam int COUNT_WIDTH = $clog2(NUM_TAGS + 1)
+  localparam int NUM_ENTRIES = NUM_TAGS + 5,
+  localparam int TAG_WIDTH   = $clog2(NUM_ENTRIES),
+  localparam int COUNT_WIDTH = $clog2(NUM_ENTRIES + 1),
+  localparam int BUDGET_WIDTH = $clog2(NUM_TAGS + 8)
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
@@ -69,6 +71,7 @@ module veu_sequencer #(
 
   // request queue
   input  logic [2:0]             queue_count,
+  input  logic [BUDGET_WIDTH-1:0] port_budget,
   output logic                   request_valid,
   output logic [127:0]           request_data,
 
@@ -85,7 +88,6 @@ module veu_sequencer #(
   output logic                   info_field_a_enable,
   output logic [1:0]             info_field_a_register,
   output logic                   info_line,
-  output logic [TAG_WIDTH-1:0]   info_tag,
   input  logic                   read_request,
   input  logic [4:0]             read_thread,
   input  logic [1:0]             read_register,
@@ -111,7 +113,6 @@ module veu_sequencer #(
   logic                 idle_turn_next;
   logic [8:0]           pc [32];
   logic [15:0]          cookie [32];
-  logic [TAG_WIDTH-1:0] end_tag [32];
   logic [31:0]          end_field_a_enable;
   logic [1:0]           end_field_a_register [32];
   logic [31:0]          end_line;
@@ -139,16 +140,26 @@ module veu_sequencer #(
   logic        stop;
   logic        queue_stop;
   logic        tag_stop;
+  logic        port_stop;
+  logic        others_stop;
+  logic [5:0]  woken_count;
+  logic [6:0]  port_need;
   logic        tag_spare;
   logic [2:0]  in_flight;
   logic        cpl_slot;
 
-  // Both stops use registered counts and the stage valids, so they gate the
-  // grant late without entering the selection path.
+  // The stops use registered counts and the stage valids, so they gate the
+  // grant late without entering the selection path. Port slots are kept for
+  // the woken threads, but for a head that fails its check and leaves. The
+  // head of the wake queue takes any free slot, and other grants only the
+  // slots beyond those kept.
   assign in_flight = 3'(f_valid) + 3'(x_valid) + 3'd1;
   assign queue_stop = (queue_count + in_flight) > 3'd4;
   assign tag_stop = tag_budget < COUNT_WIDTH'(in_flight);
-  assign stop = queue_stop || tag_stop;
+  assign port_need = 7'(in_flight) + 7'(woken_count) - 7'(woken_skip);
+  assign port_stop = port_budget < BUDGET_WIDTH'(in_flight);
+  assign others_stop = 7'(port_budget) < port_need;
+  assign stop = queue_stop || tag_stop || port_stop;
 
   // SPARE TAG
   // While a thread is woken, a grant to another thread needs a tag beyond
@@ -175,6 +186,7 @@ module veu_sequencer #(
     .woken_skip           (woken_skip),
     .thread_pc            (thread_pc),
     .stop                 (stop),
+    .others_stop          (others_stop),
     .tag_spare            (tag_spare),
     .ps_request           (ps_request),
     .wq_request           (wq_request),
@@ -200,7 +212,8 @@ module veu_sequencer #(
     .head_fresh  (woken_fresh),
     .head_hold   (woken_hold),
     .head_check  (woken_checked),
-    .late        (woken_late)
+    .late        (woken_late),
+    .count       (woken_count)
   );
 
   assign read_slot = cpl_slot;
@@ -260,6 +273,7 @@ module veu_sequencer #(
   logic [8:0]   f_target;
   logic [8:0]   f_pc_next;
   logic         f_guess_target;
+  logic         f_target_is_next;
 
   assign verb = f_pc[8] ? ps_read_data_1 : ps_read_data_0;
   assign f_register_a = verb[82:80];
@@ -278,6 +292,7 @@ module veu_sequencer #(
   // verb alone: an always branch and a backward conditional branch go to
   // the target, anything else to PC + 1.
   assign f_guess_target = (f_compare == 3'd1) || ((f_compare >= 3'd2) && (f_compare <= 3'd5) && (f_target < f_pc_next));
+  assign f_target_is_next = (f_target == f_pc_next);
 
   assign f_destination_mask = (f_field_a[0] ? (8'h01 << {1'b0, f_field_a[10:9]}) : 8'h00)
                             | (f_field_b[0] ? (8'h01 << {1'b1, f_field_b[10:9]}) : 8'h00);
@@ -359,6 +374,8 @@ module veu_sequencer #(
   logic [8:0]  x_target;
   logic [8:0]  x_pc_next;
   logic [8:0]  x_guess_pc;
+  logic        x_guess_target;
+  logic        x_target_is_next;
   logic [10:0] x_field_a;
   logic [10:0] x_field_b;
   logic [7:0]  x_destination_mask;
@@ -389,6 +406,8 @@ module veu_sequencer #(
       x_target <= f_target;
       x_pc_next <= f_pc_next;
       x_guess_pc <= f_guess_target ? f_target : f_pc_next;
+      x_guess_target <= f_guess_target;
+      x_target_is_next <= f_target_is_next;
       x_field_a <= {f_field_a[0], f_field_a[5:1], f_field_a[8:6], f_field_a[10:9]};
       x_field_b <= {f_field_b[0], f_field_b[5:1], f_field_b[8:6], f_field_b[10:9]};
       x_destination_mask <= f_destination_mask;
@@ -460,7 +479,7 @@ module veu_sequencer #(
   logic [7:0]              guess_need;
   logic [31:0]             issued_onehot;
   logic [8:0]              issued_pc;
-  logic [8:0]              guessed_pc;
+  logic [NEED_INDEX-1:0]   retry_index;
   logic                    guess_wrong;
   logic                    retry_hit;
   logic [7:0]              retry_need;
@@ -516,16 +535,25 @@ module veu_sequencer #(
     end
   end
 
+  // RETRY AFTER A WRONG GUESS
+  // The guess is wrong when the branch went the other way and the two PCs
+  // differ, which is known one gate after the ALU's compare. The need cache
+  // is read again through a second copy of the PC's index bits, loaded in
+  // every cycle so that synthesis keeps it apart, because one register
+  // driving both reads slowed the wake path (design review row D5).
   always_ff @(posedge clk) begin
     if (x_valid) begin
       issued_pc <= next_pc;
-      guessed_pc <= x_guess_pc;
+      guess_wrong <= !x_target_is_next && (branch_taken != x_guess_target);
     end
   end
 
-  assign guess_wrong = (issued_pc != guessed_pc);
+  always_ff @(posedge clk) begin
+    retry_index <= next_pc[NEED_INDEX-1:0];
+  end
+
   assign retry_hit = need_valid[issued_pc[NEED_INDEX-1:0]] && (need_tag[issued_pc[NEED_INDEX-1:0]] == issued_pc[8:NEED_INDEX]);
-  assign retry_need = need_mask[issued_pc[NEED_INDEX-1:0]];
+  assign retry_need = need_mask[retry_index];
 
   // HOP LIMITER
   veu_hop_limiter u_hop_limiter (
@@ -595,7 +623,6 @@ module veu_sequencer #(
     logic [15:0]          cookie_q;
     logic                 end_field_a_enable_q;
     logic                 end_line_q;
-    logic [TAG_WIDTH-1:0] end_tag_q;
     logic [1:0]           end_field_a_register_q;
 
     assign launch_here = launch && (launch_thread == 5'(thread));
@@ -809,7 +836,6 @@ module veu_sequencer #(
 
     always_ff @(posedge context_clk) begin
       if (issue_here && x_end) begin
-        end_tag_q <= next_tag;
         end_field_a_register_q <= x_field_a[1:0];
       end
     end
@@ -818,7 +844,6 @@ module veu_sequencer #(
     assign cookie[thread] = cookie_q;
     assign end_field_a_enable[thread] = end_field_a_enable_q;
     assign end_line[thread] = end_line_q;
-    assign end_tag[thread] = end_tag_q;
     assign end_field_a_register[thread] = end_field_a_register_q;
 
     assign thread_free[thread] = (state[thread] == STATE_FREE);
@@ -850,6 +875,5 @@ module veu_sequencer #(
   assign info_field_a_enable = end_field_a_enable[info_thread];
   assign info_field_a_register = end_field_a_register[info_thread];
   assign info_line = end_line[info_thread];
-  assign info_tag = end_tag[info_thread];
 
 endmodule

@@ -12,11 +12,11 @@ module veu_wake_queue (
   output logic        head_fresh,      // head was pushed in the previous cycle
   output logic        head_hold,       // head is in X
   output logic        head_check,      // head left X in the previous cycle
-  output logic        late             // three or more waiting
+  output logic        late,            // three or more waiting
+  output logic [5:0]  count
 );
 
   logic [4:0] entry [32];
-  logic [5:0] count;
   logic [4:0] read_pointer;
   logic [4:0] write_pointer;
   logic [5:0] remaining;
