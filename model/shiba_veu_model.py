@@ -14,6 +14,7 @@ from assembler import (
 
 REGISTERS = 8
 COUNTER_MAX = 0xFFFF
+SPARE_ENTRIES = 5                      # tag entries beyond NUM_TAGS
 BUFFER_BEATS = 4                       # host-side completion buffer
 
 # THREAD STATES
@@ -64,9 +65,8 @@ class ThreadContext:
     parked_on: Optional[int] = None                      # tag of the last chain verb
     outstanding: int = 0
     killed: bool = False
-    end_tag: Optional[int] = None
     end_value: int = 0
-    end_line: Optional[int] = None
+    end_line: Optional[int] = None                       # response buffer entry of this thread
 
 
 @dataclass
@@ -76,15 +76,17 @@ class TagEntry:
     field_b: Optional[Field]
     end: bool
     line: bool
-    outstanding: bool = True
+    sent: bool = False                                   # outstanding at the request port
 
 
 class ShibaVeuModel:
-    def __init__(self, num_tags=64, auto_complete=True):
+    def __init__(self, num_tags=64, auto_complete=True, auto_send=True):
         if not 1 <= num_tags <= 64:
             raise ValueError("NUM_TAGS must lie between 1 and 64")
         self.num_tags = num_tags
+        self.entries = num_tags + SPARE_ENTRIES
         self.auto_complete = auto_complete          # queue each completion as soon as its thread ends
+        self.auto_send = auto_send                  # send each request as soon as the port limit allows
         self.program = [None] * PROGRAM_SIZE
         self.framer = None
         self.ingress = deque()
@@ -98,6 +100,8 @@ class ShibaVeuModel:
     def _clear_core(self):
         self.threads = [ThreadContext() for _ in range(THREADS)]
         self.tags = {}
+        self.request_queue = deque()                 # issued, not yet taken at the port
+        self.sent = deque()                          # taken at the port, not yet collected
         self.credits = self.num_tags                 # held by the transport engine
         self.stray_responses = 0
         self.bad_packets = 0
@@ -195,7 +199,10 @@ class ShibaVeuModel:
         return value
 
     def free_tags(self):
-        return [tag for tag in range(self.num_tags) if tag not in self.tags]
+        return [tag for tag in range(self.entries) if tag not in self.tags]
+
+    def outstanding_at_port(self):
+        return sum(entry.sent for entry in self.tags.values())
 
     def blocker(self, number):
         context = self.threads[number]
@@ -214,8 +221,8 @@ class ShibaVeuModel:
             if register in context.pending:
                 return f"thread {number} waits for r{register}"
 
-        if len(self.tags) >= self.num_tags:
-            return "no tag is free"
+        if len(self.tags) >= self.entries:
+            return "every tag entry is taken"
         return None
 
     def can_issue(self, number):
@@ -241,7 +248,7 @@ class ShibaVeuModel:
         verb = self.fetch(number)
         if tag is None:
             tag = self.free_tags()[0]
-        elif not 0 <= tag < self.num_tags or tag in self.tags:
+        elif not 0 <= tag < self.entries or tag in self.tags:
             raise ModelError(f"tag {tag} is not free")
 
         # address, length, compare
@@ -265,6 +272,9 @@ class ShibaVeuModel:
             context.state = DRAINING
         elif verb.chain:
             context.parked_on = tag
+        self.request_queue.append(request)
+        if self.auto_send:
+            self.send_waiting()
         return request
 
     def issue_round_robin(self):
@@ -275,6 +285,33 @@ class ShibaVeuModel:
                 return number, self.issue(number)
         return None
 
+    # REQUEST PORT
+
+    def send_blocker(self):
+        if not self.request_queue:
+            return "no request is waiting"
+        if self.outstanding_at_port() >= self.num_tags:
+            return f"{self.num_tags} reads are outstanding at the port"
+        return None
+
+    def send(self):
+        reason = self.send_blocker()
+        if reason is not None:
+            raise ModelError(reason)
+        request = self.request_queue.popleft()
+        self.tags[request.tag].sent = True
+        self.sent.append(request)
+        return request
+
+    def send_waiting(self):
+        while self.send_blocker() is None:
+            self.send()
+
+    def take_requests(self):
+        taken = list(self.sent)
+        self.sent.clear()
+        return taken
+
     # RESPONSES
 
     def respond(self, tag, line):
@@ -284,15 +321,14 @@ class ShibaVeuModel:
             raise ModelError("response sent without a credit")
         self.credits -= 1
 
-        # stray or repeated
+        # stray, repeated or not yet sent
         entry = self.tags.get(tag)
-        if entry is None or not entry.outstanding:
+        if entry is None or not entry.sent:
             self.stray_responses = min(self.stray_responses + 1, COUNTER_MAX)
             self.credits += 1
             return False
 
         # field writeback
-        entry.outstanding = False
         number = entry.request.thread
         context = self.threads[number]
         for lane in (entry.field_a, entry.field_b):
@@ -303,19 +339,18 @@ class ShibaVeuModel:
             context.parked_on = None
         context.outstanding -= 1
 
-        # end verb holds its tag until the completion is queued
+        # The end verb's line is kept at its thread's buffer entry, so the tag
+        # is released now like any other and may carry a new read at once.
         if entry.end:
-            context.end_tag = tag
             context.end_value = entry.field_a.extract(line) if entry.field_a else 0
             context.end_line = line if entry.line else None
-        else:
-            self._release(tag)
-        self._try_finish(number)
-        return True
-
-    def _release(self, tag):
         del self.tags[tag]
         self.credits += 1
+
+        self._try_finish(number)
+        if self.auto_send:
+            self.send_waiting()
+        return True
 
     # COMPLETIONS
 
@@ -336,8 +371,6 @@ class ShibaVeuModel:
             completion = Completion(STATUS_RETIRED, number, context.hops, context.cookie,
                                     context.end_value, context.end_line)
         self._queue(completion)
-        if context.end_tag is not None:
-            self._release(context.end_tag)
         self.threads[number] = ThreadContext(registers=context.registers)
 
     def _queue(self, completion):
@@ -382,9 +415,9 @@ class ShibaVeuModel:
     # RUNS
 
     def run(self, memory, window=4, response_order="oldest", seed=0, limit=1_000_000):
-        # Up to window requests wait for their responses. The transport
-        # engine answers one of them whenever no thread can issue or the
-        # window is full.
+        # Up to window issued requests wait for their responses. The
+        # transport engine answers one of those sent whenever no thread can
+        # issue or the window is full.
         orders = ("oldest", "newest", "random")
         if response_order not in orders:
             raise ValueError(f"response_order is one of {orders}")
@@ -393,12 +426,13 @@ class ShibaVeuModel:
         requests = []
 
         for _ in range(limit):
-            if len(in_flight) < window:
-                picked = self.issue_round_robin()
-                if picked is not None:
-                    if picked[1] is not None:
-                        in_flight.append(picked[1])
-                        requests.append(picked[1])
+            self.send_waiting()
+            sent = self.take_requests()
+            in_flight.extend(sent)
+            requests.extend(sent)
+
+            if len(in_flight) + len(self.request_queue) < window:
+                if self.issue_round_robin() is not None:
                     continue
             if not in_flight:
                 return requests

@@ -99,12 +99,12 @@ def test_core_reset_finishes_a_partly_taken_completion():
     assert model.take_completion().cookie == 0x11
 
 
-def test_core_reset_returns_held_credits_and_drops_waiting_completion():
+def test_core_reset_drops_waiting_completion():
     model = ShibaVeuModel(auto_complete=False)
     model.post(Program().add(Verb(end=True)).beats())
     model.post(launch(thread=2, pc=0, budget=1))
     model.respond(model.issue(2).tag, 0)
-    assert model.credits == 63
+    assert model.credits == 64
     model.core_reset()
     assert model.credits == 64
     assert model.threads[2].state == FREE
@@ -153,13 +153,13 @@ def test_host_reset_drops_completion_being_written_and_frees_thread():
         for _ in range(2):
             model.respond(model.issue(thread).tag, counting_line())
     model.complete(0)
-    assert model.credits == 63
+    assert model.credits == 64
     model.host_reset()
     assert model.threads[0].state == FREE
-    assert model.credits == 63
+    assert model.credits == 64
     model.complete(1)
     assert model.credits == 64
-    assert [item.thread for item in model.take_completions()] == [1]
+    assert [(item.thread, item.line) for item in model.take_completions()] == [(1, counting_line())]
 
 
 # BOTH RESETS

@@ -40,7 +40,7 @@ def test_repeated_response_is_dropped_unless_tag_reused():
     assert model.credits == 64
 
 
-def test_response_to_held_end_tag_is_stray():
+def test_repeated_response_to_end_tag_is_stray():
     model = ShibaVeuModel(auto_complete=False)
     start(model, [Verb(end=True, line=True)])
     request = model.issue(0)

@@ -253,40 +253,43 @@ def test_completing_thread_is_busy_until_its_completion_is_queued():
 
 # TAG POOL
 
-def test_tag_pool_limits_outstanding_reads():
+def test_tag_entries_limit_issue():
     model = ShibaVeuModel(num_tags=4)
     program = Program().add(Verb(length=1, compare=COMPARE_ALWAYS, target=0))
     model.post(program.beats())
-    for thread in range(5):
+    for thread in range(10):
         model.post(launch(thread, 0, 100))
-    tags = [model.issue(thread).tag for thread in range(4)]
-    assert sorted(tags) == [0, 1, 2, 3]
-    assert model.blocker(4) == "no tag is free"
+    tags = [model.issue(thread).tag for thread in range(9)]
+    assert tags == list(range(9))
+    assert model.blocker(9) == "every tag entry is taken"
+    assert [request.tag for request in model.take_requests()] == [0, 1, 2, 3]
     model.respond(2, 0)
-    assert model.issue(4).tag == 2
+    assert [request.tag for request in model.take_requests()] == [4]
+    assert model.issue(9).tag == 2
 
 
 def test_caller_chooses_tag():
     model = ShibaVeuModel(num_tags=32)
     start(model, [Verb(compare=COMPARE_ALWAYS, target=0)])
     assert model.issue(0, tag=17).tag == 17
-    for tag in (17, 32, 255):
+    for tag in (17, 37, 255):
         with pytest.raises(ModelError):
             model.issue(0, tag=tag)
-    assert model.issue(0, tag=31).tag == 31
+    assert model.issue(0, tag=36).tag == 36
 
 
-def test_end_tag_held_until_completion_is_queued():
+def test_end_tag_released_at_writeback():
     model = ShibaVeuModel(num_tags=2, auto_complete=False)
     start(model, [Verb(end=True, line=True)])
     model.post(launch(thread=1, pc=0, budget=5))
-    model.respond(model.issue(0).tag, 0)
-    model.issue(1)
-    assert model.free_tags() == []
-    assert model.credits == 1
-    model.complete(0)
-    assert model.free_tags() == [0]
+    model.respond(model.issue(0).tag, 5)
+    assert model.threads[0].state == COMPLETING
+    assert model.free_tags() == list(range(7))
     assert model.credits == 2
+    assert model.issue(1).tag == 0
+    model.complete(0)
+    assert model.credits == 2
+    assert model.take_completion().line == 5
 
 
 # ROUND ROBIN
