@@ -123,8 +123,13 @@ Ports
      - shift
      - end of each scan chain, stitched by the flow (the RTL drives 0)
 
-The design parameter ``NUM_TAGS`` sets how many reads may be outstanding.
-Its value, from 32 to 64, is given in the specification. Tags run from 0 to ``NUM_TAGS`` - 1.
+The design parameter ``NUM_TAGS`` sets how many reads may be outstanding
+at the request port. Its value, from 32 to 64, is given in the
+specification. Tags run from 0 to ``NUM_TAGS`` + 4 (0 to 36 at 32 tags, 0
+to 68 at 64), and at most ``NUM_TAGS`` of them are outstanding at any
+edge. A read is outstanding from the edge at which its request is taken
+to the edge at which its response moves on ``trsp_*``. While ``NUM_TAGS``
+reads are outstanding, ``treq_valid`` stays 0 even with a request waiting.
 
 Handshakes
 ----------
@@ -147,8 +152,8 @@ arrives in a cycle.
 After the core reset the block returns ``NUM_TAGS`` credits, one a cycle.
 It then returns one credit for each response that it takes, when that
 response's tag is released, and one for each response that it drops. A tag
-is released when its fields have been written, except an end verb's tag,
-which is released once its thread's completion has been queued.
+is released when its fields have been written, three cycles after its
+response, and can be used by a new request from the next cycle on.
 
 Host-queue packets
 ------------------
@@ -324,8 +329,8 @@ Read responses
 --------------
 
 A response carries the tag of its request. A response whose tag is at or
-above ``NUM_TAGS``, or is not outstanding, is dropped and counted as a stray
-response. A tag stops being outstanding when its first response is taken, so
+above ``NUM_TAGS`` + 5, or is not outstanding, is dropped and counted as a
+stray response. A tag stops being outstanding when its first response is taken, so
 a second response for the same tag is dropped, unless the tag has been given
 to a new request by then. Responses may come back in any order.
 
@@ -475,8 +480,9 @@ response and three cycles before that request.
 
 * A verb whose registers are not pending can issue in every core cycle, so
   with three or more ready threads the block sends one request a cycle,
-  while ``treq_ready`` is 1 and R is at most ``NUM_TAGS`` - 6 (26 at 32
-  tags). The block knows the registers of a thread's next verb from its
+  while ``treq_ready`` is 1 and R is at most ``NUM_TAGS`` - 1 (31 at 32
+  tags, 63 at 64), that is while fewer than ``NUM_TAGS`` reads are
+  outstanding. The block knows the registers of a thread's next verb from its
   last fetch of a verb address with the same bits 4:0, and forgets them all
   at a program-store write. For the verb after a conditional branch it
   assumes the target when the target is below the branch, and the next
@@ -503,6 +509,15 @@ response and three cycles before that request.
   waited, and also when the verb needs two responses that arrive in
   consecutive cycles, or when a conditional branch went against the
   block's assumption.
+* The block counts on the responses due while a verb passes through the
+  pipeline only while every outstanding read has been outstanding for
+  fewer than ``NUM_TAGS`` - 1 cycles. When the round trip then grows past
+  that, up to five requests of other threads may already wait for port
+  room ahead of the request of the bound above. That request then leaves
+  no later than six cycles after the later of its response and the fifth
+  response that follows it. This applies to a response that arrives while
+  ``NUM_TAGS`` reads are outstanding, or within ``NUM_TAGS`` cycles after a
+  read has been outstanding for ``NUM_TAGS`` - 1 cycles.
 * Once a request has waited with ``treq_ready`` at 0, the requests leave in
   order and the request queue is back to its head within a few cycles of
   ``treq_ready`` returning to 1. Threads whose responses arrived meanwhile

@@ -70,26 +70,62 @@ presents a completion at ``cpl_*`` only once all its beats are in the
 buffer. A core reset drops only a completion that is not yet whole there,
 so a completion that the host has started to take is always finished. A
 host reset raises an abort towards the completion unit, which drops the
-rest of the completion that it was writing and frees its thread and tag.
+rest of the completion that it was writing and frees its thread.
 
 Units and pipeline
 ------------------
 
-The design parameter ``NUM_TAGS`` sets the outstanding-read limit. It is
-32. A tag is taken in X, two cycles after the grant, and released after
-its fields are written, three cycles after the response. It is therefore
-held for R + 5 cycles, where R is the transport round trip from request to
-response at the ports, while the read is outstanding at the ports for R
-cycles only. The picker needs free tags for the verbs in F and X and its
-own grant, so one verb per cycle holds while R is at most ``NUM_TAGS`` - 5
-in the steady state. The bench's ``test=workload`` at 32 tags with
-``+round_trip=N`` sent 2000 requests in its 2000-cycle window at N up to
-26, 1999 and 2000 at 27 (two seeds), 1939 at 28 and 1776 at 31. At 64 tags
-it sent 1968 at 60 and 1881 at 63. The stated limit is therefore
-``NUM_TAGS`` - 6. With 28 to 31 reads outstanding at 32 tags the block
-cannot keep one verb per cycle, and an end verb's tag, which is held until
-its completion is queued, narrows the margin further (design review row
-S5, open).
+The design parameter ``NUM_TAGS`` sets the outstanding-read limit at the
+ports. It is 32, and the bench also runs the block at 64. A read holds a
+tag entry from its grant until its response is looked up. The grant
+reserves the entry two cycles before X takes it from the free list, and
+the look-up frees it two cycles before the writeback releases it, which
+the picker's count sees ahead. An entry is therefore held for R + 5 cycles,
+where R is the transport round trip from a request taken at the ports to
+its response, while the read is outstanding at the ports for R cycles. One
+verb per cycle needs R + 5 entries, so the block keeps ``NUM_TAGS`` + 5 tag
+entries (37 at 32 tags, 69 at 64) and limits the reads outstanding at the
+request port to ``NUM_TAGS`` separately. One verb per cycle then holds for
+every R up to ``NUM_TAGS`` - 1, which is every round trip at which fewer
+than ``NUM_TAGS`` reads are outstanding (design review rows S5 and D1).
+
+The port limit is applied at the head register of the request queue.
+A count of reads outstanding at the port goes up at the edge at which a
+request is taken and down at the edge at which a response whose tag is
+outstanding is captured, and never for a stray response. The count down
+is decided from ``trsp_tag`` and the tag table's outstanding bits as they
+will be after that edge, so the count is exact at every edge. The head
+presents its request (``treq_valid``, a flop) only while the count after
+the edge is below ``NUM_TAGS``. A request that the limit holds stays in
+the head register, which has its own full flag, and is not reloaded.
+
+A request held by the port limit delays every request behind it, and
+spare entries could fill the queue with such requests ahead of woken
+threads. The picker therefore also keeps a port budget, registered in the
+request queue: ``NUM_TAGS`` less the reads outstanding and the requests in
+the queue, plus an allowance of five. The allowance stands for the
+responses that arrive while a grant passes F and X, and it is given only
+while every outstanding read is younger than ``NUM_TAGS`` - 1 cycles, which
+holds at every round trip up to ``NUM_TAGS`` - 1. The age test compares the
+port count with the requests taken in the last ``NUM_TAGS`` - 1 cycles. A
+response counts towards the budget only from the cycle after its capture,
+so the slot that it frees is not given away in its look-up cycle.
+
+Port slots are kept for the woken threads. The head of the wake queue is
+granted while the budget covers the verbs in F and X and its own grant.
+Any other grant also needs a slot for each thread in the wake queue (less
+a head that fails its check and leaves). This replaces the fallback that
+the review of the change proposed (design review row D4), which returned
+the picker to ``NUM_TAGS`` tags only after the port limit had held a
+request. By then up to four requests were committed ahead of woken
+threads, and ``test=chains``, ``test=long_rtt`` and ``test=hops`` failed the
+six-cycle check by up to 44 cycles.
+
+Requests granted under the allowance are committed before the picker can
+know that a read will grow old. When the round trip then rises above
+``NUM_TAGS`` - 1 cycles, up to five of them wait at the head for later
+responses, and a woken thread's request behind them waits too. This is the
+case that the interface notes state as an exception to the six-cycle bound.
 
 Planned size
 ~~~~~~~~~~~~
@@ -100,8 +136,10 @@ and ties aside). The setting nearest the plan's 50,000 cells is 32, which
 became possible once an idle turn could no longer take the tag of a woken
 thread (design review row P1). At 32 the block synthesizes to 56,315
 cells, of which 51,590 are logic cells, with 11,997 um2 of cell and macro
-area (run r09). The planned size is therefore 51,600 logic cells. At 32
-the rate holds up to a round trip of 26 cycles, and half of each
+area (run r09). The planned size was therefore 51,600 logic cells, and
+release 1.0 synthesized to 51,561. The five extra tag entries, the port
+count and the fallback were estimated at about 52,300 logic cells, less
+the 32 end-verb tags that the thread contexts no longer hold. Half of each
 response-buffer macro is unused.
 
 Ingress
@@ -225,8 +263,9 @@ ahead of it.
 The picker grants nothing in a cycle that it gives to the host (a
 program-store write, a register-file write, or the completion unit's
 register read), or while the request queue could not hold every verb in
-flight, or while free tags (counting those released in this cycle and the
-next) are fewer than the verbs in F and X plus one. A host operation takes
+flight, or while free tag entries (counting those that the extract and
+look-up stages release in the next two cycles, less five while the port
+limit's fallback is on) are fewer than the verbs in F and X plus one. A host operation takes
 a cycle in which no due head is waiting and no idle thread takes its turn,
 or any cycle in which the picker is stopped. The three kinds rotate.
 
@@ -339,17 +378,17 @@ Response path and dependent-result loop
      - ``trsp_*`` captured in flops at the east edge
      - waiting
    * - 1
-     - tag table read; tag no longer outstanding; line written to the
-       response buffer and copied into the crossbar input register; one-hot
-       wake registered
+     - tag table read; tag no longer outstanding; an end verb's line
+       written to the response buffer; line copied into the crossbar input
+       register; one-hot wake registered
      -
    * - 2
      - both lanes extract; fields enter the writeback registers; pending
        bits clear
      - P: wake grant ahead of round robin
    * - 3
-     - fields written to both register-file copies; tag released unless
-       the line is still needed
+     - fields written to both register-file copies; tag released and one
+       credit returned
      - F: read of a register being written (stale); scoreboard clear
    * - 4
      - last written fields held for the bypass
@@ -366,26 +405,35 @@ picked in cycle 0 it is refused at F in cycle 1 and picked again in cycle
 2, or, if F accepts that verb, it is granted in cycle 3 and its request
 leaves in cycle 6.
 
-The tag table has ``NUM_TAGS`` entries in flops: valid, outstanding, thread,
-both field descriptions, and the end and line flags. Two crossbar lanes
+The tag table has ``NUM_TAGS`` + 5 entries in flops: outstanding, thread,
+both field descriptions, and the end, line and chain flags. A response's
+hit (tag below ``NUM_TAGS`` + 5 and outstanding) is decided from
+``trsp_tag`` before the capture edge and captured beside the tag, so the
+look-up reads the entry with a registered index and a registered hit. Two crossbar lanes
 extract field A into bank 0 (``r0`` to ``r3``) and field B into bank 1
 (``r4`` to ``r7``), so both are written in the same cycle. The bypass holds
 the writeback registers and the last written fields, one of each per lane.
 
 The response port returns ``NUM_TAGS`` credits after reset, one a cycle,
-then one for each released tag and one for each dropped response.
+then one for each response when its tag is released at writeback and one
+for each dropped response. The transport engine holds at most ``NUM_TAGS``
+responses because the port limit keeps at most ``NUM_TAGS`` reads
+outstanding.
 
 Completions and the response buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every response line is written into the response buffer at its tag. The
-tag of an end verb is held until its thread's completion has been written,
-so that the completion unit can read the line. The completion unit reads
-field A of the end verb from register-file copy A in a host slot, builds
-the header beat, and reads the line from the response buffer for a
-three-beat completion. It writes the beats into the completion FIFO, whose
-storage is written in ``clk``, and releases the held tag after the last
-beat.
+Only the line of an end verb with the line flag is written into the
+response buffer, at the entry of its thread, in the look-up cycle. Its tag
+is released at writeback like any other, so a later response on the same
+tag cannot overwrite the line (design review row D3). The thread is not
+freed, and cannot be launched again, until its completion has been
+written, so its entry is stable until the completion unit has read it.
+The completion unit reads field A of the end verb from register-file copy
+A in a host slot, builds the header beat, and reads the line from the
+response buffer at the thread's entry for a three-beat completion. It
+writes the beats into the completion FIFO, whose storage is written in
+``clk``, and frees the thread after the last beat.
 
 Memories
 --------
@@ -412,7 +460,8 @@ Memories
    * - response buffer
      - ``fakeregfile_64x64``
      - 4
-     - 64 entries of 256 bits, entry = tag, one macro per 64-bit quarter
+     - 64 entries of 256 bits, entry = thread (entries 32 to 63 unused),
+       one macro per 64-bit quarter
      - ``veu_sram_rb64x64``
 
 The kit ships Liberty for these macros at the typical corner only. Timing
