@@ -36,12 +36,25 @@ module veu_request_queue #(
   // mux only.
   logic [COUNT_WIDTH-1:0] port_count;
   logic [COUNT_WIDTH-1:0] port_count_next;
+  logic [COUNT_WIDTH-1:0] port_count_up;
+  logic [COUNT_WIDTH-1:0] port_count_down;
   logic                   room_if_taken;
   logic                   room_if_kept;
   logic                   room;
 
   assign taken = treq_valid && treq_ready;
-  assign port_count_next = port_count + COUNT_WIDTH'(taken) - COUNT_WIDTH'(response_hit);
+  assign port_count_up = port_count + COUNT_WIDTH'(1);
+  assign port_count_down = port_count - COUNT_WIDTH'(1);
+
+  always_comb begin
+    if (taken == response_hit) begin
+      port_count_next = port_count;
+    end else if (taken) begin
+      port_count_next = port_count_up;
+    end else begin
+      port_count_next = port_count_down;
+    end
+  end
   assign room_if_taken = (port_count < COUNT_WIDTH'(NUM_TAGS - 1));
   assign room_if_kept = (port_count < COUNT_WIDTH'(NUM_TAGS));
 

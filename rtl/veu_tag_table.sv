@@ -24,20 +24,35 @@ module veu_tag_table #(
   output logic [ENTRY_WIDTH-1:0] lookup_entry
 );
 
-  logic [NUM_ENTRIES-1:0] outstanding_next;
+  localparam int GROUPS = (NUM_ENTRIES + 7) / 8;
+
+  logic [GROUPS*8-1:0]    outstanding_next;
   logic [ENTRY_WIDTH-1:0] entry [NUM_ENTRIES];
-  logic                   tag_in_range;
   logic [INDEX_WIDTH-1:0] response_index;
+  logic [7:0]             low_select;
+  logic [GROUPS-1:0]      group_select;
+  logic [GROUPS-1:0]      group_hit;
 
   // HIT AT CAPTURE
   // A tag is outstanding from the edge at which its request is taken to the
   // look-up of its response. The hit is decided from the port, so that the
   // look-up starts from flops and the request port's count of outstanding
   // reads falls at the capture edge. A response for a request taken at the
-  // same edge is a stray.
-  assign tag_in_range = (response_tag < 8'(NUM_ENTRIES));
+  // same edge is a stray. The tag arrives late in the cycle, so the bit is
+  // selected by a decoded two-level tree, in groups of eight by bits 2:0
+  // and then by bits 7:3. A tag beyond the last entry selects no bit.
   assign response_index = response_tag[INDEX_WIDTH-1:0];
-  assign response_hit = response_valid && tag_in_range && outstanding_next[response_index];
+
+  for (genvar low = 0; low < 8; low++) begin : g_low_select
+    assign low_select[low] = (response_tag[2:0] == 3'(low));
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group_hit
+    assign group_select[group] = (response_tag[7:3] == 5'(group));
+    assign group_hit[group] = |(outstanding_next[8*group +: 8] & low_select);
+  end
+
+  assign response_hit = response_valid && (|(group_hit & group_select));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -95,6 +110,10 @@ module veu_tag_table #(
 
     assign outstanding_next[tag] = outstanding_q && !clear_here;
     assign entry[tag] = entry_q;
+  end
+
+  if (GROUPS * 8 > NUM_ENTRIES) begin : g_pad
+    assign outstanding_next[GROUPS*8-1:NUM_ENTRIES] = '0;
   end
 
 endmodule

@@ -28,3 +28,15 @@ report_design_area
 
 report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
   -fields {input_pins} > $::env(REPORTS_DIR)/paths_$::env(TRIAGE_STAGE).rpt
+
+# WAKE QUEUE ENDPOINTS
+# The paths into the wake queue held the worst setup slack of release 1.0.
+set wake_registers [get_cells -quiet {u_sequencer.u_wake_queue.*}]
+if { [llength $wake_registers] == 0 } {
+  error "no wake-queue registers found"
+}
+set wake_worst [find_timing_paths -path_delay max -corner slow -to $wake_registers]
+puts [format "setup at SS into the wake queue: WNS %.1f ps from %s" [get_property $wake_worst slack] \
+        [get_full_name [get_property $wake_worst startpoint]]]
+report_checks -path_delay max -corner slow -to $wake_registers -group_path_count 20 -endpoint_path_count 1 \
+  -fields {input_pins fanout} > $::env(REPORTS_DIR)/wake_paths_$::env(TRIAGE_STAGE).rpt
