@@ -13,7 +13,8 @@ and rows A3 and A4 by runs of ``test=host_mix`` over many seeds. Rows S1
 to S5 and M1 to M5 come from a review of the picker rules of row A3 and of
 the interface notes' timing at the ports, which worked each case cycle by
 cycle through the plan. We checked each against the RTL with a bench case
-before changing anything.
+before changing anything. Rows D1 to D5 come from a review of the fix of
+row S5 before it was built.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +334,87 @@ before changing anything.
        sent 2000 of 2000 at N = 26, 1999 and 2000 at 27 (two seeds), 1939
        at 28 and 1776 at 31. At 64 tags it sent 1968 at 60 and 1881 at 63.
      - serious
-     - Open, for the block owner to decide. ``NUM_TAGS`` and the tag count
-       stay as they are. The interface notes state the rate only while R
-       is at most ``NUM_TAGS`` - 6, which the measurements support. The
-       proposed fix keeps five more tag entries with the outstanding-read
-       limit at ``NUM_TAGS`` (about 850 cells at 170 a tag). The
-       alternative is to have the restated rate accepted.
-     - ``test=workload`` with ``+round_trip=N`` at ``NUM_TAGS`` 32 and 64
+     - Fixed in release 1.1 by ``NUM_TAGS`` + 5 tag entries with at most
+       ``NUM_TAGS`` reads outstanding at the request port (rows D1 to D5).
+       The rate holds for every R up to ``NUM_TAGS`` - 1.
+     - ``test=workload +round_trip=N`` for N = 27 to 31 at 32 tags (sign-off
+       bench) and 59 to 63 at 64 (``make bench-64``), each sending 2000
+       requests in its 2000-cycle window
+   * - D1
+     - Neither proposed fix of row S5 moves the rate. The tag budget
+       already counts the tags released one and two cycles ahead, so the
+       five lost cycles are the reservation for P, F and X, the request
+       head and the look-up. At 32 tags and R = 28 the picker counts 33
+       against 32 and stops, with or without extra entries, if the
+       ``NUM_TAGS`` limit is checked in the picker.
+     - serious
+     - The picker is limited by the tag entries and a port budget only. The
+       ``NUM_TAGS`` limit is applied at the request head from a count that
+       goes up on a taken request and down at the capture of a response
+       that hits an outstanding tag (decided from ``trsp_tag``, so that the
+       count is exact at each edge and R = ``NUM_TAGS`` - 1 keeps the rate).
+       The head has its own full flag, and ``treq_valid`` stays a flop.
+     - the rate runs of row S5; the transport fails a run with more than
+       ``NUM_TAGS`` reads outstanding; fault ``port_limit_in_picker``
+   * - D2
+     - Extra entries put tags at or above ``NUM_TAGS`` on the port and meet
+       every width and range taken from ``NUM_TAGS``. Strays would be
+       dropped wrongly, the completion unit's tag would fold entry 36 onto
+       entry 4, and at 64 tags entries 64 to 68 would fold onto buffer
+       entries 0 to 4.
+     - serious
+     - One entry count, ``NUM_TAGS`` + 5, sizes every module that holds a
+       tag. The completion unit holds no tag. The interface notes give the
+       tag range 0 to ``NUM_TAGS`` + 4. At 32 tags ``treq_data[85]`` now
+       varies, and bits 87:86 stay constant (structure allow list).
+     - the 64-tag bench at R = 63 with end verbs that have the line flag;
+       fault ``tag_range_from_num_tags``
+   * - D3
+     - A tag freed before the completion reads its line lets a later
+       response on the same tag overwrite the line, and the completion's
+       release then frees the tag and returns a credit a second time.
+     - serious
+     - Only an end verb with the line flag writes the response buffer, at
+       its thread's entry, and the completion unit reads it there. Every
+       tag is released once, at writeback, with one credit per captured
+       response. The free list checks in simulation that an allocation has
+       a free tag and that its count equals the free map's population.
+     - end verbs with the line flag on eight threads with ``cpl_ready`` low
+       for 200 cycles while 24 threads read at R = 4, at 32 and 64; fault
+       ``line_buffer_by_tag``
+   * - D4
+     - A port limit at the request head breaks the six-cycle bound when the
+       port is full: requests of independent threads wait at the head for
+       responses, and a woken thread's request waits behind them (about
+       12 cycles in ``test=long_rtt``).
+     - serious
+     - The proposed fallback after a held request came too late. At the
+       first hold up to four requests were committed, and ``test=chains``,
+       ``test=long_rtt`` and ``test=hops`` missed the bound by up to 44
+       cycles. The picker instead keeps a port budget: ``NUM_TAGS`` less
+       the reads outstanding and the queued requests, plus five for the
+       responses due while a grant passes F and X, given only while every
+       outstanding read is younger than ``NUM_TAGS`` - 1 cycles. Port
+       slots are kept for the threads in the wake queue. A response counts
+       only from the cycle after its capture. When the round trip grows
+       past ``NUM_TAGS`` - 1 cycles, up to five requests granted under the
+       allowance can still wait ahead of a woken thread, and the interface
+       notes state that exception (six cycles after the fifth later
+       response).
+     - ``test=long_rtt``, ``test=chains`` at R = 30 with jitter 8,
+       ``test=hops``, ``test=strays``; faults ``allowance_without_age_test``
+       and ``woken_slots_not_kept``
+   * - D5
+     - The change lengthens the paths into the wake queue, which held the
+       worst setup slack of release 1.0 (+8.0 ps at SS after the ECO, from
+       ``u_sequencer.issued_pc[1]`` with 41 loads through 22 cells).
+     - serious
+     - The guess check is a flop, set one gate after the ALU's compare, and
+       the need cache is read again through a second copy of the PC's
+       index bits. The look-up starts from a registered hit and index. At
+       placement the paths into the wake queue read +32.4 ps at SS against
+       -4.5 ps for release 1.0 at the same stage (runs p1 and r19).
+     - placed timing at SS before routing, in the run record of release 1.1
    * - M1
      - A thread killed at its budget uses its last grant to send nothing,
        and the gap comes back to the picker one round later. The run bound

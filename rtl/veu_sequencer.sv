@@ -140,7 +140,6 @@ module veu_sequencer #(
   logic        stop;
   logic        queue_stop;
   logic        tag_stop;
-  logic        port_stop;
   logic        others_stop;
   logic [5:0]  woken_count;
   logic [6:0]  port_need;
@@ -151,15 +150,15 @@ module veu_sequencer #(
   // The stops use registered counts and the stage valids, so they gate the
   // grant late without entering the selection path. Port slots are kept for
   // the woken threads, but for a head that fails its check and leaves. The
-  // head of the wake queue takes any free slot, and other grants only the
-  // slots beyond those kept.
+  // head of the wake queue needs no port slot, because the response that
+  // woke it freed one and the request queue holds the request if another
+  // took it. Other grants take only the slots beyond those kept.
   assign in_flight = 3'(f_valid) + 3'(x_valid) + 3'd1;
   assign queue_stop = (queue_count + in_flight) > 3'd4;
   assign tag_stop = tag_budget < COUNT_WIDTH'(in_flight);
   assign port_need = 7'(in_flight) + 7'(woken_count) - 7'(woken_skip);
-  assign port_stop = port_budget < BUDGET_WIDTH'(in_flight);
   assign others_stop = 7'(port_budget) < port_need;
-  assign stop = queue_stop || tag_stop || port_stop;
+  assign stop = queue_stop || tag_stop;
 
   // SPARE TAG
   // While a thread is woken, a grant to another thread needs a tag beyond

@@ -35,8 +35,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # TIED OUTPUTS
 [[allow]]
 what = "constant_output"
-names = ["treq_data[85]", "treq_data[86]", "treq_data[87]", "treq_data[93]", "treq_data[94]", "treq_data[95]", "treq_data[96]", "treq_data[97]", "treq_data[98]", "treq_data[99]", "treq_data[100]", "treq_data[101]", "treq_data[102]", "treq_data[103]", "treq_data[104]", "treq_data[105]", "treq_data[106]", "treq_data[107]", "treq_data[108]", "treq_data[109]", "treq_data[110]", "treq_data[111]", "treq_data[112]", "treq_data[113]", "treq_data[114]", "treq_data[115]", "treq_data[116]", "treq_data[117]", "treq_data[118]", "treq_data[119]", "treq_data[120]", "treq_data[121]", "treq_data[122]", "treq_data[123]", "treq_data[124]", "treq_data[125]", "treq_data[126]", "treq_data[127]"]
-reason = "The request format fixes bits 127:93 at zero, and with NUM_TAGS at 32 the top three tag bits (87:85) are always zero."
+names = ["treq_data[86]", "treq_data[87]", "treq_data[93]", "treq_data[94]", "treq_data[95]", "treq_data[96]", "treq_data[97]", "treq_data[98]", "treq_data[99]", "treq_data[100]", "treq_data[101]", "treq_data[102]", "treq_data[103]", "treq_data[104]", "treq_data[105]", "treq_data[106]", "treq_data[107]", "treq_data[108]", "treq_data[109]", "treq_data[110]", "treq_data[111]", "treq_data[112]", "treq_data[113]", "treq_data[114]", "treq_data[115]", "treq_data[116]", "treq_data[117]", "treq_data[118]", "treq_data[119]", "treq_data[120]", "treq_data[121]", "treq_data[122]", "treq_data[123]", "treq_data[124]", "treq_data[125]", "treq_data[126]", "treq_data[127]"]
+reason = "The request format fixes bits 127:93 at zero. With NUM_TAGS at 32 the tags run from 0 to 36, so the top two tag bits (87:86) are always zero."
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
@@ -103,7 +103,7 @@ built = "build/flow/views/track_share.txt"
 # FAULTS
 # Each fix of a serious design-review finding is undone by its patch, and the bench run named
 # must fail on it. R9 and R10 have none: R9's case does not arise with a 203 um core, and R10
-# changed nothing.
+# changed nothing. D5 has none, because its fix changes timing and not function; placed timing covers it.
 [[fault]]
 name = "registered_request_ready"
 patch = "tests/cases/fault_registered_request_ready.patch"
@@ -193,3 +193,28 @@ fails = "bench:run/test=chains"
 name = "wrong_guess_loses_wake"
 patch = "tests/cases/fault_wrong_guess_loses_wake.patch"
 fails = "bench:run/test=chains"
+
+[[fault]]
+name = "port_limit_in_picker"
+patch = "tests/cases/fault_port_limit_in_picker.patch"
+fails = "bench:run/test=workload,round_trip=31"
+
+[[fault]]
+name = "tag_range_from_num_tags"
+patch = "tests/cases/fault_tag_range_from_num_tags.patch"
+fails = "bench:run/test=workload,round_trip=31"
+
+[[fault]]
+name = "line_buffer_by_tag"
+patch = "tests/cases/fault_line_buffer_by_tag.patch"
+fails = "bench:run/test=chains"
+
+[[fault]]
+name = "allowance_without_age_test"
+patch = "tests/cases/fault_allowance_without_age_test.patch"
+fails = "bench:run/test=long_rtt"
+
+[[fault]]
+name = "woken_slots_not_kept"
+patch = "tests/cases/fault_woken_slots_not_kept.patch"
+fails = "bench:run/test=long_rtt"
