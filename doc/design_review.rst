@@ -14,7 +14,8 @@ to S5 and M1 to M5 come from a review of the picker rules of row A3 and of
 the interface notes' timing at the ports, which worked each case cycle by
 cycle through the plan. We checked each against the RTL with a bench case
 before changing anything. Rows D1 to D5 come from a review of the fix of
-row S5 before it was built.
+row S5 before it was built, and rows E1 to E4 from a reading of that fix
+as built, against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +416,40 @@ row S5 before it was built.
        placement the paths into the wake queue read +32.4 ps at SS against
        -4.5 ps for release 1.0 at the same stage (runs p1 and r19).
      - placed timing at SS before routing, in the run record of release 1.1
+   * - E1
+     - Once one read is older than ``NUM_TAGS`` - 1 cycles the allowance is
+       withdrawn, and the port budget held the head of the wake queue back
+       with 27 to 31 of 32 reads outstanding. With three threads woken the
+       queue lost its priority to host slots. In ``test=strays +seed=24``
+       a dependent request left 62 cycles after its response.
+     - serious
+     - The head of the wake queue needs no port slot. Over ``test=strays``
+       seeds 1 to 24 at 32 tags the worst dependent request then left 7
+       cycles after its response, within the stated exception.
+     - ``test=strays`` (sign-off bench and the seeds of the run record)
+   * - E2
+     - The response hit now goes from ``trsp_tag`` through a 37-way select
+       of the outstanding bits and the port count's adder, after an 810 ps
+       input delay. An unplaced estimate at SS read -53 ps at 32 tags and
+       -125 ps at 64 with LVT cells.
+     - serious
+     - The bit is selected by a decoded two-level tree, and the count is a
+       mux of precomputed values. The trial placement before that change
+       read -122.9 ps at SS on this path through 17 levels.
+     - placed timing at SS in the run record of release 1.1
+   * - E3
+     - The specification still described the fallback that the change
+       replaced, and cited rows that the table lacked.
+     - minor
+     - Corrected.
+     - none (text)
+   * - E4
+     - The testbench still sized tags by ``NUM_TAGS`` and did not check the
+       outstanding reads at the port.
+     - minor
+     - The transport model is sized by the entry count and fails a run
+       with more than ``NUM_TAGS`` reads outstanding at the port.
+     - every bench run at 32 and 64 tags
    * - M1
      - A thread killed at its budget uses its last grant to send nothing,
        and the gap comes back to the picker one round later. The run bound

@@ -512,8 +512,8 @@ response and three cycles before that request.
 * The block counts on the responses due while a verb passes through the
   pipeline only while every outstanding read has been outstanding for
   fewer than ``NUM_TAGS`` - 1 cycles. When the round trip then grows past
-  that, up to five requests of other threads may already wait for port
-  room ahead of the request of the bound above. That request then leaves
+  that, grants made under that assumption may hold the port slots that
+  later responses free. That request then leaves
   no later than six cycles after the later of its response and the fifth
   response that follows it. This applies to a response that arrives while
   ``NUM_TAGS`` reads are outstanding, or within ``NUM_TAGS`` cycles after a

@@ -111,10 +111,14 @@ port count with the requests taken in the last ``NUM_TAGS`` - 1 cycles. A
 response counts towards the budget only from the cycle after its capture,
 so the slot that it frees is not given away in its look-up cycle.
 
-Port slots are kept for the woken threads. The head of the wake queue is
-granted while the budget covers the verbs in F and X and its own grant.
-Any other grant also needs a slot for each thread in the wake queue (less
-a head that fails its check and leaves). This replaces the fallback that
+Port slots are kept for the woken threads. The head of the wake queue
+needs no port slot, because the response that woke it freed one, and the
+request queue holds its request if another request took that slot. Any
+other grant needs the budget to cover the verbs in F and X, its own grant
+and a slot for each thread in the wake queue (less a head that fails its
+check and leaves). An earlier form also held the head of the wake queue to
+the budget, and once the allowance was withdrawn it stopped woken threads
+with 27 to 31 of 32 reads outstanding (design review row E1). This replaces the fallback that
 the review of the change proposed (design review row D4), which returned
 the picker to ``NUM_TAGS`` tags only after the port limit had held a
 request. By then up to four requests were committed ahead of woken
@@ -138,7 +142,7 @@ thread (design review row P1). At 32 the block synthesizes to 56,315
 cells, of which 51,590 are logic cells, with 11,997 um2 of cell and macro
 area (run r09). The planned size was therefore 51,600 logic cells, and
 release 1.0 synthesized to 51,561. The five extra tag entries, the port
-count and the fallback were estimated at about 52,300 logic cells, less
+count and the port budget were estimated at about 52,300 logic cells, less
 the 32 end-verb tags that the thread contexts no longer hold. Half of each
 response-buffer macro is unused.
 
@@ -264,8 +268,9 @@ The picker grants nothing in a cycle that it gives to the host (a
 program-store write, a register-file write, or the completion unit's
 register read), or while the request queue could not hold every verb in
 flight, or while free tag entries (counting those that the extract and
-look-up stages release in the next two cycles, less five while the port
-limit's fallback is on) are fewer than the verbs in F and X plus one. A host operation takes
+look-up stages release in the next two cycles) are fewer than the verbs in
+F and X plus one, and, for any grant but the head of the wake queue, while
+the port budget above is short. A host operation takes
 a cycle in which no due head is waiting and no idle thread takes its turn,
 or any cycle in which the picker is stopped. The three kinds rotate.
 
