@@ -27,16 +27,21 @@ all: gds
 # checksums of its inputs and is rewritten only when they differ.
 STAMPS = $(FLOW_WORK)/stamps
 STAGE_platform = flow/stack/derive_platform.py
-STAGE_synth = $(SOURCES) design.json constraints/func.sdc flow/config.mk
+STAGE_synth = $(SOURCES) constraints/func.sdc flow/config.mk
 STAGE_floorplan = flow/floorplan.py flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl flow/scripts/pdn.tcl
 STAGE_place = flow/scripts/pin_placement.tcl flow/scripts/post_global_place.tcl flow/scripts/clock_gate_split.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl
 STAGE_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/set_rc.tcl \
 	flow/scripts/port_registers.tcl flow/scripts/port_clock_balance.tcl
 
+# Synthesis reads design.json's sources and clocks, so a change to its bench alone keeps the
+# stamp.
+DESIGN_KEYS = python3 -c 'import json; d = json.load(open("design.json")); d.pop("bench"); print(json.dumps(d, sort_keys=True))'
+
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
 	@sha256sum $(STAGE_$*) > $@.new
+	@if [ $* = synth ]; then $(DESIGN_KEYS) | sha256sum | sed 's/-$$/design.json without its bench/' >> $@.new; fi
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # PLATFORM
