@@ -221,6 +221,13 @@ module shiba_veu_tb;
     endcase
   endtask
 
+  // A core reset of a quiet block, ended once the initial credits are back.
+  task automatic restart_core();
+    pulse_core_reset(CORE_RESET_CYCLES);
+    while (model.core_in_reset || model.credit_phase != 2)
+      @(posedge clk);
+  endtask
+
   // The packet is offered while the port is closed, so it moves in the first
   // cycle that the port reopens.
   task automatic reset_with_first_access(int kind, int offset);
@@ -303,18 +310,10 @@ module shiba_veu_tb;
   // ---------------------------------------------------------------------------
   // TESTS
 
-  // 32 threads of independent one-field verbs at a 20-cycle round trip.
-  task automatic test_workload();
-    verb_t verbs [$];
-    string started_before;
-    int requests;
-    int required;
-    int figure;
+  // 32 threads of independent one-field verbs, and a window once all have
+  // started. The verbs must be in the program store.
+  task automatic independent_window(int length, output int requests, output int required, output string started_before);
     longint stop;
-    // +round_trip=N measures the rate at another round trip
-    void'($value$plusargs("round_trip=%d", round_trip));
-    build_independent(PC_INDEPENDENT, verbs);
-    model.load_verbs(PC_INDEPENDENT, verbs);
     for (int t = 0; t < THREADS; t++)
       model.preload(t, PROGRAM_INDEPENDENT);
     wait_host_idle();
@@ -327,19 +326,36 @@ module shiba_veu_tb;
 
     // Status queries keep the ingress and completion paths busy; they take no issue slot.
     fork
-      measure_window(2000, requests, required);
+      measure_window(length, requests, required);
       begin
-        stop = model.cycle + 1900;
+        stop = model.cycle + length - 100;
         while (model.cycle < stop) begin
           wait_cycles(97);
           model.send_status();
         end
       end
     join
+  endtask
+
+  // 32 threads of independent one-field verbs at a 20-cycle round trip.
+  task automatic test_workload();
+    verb_t verbs [$];
+    string started_before;
+    int requests;
+    int required;
+    int figure;
+    // +round_trip=N measures the rate at another round trip
+    void'($value$plusargs("round_trip=%d", round_trip));
+    build_independent(PC_INDEPENDENT, verbs);
+    model.load_verbs(PC_INDEPENDENT, verbs);
+    independent_window(2000, requests, required, started_before);
     figure = requests * 1000 / 2000;
     $display("FIGURE verbs_per_kcycle %0d", figure);
     if (requests < required)
       bench_fail($sformatf("workload: %0d verbs in 2000 cycles, %0d required", requests, required));
+    if (round_trip >= NUM_TAGS - 5 && round_trip < NUM_TAGS && requests < 2000)
+      bench_fail($sformatf("workload: %0d verbs in 2000 cycles at round trip %0d, one a cycle required below the port limit of %0d reads",
+                           requests, round_trip, NUM_TAGS));
     if (started_before != "")
       bench_fail($sformatf("workload: the window ran without threads%s, which had not started 600 cycles after their launches",
                            started_before));
@@ -1093,6 +1109,8 @@ module shiba_veu_tb;
       backlog_phase();
     if (case_name == "partner_wake")
       partner_wake_phase();
+    if (case_name == "port_full")
+      port_full_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -1122,6 +1140,34 @@ module shiba_veu_tb;
       bench_fail($sformatf("chains: only %0d dependent requests were timed", model.dependent_checks));
     if (model.dependent_chain_checks < 200)
       bench_fail($sformatf("chains: only %0d chained requests were timed", model.dependent_chain_checks));
+
+    // case: dependent chains while the port limit holds requests at the head
+    // The six-cycle bound needs treq_ready at 1 since the core reset, which
+    // the late wake case broke, so the core is reset first.
+    restart_core();
+    port_full_phase();
+  endtask
+
+  // Independent threads fill the port at a round trip of NUM_TAGS - 2 with up
+  // to 8 cycles of jitter (30 to 38 at 32 tags), so that the port limit holds
+  // requests at the head, while the other threads chase under the six-cycle
+  // bound.
+  task automatic port_full_phase();
+    int checks;
+    int peak;
+    checks = model.dependent_checks;
+    model.outstanding_peak = 0;
+    jitter = 8;
+    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, 32, 60, "port full, chase and chain");
+    peak = model.outstanding_peak;
+    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_BUSY, PROGRAM_CHASE, 32, 60, "port full, busy and chase");
+    jitter = 0;
+    $display("port full: %0d dependent requests timed, at most %0d reads outstanding at the port",
+             model.dependent_checks - checks, model.outstanding_peak);
+    if (peak != NUM_TAGS)
+      bench_fail($sformatf("port full: at most %0d reads were outstanding at the port, the case needs %0d", peak, NUM_TAGS));
+    if (model.dependent_checks - checks < 500)
+      bench_fail($sformatf("port full: only %0d dependent requests were timed", model.dependent_checks - checks));
   endtask
 
   // Both fields in every verb at full rate.
@@ -1308,6 +1354,7 @@ module shiba_veu_tb;
     model.cpl_burst_permille = 0;
     model.host_gap_percent = 0;
     held_ready_phase(4);
+    line_hold_phase();
   endtask
 
   // A round trip longer than NUM_TAGS cycles.
@@ -1335,6 +1382,9 @@ module shiba_veu_tb;
                            requests, floor_rate, NUM_TAGS));
     if (model.outstanding_peak < NUM_TAGS - 6)
       bench_fail($sformatf("long round trip: at most %0d reads were outstanding, NUM_TAGS is %0d", model.outstanding_peak, NUM_TAGS));
+    if (model.outstanding_peak != NUM_TAGS)
+      bench_fail($sformatf("long round trip: at most %0d reads were outstanding at the port with more waiting, the port limit is %0d",
+                           model.outstanding_peak, NUM_TAGS));
     wait_quiet(20000, "long round trip");
 
     // reordered responses with tags exhausted
@@ -1346,6 +1396,139 @@ module shiba_veu_tb;
     model.traffic_launch_percent = 40;
     run_traffic(2500);
     wait_quiet(20000, "long round trip reordered");
+
+    jitter = 0;
+    duplicate_percent = 0;
+    port_limit_rates();
+    line_round_trip_phase(NUM_TAGS - 1, 4000);
+  endtask
+
+  // Fewer than NUM_TAGS reads are outstanding at every round trip up to
+  // NUM_TAGS - 1, so each window must carry one verb a cycle. The allowance
+  // for early picks is not given here: at 64 tags it reaches 130 cycles and
+  // hid the shortfall of the tag count at round trips 59 to 62. Every round
+  // trip is measured before the run fails, so that one run shows them all.
+  task automatic port_limit_rates();
+    int requests;
+    int required;
+    int worst;
+    string started_before;
+    string misses;
+    worst = 1000;
+    misses = "";
+    for (int rtt = NUM_TAGS - 5; rtt < NUM_TAGS; rtt++) begin
+      round_trip = rtt;
+      independent_window(2000, requests, required, started_before);
+      $display("port limit: round trip %0d, %0d requests in 2000 cycles", rtt, requests);
+      if (requests < 2000)
+        misses = {misses, $sformatf(" %0d at round trip %0d;", requests, rtt)};
+      if (started_before != "")
+        bench_fail($sformatf("port limit: the window at round trip %0d ran without threads%s, which had not started 600 cycles after their launches",
+                             rtt, started_before));
+      if (requests * 1000 / 2000 < worst)
+        worst = requests * 1000 / 2000;
+      model.launch_deadlines = 1;
+      wait_quiet(8000, $sformatf("port limit, round trip %0d", rtt));
+    end
+    $display("FIGURE port_limit_verbs_per_kcycle %0d", worst);
+    if (misses != "")
+      bench_fail($sformatf("port limit: fewer than one verb per cycle in 2000 cycles with %0d tags:%s", NUM_TAGS, misses));
+  endtask
+
+  // End verbs with the line flag among 24 readers at a round trip at which
+  // the port is nearly full, so that every tag entry, those at and above
+  // NUM_TAGS too, comes round to an end verb. The completion monitor checks
+  // every line beat against the response line.
+  localparam int LINE_PROGRAMS [3] = '{PROGRAM_END_LINE, PROGRAM_END_FIELD_B, PROGRAM_LOOP_EXIT};
+  localparam int LINE_BUDGETS [3] = '{2, 3, 400};
+
+  task automatic line_round_trip_phase(int rtt, int length);
+    int high;
+    int lines;
+    longint stop;
+    round_trip = rtt;
+    high = model.line_high_tags;
+    lines = model.line_completions_seen;
+    for (int t = 8; t < THREADS; t++)
+      model.start_thread(t, PROGRAM_INDEPENDENT, 40 + length / 24);
+    stop = model.cycle + length;
+    while (model.cycle < stop) begin
+      @(posedge clk);
+      for (int t = 0; t < 8; t++)
+        if (model.thread_free(t) && model.host_queue.size() < 4)
+          model.start_thread(t, LINE_PROGRAMS[t % 3], LINE_BUDGETS[t % 3]);
+    end
+    wait_quiet(20000, $sformatf("end verbs with the line flag at round trip %0d", rtt));
+    $display("line round trip: %0d completions with a line at round trip %0d, %0d of their end verbs on tags at or above NUM_TAGS",
+             model.line_completions_seen - lines, rtt, model.line_high_tags - high);
+    if (model.line_high_tags == high)
+      bench_fail($sformatf("line round trip: no end verb with the line flag took a tag at or above NUM_TAGS (%0d) at round trip %0d",
+                           NUM_TAGS, rtt));
+  endtask
+
+  // Round trip NUM_TAGS - 1 unless +round_trip=N names another.
+  task automatic test_line_round_trip();
+    int rtt;
+    rtt = NUM_TAGS - 1;
+    void'($value$plusargs("round_trip=%d", rtt));
+    model.load_library();
+    wait_host_idle();
+    line_round_trip_phase(rtt, 6000);
+  endtask
+
+  // Eight threads end on verbs with the line flag while cpl_ready is held low
+  // for 200 host cycles, and 24 threads read at a round trip of 4 meanwhile,
+  // so that the tags of the end verbs go to new reads long before their
+  // completions can leave. Each group of eight threads takes the role once.
+  task automatic line_hold_group(int first);
+    int lines;
+    longint deadline;
+    round_trip = 4;
+    lines = model.line_completions_seen;
+    for (int t = 0; t < THREADS; t++)
+      if (t < first || t >= first + 8)
+        model.start_thread(t, t % 2 == 0 ? PROGRAM_INDEPENDENT : PROGRAM_BUSY, 80);
+    for (int t = 0; t < THREADS; t++)
+      if (t < first || t >= first + 8)
+        wait_started(t, 1000);
+    wait_host_idle();
+
+    model.cpl_hold_low = 1;
+    for (int t = first; t < first + 8; t++)
+      model.start_thread(t, t % 2 == 0 ? PROGRAM_END_LINE : PROGRAM_END_FIELD_B, 3);
+    deadline = model.cycle + 1000;
+    for (int t = first; t < first + 8; t++)
+      while (model.th_state[t] == RUNNING) begin
+        @(posedge clk);
+        if (model.cycle > deadline)
+          bench_fail($sformatf("line hold: thread %0d did not end while completions were held", t));
+      end
+    repeat (200) @(posedge hq_clk);
+    for (int t = 0; t < THREADS; t++)
+      if ((t < first || t >= first + 8) && model.th_state[t] != RUNNING)
+        bench_fail($sformatf("line hold: thread %0d ended before cpl_ready returned, so fewer than 24 threads were reading", t));
+    model.cpl_hold_low = 0;
+    wait_quiet(8000, $sformatf("line hold, threads %0d to %0d", first, first + 7));
+    if (model.line_completions_seen - lines < 8)
+      bench_fail($sformatf("line hold: %0d completions with a line for threads %0d to %0d, 8 expected",
+                           model.line_completions_seen - lines, first, first + 7));
+  endtask
+
+  task automatic line_hold_phase();
+    int reuses;
+    reuses = model.line_tag_reuses;
+    for (int first = 0; first < THREADS; first += 8)
+      line_hold_group(first);
+    $display("line hold: %0d tags of end verbs with the line flag went to new reads before the completion was seen",
+             model.line_tag_reuses - reuses);
+    if (model.line_tag_reuses == reuses)
+      bench_fail("line hold: no tag of an end verb with the line flag went to a new read before its completion, so the case did not arise");
+  endtask
+
+  task automatic test_line_hold();
+    model.load_library();
+    wait_host_idle();
+    line_hold_phase();
   endtask
 
   // Hop budgets of 0, 1, exact, one short, and large.
@@ -1746,6 +1929,8 @@ module shiba_veu_tb;
       "reset_hq":      test_reset_packet();
       "random":        test_random(0);
       "random_resets": test_random(1);
+      "line_hold":     test_line_hold();
+      "line_rtt":      test_line_round_trip();
       default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1755,6 +1940,7 @@ module shiba_veu_tb;
              test_name, model.requests_total, model.completions_seen, model.line_completions_seen, model.core_resets, model.host_resets);
     $display("%s: %0d dependent requests timed (%0d after a chained verb), worst %0d cycles", test_name,
              model.dependent_checks, model.dependent_chain_checks, model.dependent_worst);
+    $display("%s: at most %0d reads outstanding at the port", test_name, model.outstanding_peak);
     if (model.dependent_checks > 0)
       $display("%s: dependent delay histogram 4:%0d 5:%0d 6:%0d", test_name, model.dependent_histogram[4],
                model.dependent_histogram[5], model.dependent_histogram[6]);

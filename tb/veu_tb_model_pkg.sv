@@ -39,14 +39,18 @@ package veu_tb_model_pkg;
     int          th_outstanding [THREADS];
 
     // TAGS AT THE PORT
-    bit          tag_busy [NUM_TAGS];
-    int          tag_thread [NUM_TAGS];
-    bit          tag_field_a [NUM_TAGS];
-    int          tag_field_a_register [NUM_TAGS];
-    bit          tag_field_b [NUM_TAGS];
-    int          tag_field_b_register [NUM_TAGS];
+    bit          tag_busy [TAG_ENTRIES];
+    int          tag_thread [TAG_ENTRIES];
+    bit          tag_field_a [TAG_ENTRIES];
+    int          tag_field_a_register [TAG_ENTRIES];
+    bit          tag_field_b [TAG_ENTRIES];
+    int          tag_field_b_register [TAG_ENTRIES];
     int          outstanding_reads;
     int          outstanding_peak;
+    int          line_tag_thread [TAG_ENTRIES];  // end verb with the line flag that last took the tag, or -1
+    int          line_tag_cookie [TAG_ENTRIES];
+    int          line_tag_reuses;                // such tags taken again before the completion was seen
+    int          line_high_tags;                 // such verbs on a tag at or above NUM_TAGS
 
     // PROGRAM STORE
     logic [127:0] store_word [VERBS];
@@ -190,16 +194,20 @@ package veu_tb_model_pkg;
           th_release[t][r] = -1000000;
         end
       end
-      for (int i = 0; i < NUM_TAGS; i++) begin
+      for (int i = 0; i < TAG_ENTRIES; i++) begin
         tag_busy[i] = 0;
         tag_thread[i] = 0;
         tag_field_a[i] = 0;
         tag_field_a_register[i] = 0;
         tag_field_b[i] = 0;
         tag_field_b_register[i] = 4;
+        line_tag_thread[i] = -1;
+        line_tag_cookie[i] = -1;
       end
       outstanding_reads = 0;
       outstanding_peak = 0;
+      line_tag_reuses = 0;
+      line_high_tags = 0;
       for (int a = 0; a < VERBS; a++) begin
         store_word[a] = '0;
         store_known[a] = 0;
@@ -564,8 +572,8 @@ package veu_tb_model_pkg;
 
       if (data[127:93] != '0)
         bench_fail($sformatf("cycle %0d: request bits 127:93 are not zero (%h)", cycle, data));
-      if (tag >= NUM_TAGS)
-        bench_fail($sformatf("cycle %0d: request tag %0d is at or above NUM_TAGS", cycle, tag));
+      if (tag >= TAG_ENTRIES)
+        bench_fail($sformatf("cycle %0d: request tag %0d is at or above NUM_TAGS + 5", cycle, tag));
       if (tag_busy[tag])
         bench_fail($sformatf("cycle %0d: request tag %0d is still outstanding", cycle, tag));
       if (th_state[t] != RUNNING)
@@ -646,6 +654,15 @@ package veu_tb_model_pkg;
         th_known[t][verb.field_b_register] = 1;
         th_pending_tag[t][verb.field_b_register] = tag;
       end
+      // LINE TAGS
+      if (line_tag_thread[tag] >= 0 && th_state[line_tag_thread[tag]] == ENDED &&
+          th_cookie[line_tag_thread[tag]] == line_tag_cookie[tag] && expected.exists(line_tag_cookie[tag]))
+        line_tag_reuses++;
+      line_tag_thread[tag] = verb.end_flag && verb.line ? t : -1;
+      line_tag_cookie[tag] = th_cookie[t];
+      if (verb.end_flag && verb.line && tag >= NUM_TAGS)
+        line_high_tags++;
+
       tag_busy[tag] = 1;
       tag_thread[tag] = t;
       tag_field_a[tag] = verb.field_a;
@@ -779,8 +796,8 @@ package veu_tb_model_pkg;
     function void model_response(int tag);
       int t;
       if (trace)
-        $display("%0d response tag %0d%s", cycle, tag, tag < NUM_TAGS && tag_busy[tag] ? "" : " (stray)");
-      if (tag < NUM_TAGS && tag_busy[tag]) begin
+        $display("%0d response tag %0d%s", cycle, tag, tag < TAG_ENTRIES && tag_busy[tag] ? "" : " (stray)");
+      if (tag < TAG_ENTRIES && tag_busy[tag]) begin
         t = tag_thread[tag];
         tag_busy[tag] = 0;
         outstanding_reads--;
@@ -829,7 +846,7 @@ package veu_tb_model_pkg;
           th_pending_tag[t][r] = -1;
         end
       end
-      for (int i = 0; i < NUM_TAGS; i++)
+      for (int i = 0; i < TAG_ENTRIES; i++)
         tag_busy[i] = 0;
       outstanding_reads = 0;
       foreach (expected[c])

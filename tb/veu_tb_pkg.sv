@@ -13,6 +13,10 @@ package veu_tb_pkg;
   localparam int NUM_TAGS = 32;
 `endif
 
+  // The block keeps five tag entries beyond the reads that the port lets out,
+  // so request tags run from 0 to NUM_TAGS + 4.
+  localparam int TAG_ENTRIES = NUM_TAGS + 5;
+
   // PACKET KINDS
   localparam int KIND_PROGRAM = 1;
   localparam int KIND_LAUNCH = 2;

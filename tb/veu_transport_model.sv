@@ -30,11 +30,13 @@ module veu_transport_model
 
   // STATE
   longint      cycle;
-  bit          pending [NUM_TAGS];
-  bit          held [NUM_TAGS];
-  bit          exact [NUM_TAGS];       // sent in its due cycle ahead of the others
-  longint      due [NUM_TAGS];
-  logic [63:0] address [NUM_TAGS];
+  bit          pending [TAG_ENTRIES];
+  bit          held [TAG_ENTRIES];
+  bit          exact [TAG_ENTRIES];    // sent in its due cycle ahead of the others
+  longint      due [TAG_ENTRIES];
+  logic [63:0] address [TAG_ENTRIES];
+  bit          port_busy [TAG_ENTRIES];  // taken at the port, response not yet moved
+  int          port_count;
   int          burst_left;
   int          idle_strays_done;
   bit          duplicate_armed;
@@ -51,13 +53,15 @@ module veu_transport_model
   endfunction
 
   function automatic void clear_state();
-    for (int i = 0; i < NUM_TAGS; i++) begin
+    for (int i = 0; i < TAG_ENTRIES; i++) begin
       pending[i] = 0;
       held[i] = 0;
       exact[i] = 0;
       due[i] = 0;
       address[i] = '0;
+      port_busy[i] = 0;
     end
+    port_count = 0;
     credits = 0;
     outstanding = 0;
     burst_left = 0;
@@ -83,7 +87,7 @@ module veu_transport_model
   function automatic int next_due_tag();
     int best;
     best = -1;
-    for (int i = 0; i < NUM_TAGS; i++)
+    for (int i = 0; i < TAG_ENTRIES; i++)
       if (pending[i] && !held[i] && due[i] <= cycle + 1)
         if (best < 0 || (exact[i] && !exact[best]) || (exact[i] == exact[best] && due[i] < due[best]))
           best = i;
@@ -102,7 +106,7 @@ module veu_transport_model
   endfunction
 
   function automatic void release_held();
-    for (int i = 0; i < NUM_TAGS; i++)
+    for (int i = 0; i < TAG_ENTRIES; i++)
       if (pending[i] && held[i]) begin
         held[i] = 0;
         due[i] = cycle + 1;
@@ -111,17 +115,25 @@ module veu_transport_model
 
   function automatic int free_low_tag();
     int tag;
-    for (int attempt = 0; attempt < 4 * NUM_TAGS; attempt++) begin
-      tag = $urandom_range(NUM_TAGS - 1, 0);
+    for (int attempt = 0; attempt < 4 * TAG_ENTRIES; attempt++) begin
+      tag = $urandom_range(TAG_ENTRIES - 1, 0);
       if (!pending[tag])
         return tag;
     end
     return -1;
   endfunction
 
+  // One in seven high strays lands on the first tag past the entries.
+  function automatic int high_stray_tag();
+    int tag;
+    tag = $urandom_range(290, TAG_ENTRIES);
+    return tag > 255 ? TAG_ENTRIES : tag;
+  endfunction
+
   always @(posedge clk) begin
     int tag;
     bit sent;
+    bit taken;
     cycle = cycle + 1;
 
     if (!rst_n) begin
@@ -138,10 +150,28 @@ module veu_transport_model
           bench_fail($sformatf("cycle %0d: block returned a credit beyond NUM_TAGS (%0d held)", cycle, credits));
       end
 
+      // READS OUTSTANDING AT THE PORT
+      // A read counts from the edge at which its request is taken to the edge
+      // at which its response moves, both included.
+      taken = treq_valid && treq_ready;
+      if (treq_valid && port_count >= NUM_TAGS)
+        bench_fail($sformatf("cycle %0d: treq_valid is 1 while %0d reads are outstanding at the port", cycle, port_count));
+      if (port_count + int'(taken) > NUM_TAGS)
+        bench_fail($sformatf("cycle %0d: %0d reads are outstanding at the port, NUM_TAGS is %0d", cycle,
+                             port_count + int'(taken), NUM_TAGS));
+      if (trsp_valid && int'(trsp_tag) < TAG_ENTRIES && port_busy[trsp_tag]) begin
+        port_busy[trsp_tag] = 0;
+        port_count = port_count - 1;
+      end
+      if (taken && int'(treq_data[87:80]) < TAG_ENTRIES) begin
+        port_busy[treq_data[87:80]] = 1;
+        port_count = port_count + 1;
+      end
+
       // REQUEST TAKEN
       if (treq_valid && treq_ready) begin
         tag = int'(treq_data[87:80]);
-        if (tag < NUM_TAGS) begin
+        if (tag < TAG_ENTRIES) begin
           if (pending[tag])
             bench_fail($sformatf("cycle %0d: request reuses tag %0d, which is still outstanding", cycle, tag));
           pending[tag] = 1;
@@ -173,14 +203,14 @@ module veu_transport_model
           trsp_data <= duplicate_data;
           sent = 1;
         end else if (idle_stray_requests > idle_strays_done && outstanding == 0) begin
-          tag = idle_stray_high ? $urandom_range(255, NUM_TAGS) : free_low_tag();
+          tag = idle_stray_high ? high_stray_tag() : free_low_tag();
           trsp_valid <= 1;
           trsp_tag <= 8'(tag);
           idle_strays_done = idle_strays_done + 1;
           sent = 1;
         end else if (high_stray_permille > 0 && $urandom_range(999, 0) < high_stray_permille) begin
           trsp_valid <= 1;
-          trsp_tag <= 8'($urandom_range(255, NUM_TAGS));
+          trsp_tag <= 8'(high_stray_tag());
           sent = 1;
         end else begin
           tag = next_due_tag();

@@ -7,7 +7,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-parser = argparse.ArgumentParser(description="Build the testbench with Verilator at another NUM_TAGS and run every run of design.json.")
+parser = argparse.ArgumentParser(description="Build the testbench with Verilator at another NUM_TAGS and run every run of design.json, and the runs at the port limit.")
 parser.add_argument("--num-tags", type=int, required=True)
 parser.add_argument("--out", type=Path, required=True)
 parser.add_argument("--jobs", type=int, default=4)
@@ -58,8 +58,13 @@ def run(plusargs):
     passed = not failed and failure is None and last == "BENCH PASS"
     return name, passed, seconds, failure or last
 
+# Besides the runs of design.json, the rate at each round trip from NUM_TAGS - 5
+# to NUM_TAGS - 1 and the end verbs with the line flag run here on their own.
+extra_runs = [f"+test=workload +round_trip={rtt}" for rtt in range(args.num_tags - 5, args.num_tags)]
+extra_runs += [f"+test=line_rtt +round_trip={args.num_tags - 1}", "+test=line_hold"]
+
 with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-    results = list(pool.map(run, args.run or bench["plusargs"]))
+    results = list(pool.map(run, args.run or bench["plusargs"] + extra_runs))
 
 total = sum(seconds for _, _, seconds, _ in results)
 for name, passed, seconds, line in results:
