@@ -45,6 +45,7 @@ module shiba_veu_tb;
   bit hold_all;
   int hold_thread;
   bit [31:0] hold_threads;
+  int credit_limit;
   int transport_credits;
   int transport_outstanding;
 
@@ -102,6 +103,7 @@ module shiba_veu_tb;
     .hold_all              (hold_all),
     .hold_thread           (hold_thread),
     .hold_threads          (hold_threads),
+    .credit_limit          (credit_limit),
     .credits               (transport_credits),
     .outstanding           (transport_outstanding)
   );
@@ -291,6 +293,7 @@ module shiba_veu_tb;
     hold_all = 0;
     hold_thread = -1;
     hold_threads = '0;
+    credit_limit = 0;
   endfunction
 
   // A window must carry one request a cycle, less the cycles that may go to
@@ -1438,7 +1441,8 @@ module shiba_veu_tb;
   // End verbs with the line flag among 24 readers at a round trip at which
   // the port is nearly full, so that every tag entry, those at and above
   // NUM_TAGS too, comes round to an end verb. The completion monitor checks
-  // every line beat against the response line.
+  // every line beat against the response line, and the transport the credit
+  // of every response, which an end verb's tag must not hold back.
   localparam int LINE_PROGRAMS [3] = '{PROGRAM_END_LINE, PROGRAM_END_FIELD_B, PROGRAM_LOOP_EXIT};
   localparam int LINE_BUDGETS [3] = '{2, 3, 400};
 
@@ -1447,6 +1451,7 @@ module shiba_veu_tb;
     int lines;
     longint stop;
     round_trip = rtt;
+    credit_limit = CREDIT_LIMIT;
     high = model.line_high_tags;
     lines = model.line_completions_seen;
     for (int t = 8; t < THREADS; t++)
@@ -1459,6 +1464,7 @@ module shiba_veu_tb;
           model.start_thread(t, LINE_PROGRAMS[t % 3], LINE_BUDGETS[t % 3]);
     end
     wait_quiet(20000, $sformatf("end verbs with the line flag at round trip %0d", rtt));
+    credit_limit = 0;
     $display("line round trip: %0d completions with a line at round trip %0d, %0d of their end verbs on tags at or above NUM_TAGS",
              model.line_completions_seen - lines, rtt, model.line_high_tags - high);
     if (model.line_high_tags == high)
@@ -1484,6 +1490,7 @@ module shiba_veu_tb;
     int lines;
     longint deadline;
     round_trip = 4;
+    credit_limit = CREDIT_LIMIT;
     lines = model.line_completions_seen;
     for (int t = 0; t < THREADS; t++)
       if (t < first || t >= first + 8)
@@ -1509,6 +1516,7 @@ module shiba_veu_tb;
         bench_fail($sformatf("line hold: thread %0d ended before cpl_ready returned, so fewer than 24 threads were reading", t));
     model.cpl_hold_low = 0;
     wait_quiet(8000, $sformatf("line hold, threads %0d to %0d", first, first + 7));
+    credit_limit = 0;
     if (model.line_completions_seen - lines < 8)
       bench_fail($sformatf("line hold: %0d completions with a line for threads %0d to %0d, 8 expected",
                            model.line_completions_seen - lines, first, first + 7));

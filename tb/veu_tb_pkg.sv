@@ -291,6 +291,7 @@ package veu_tb_pkg;
   localparam int ROTATION_VERBS [4] = '{1, 2, 4, 5};   // chase verbs that every loop fetches
   localparam int ROTATION_PASSED = 1;     // program-store writes carried out while a completion read waits
   localparam int IDLE_PICK_OTHERS = 4;    // requests of two idle threads from a launch to its first request
+  localparam int CREDIT_LIMIT = 8;        // response to its credit, which comes with the tag's release three cycles later
 
   // THREAD STATES
   localparam int FREE = 0;

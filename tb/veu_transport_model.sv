@@ -24,6 +24,7 @@ module veu_transport_model
   input  bit           hold_all,              // responses wait for release_tag or release_held
   input  int           hold_thread,           // the same for one thread's requests
   input  bit [31:0]    hold_threads,          // the same for a set of threads
+  input  int           credit_limit,          // cycles from a response to its credit, 0 for no check
   output int           credits,
   output int           outstanding
 );
@@ -44,6 +45,8 @@ module veu_transport_model
   longint      duplicate_cycle;
   logic [255:0] duplicate_data;
   bit          first_credit_armed;
+  longint      credit_owed [$];        // cycles of the responses whose credits are still out
+  int          credits_returned;
 
   function automatic logic [255:0] junk_line();
     logic [255:0] line;
@@ -70,6 +73,8 @@ module veu_transport_model
     duplicate_cycle = 0;
     duplicate_data = '0;
     first_credit_armed = stray_on_first_credit;
+    credit_owed.delete();
+    credits_returned = 0;
   endfunction
 
   initial begin
@@ -148,7 +153,13 @@ module veu_transport_model
         credits = credits + 1;
         if (credits > NUM_TAGS)
           bench_fail($sformatf("cycle %0d: block returned a credit beyond NUM_TAGS (%0d held)", cycle, credits));
+        credits_returned = credits_returned + 1;
+        if (credits_returned > NUM_TAGS && credit_owed.size() > 0)
+          void'(credit_owed.pop_front());
       end
+      if (credit_limit > 0 && credit_owed.size() > 0 && cycle - credit_owed[0] > credit_limit)
+        bench_fail($sformatf("cycle %0d: a credit is still owed %0d cycles after the response at cycle %0d, counting credits in response order",
+                             cycle, credit_limit, credit_owed[0]));
 
       // READS OUTSTANDING AT THE PORT
       // A read counts from the edge at which its request is taken to the edge
@@ -232,8 +243,10 @@ module veu_transport_model
             end
           end
         end
-        if (sent)
+        if (sent) begin
           credits = credits - 1;
+          credit_owed.push_back(cycle + 1);
+        end
       end
       if (duplicate_armed && duplicate_cycle <= cycle + 1)
         duplicate_armed = 0;
