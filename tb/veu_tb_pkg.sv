@@ -13,6 +13,10 @@ package veu_tb_pkg;
   localparam int NUM_TAGS = 32;
 `endif
 
+  // The block keeps five tag entries beyond the reads that the port lets out,
+  // so request tags run from 0 to NUM_TAGS + 4.
+  localparam int TAG_ENTRIES = NUM_TAGS + 5;
+
   // PACKET KINDS
   localparam int KIND_PROGRAM = 1;
   localparam int KIND_LAUNCH = 2;
@@ -287,6 +291,7 @@ package veu_tb_pkg;
   localparam int ROTATION_VERBS [4] = '{1, 2, 4, 5};   // chase verbs that every loop fetches
   localparam int ROTATION_PASSED = 1;     // program-store writes carried out while a completion read waits
   localparam int IDLE_PICK_OTHERS = 4;    // requests of two idle threads from a launch to its first request
+  localparam int CREDIT_LIMIT = 8;        // response to its credit, which comes with the tag's release three cycles later
 
   // THREAD STATES
   localparam int FREE = 0;
