@@ -680,11 +680,12 @@ pointer within one period of either clock. The top sets it as a maximum
 delay, because declaring the clocks asynchronous with
 ``set_clock_groups`` would drop it.
 
-With ``NUM_TAGS`` at 32, 38 outputs are tied to 0: ``treq_data[85]`` to
-``treq_data[87]``, the tag bits above the tag count, and ``treq_data[93]``
-to ``treq_data[127]``, the request's zero field. In r16 a tie cell drives
-each of them, and the models have no arc on any of the 38, so the top sees
-them as unconstrained endpoints unless it excludes them. Sign-off lists
+With ``NUM_TAGS`` at 32, 37 outputs are tied to 0: ``treq_data[86]`` and
+``treq_data[87]``, the tag bits above tag 36, and ``treq_data[93]`` to
+``treq_data[127]``, the request's zero field. Release 1.0 also tied
+``treq_data[85]``, which now carries tags 32 to 36. A tie cell drives each
+of them, and the models have no arc on any of the 37, so the top sees them
+as unconstrained endpoints unless it excludes them. Sign-off lists
 the tied outputs as allowed constant outputs.
 
 The kit has one set of extraction rules, so OpenROAD extracts one set of
@@ -826,10 +827,15 @@ The transport engine must keep to these rules at the block's east edge.
   block. The response port cannot refuse a beat, so a response that
   arrives after the block's reset, for a read issued before it, would be
   taken against a tag that the block has since given out again.
+* Tags run from 0 to 36 (``NUM_TAGS`` + 4), and at most 32 reads
+  (``NUM_TAGS``) are outstanding at any edge. The block holds
+  ``treq_valid`` at 0 while 32 are outstanding, so the engine needs room
+  for 32 reads only, as in release 1.0, but must take any tag up to 36.
 * After the core reset the engine holds no credits. The block returns
   32 credits (``NUM_TAGS``) on ``trsp_credit``, one a cycle, and then one
-  for each response that it takes or drops. The engine sends a response only
-  while it holds a credit, and at most one a cycle.
+  for each response that it takes, three cycles after it, or drops. The
+  engine sends a response only while it holds a credit, and at most one a
+  cycle.
 * While a reset closes the request port, ``treq_valid`` and
   ``trsp_credit`` stay at 0, and ``treq_valid`` may fall without a beat
   moving. The minimum reset lengths and how long a port stays closed are
