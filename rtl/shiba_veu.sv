@@ -286,6 +286,7 @@ module shiba_veu #(
     .enqueue       (request_valid),
     .enqueue_data  (request_data),
     .response_hit  (response_hit),
+    .lookup_hit    (lookup_hit),
     .treq_ready    (treq_ready),
     .treq_valid    (treq_valid),
     .treq_data     (treq_data),

@@ -9,6 +9,7 @@ module veu_request_queue #(
   input  logic                    enqueue,
   input  logic [127:0]            enqueue_data,
   input  logic                    response_hit,    // a response for an outstanding read is captured at this edge
+  input  logic                    lookup_hit,      // the response captured at the last edge hit
   input  logic                    treq_ready,
   output logic                    treq_valid,
   output logic [127:0]            treq_data,
@@ -30,31 +31,20 @@ module veu_request_queue #(
   logic [1:0]   waiting_next;
 
   // READS OUTSTANDING AT THE PORT
-  // Up on a taken request, down when a response that hits an outstanding
-  // tag is captured. The limit tests for the count after this edge are
-  // formed from the flop, so treq_ready and the response hit each meet a
-  // mux only.
+  // The register counts reads taken and not yet looked up, so it is fed
+  // from flops. A read stops being outstanding at the edge that captures
+  // its response, one cycle before its look-up, so the count at the port
+  // is the register less the look-up in this cycle. The limit tests for the
+  // count after this edge are formed from flops, so treq_ready and the
+  // response hit each meet a mux only.
+  logic [COUNT_WIDTH-1:0] sent_count;
   logic [COUNT_WIDTH-1:0] port_count;
-  logic [COUNT_WIDTH-1:0] port_count_next;
-  logic [COUNT_WIDTH-1:0] port_count_up;
-  logic [COUNT_WIDTH-1:0] port_count_down;
   logic                   room_if_taken;
   logic                   room_if_kept;
   logic                   room;
 
   assign taken = treq_valid && treq_ready;
-  assign port_count_up = port_count + COUNT_WIDTH'(1);
-  assign port_count_down = port_count - COUNT_WIDTH'(1);
-
-  always_comb begin
-    if (taken == response_hit) begin
-      port_count_next = port_count;
-    end else if (taken) begin
-      port_count_next = port_count_up;
-    end else begin
-      port_count_next = port_count_down;
-    end
-  end
+  assign port_count = sent_count - COUNT_WIDTH'(lookup_hit);
   assign room_if_taken = (port_count < COUNT_WIDTH'(NUM_TAGS - 1));
   assign room_if_kept = (port_count < COUNT_WIDTH'(NUM_TAGS));
 
@@ -147,10 +137,10 @@ module veu_request_queue #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      port_count <= '0;
+      sent_count <= '0;
       port_budget <= '0;
     end else begin
-      port_count <= port_count_next;
+      sent_count <= sent_count + COUNT_WIDTH'(taken) - COUNT_WIDTH'(lookup_hit);
       port_budget <= taken ? clamp(budget_taken) : clamp(budget_kept);
     end
   end
