@@ -24,49 +24,47 @@ module veu_tag_table #(
   output logic [ENTRY_WIDTH-1:0] lookup_entry
 );
 
-  localparam int GROUPS = (NUM_ENTRIES + 7) / 8;
-
-  logic [GROUPS*8-1:0]    outstanding_next;
+  logic [NUM_ENTRIES-1:0] outstanding_next;
   logic [ENTRY_WIDTH-1:0] entry [NUM_ENTRIES];
-  logic [INDEX_WIDTH-1:0] response_index;
-  logic [7:0]             low_select;
-  logic [GROUPS-1:0]      group_select;
-  logic [GROUPS-1:0]      group_hit;
+  logic [NUM_ENTRIES-1:0] response_select;
+  logic [NUM_ENTRIES-1:0] lookup_select;
 
   // HIT AT CAPTURE
   // A tag is outstanding from the edge at which its request is taken to the
   // look-up of its response. The hit is decided from the port, so that the
-  // look-up starts from flops and the request port's count of outstanding
-  // reads falls at the capture edge. A response for a request taken at the
-  // same edge is a stray. The tag arrives late in the cycle, so the bit is
-  // selected by a decoded two-level tree, in groups of eight by bits 2:0
-  // and then by bits 7:3. A tag beyond the last entry selects no bit.
-  assign response_index = response_tag[INDEX_WIDTH-1:0];
-
-  for (genvar low = 0; low < 8; low++) begin : g_low_select
-    assign low_select[low] = (response_tag[2:0] == 3'(low));
+  // look-up starts from flops and the request port's limit sees the
+  // response at its capture edge. A response for a request taken at the
+  // same edge is a stray. The tag is decoded to one bit per entry, and a tag
+  // beyond the last entry selects none.
+  for (genvar tag = 0; tag < NUM_ENTRIES; tag++) begin : g_response_select
+    assign response_select[tag] = (response_tag == 8'(tag));
   end
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group_hit
-    assign group_select[group] = (response_tag[7:3] == 5'(group));
-    assign group_hit[group] = |(outstanding_next[8*group +: 8] & low_select);
-  end
+  assign response_hit = response_valid && (|(response_select & outstanding_next));
 
-  assign response_hit = response_valid && (|(group_hit & group_select));
-
+  // LOOK-UP
+  // The decoded tag is registered, so that each entry's select drives only
+  // its own entry. A binary index of the same tag goes to the free list.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       lookup_hit <= 1'b0;
+      lookup_select <= '0;
     end else begin
       lookup_hit <= response_hit;
+      lookup_select <= response_valid ? response_select : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_index <= response_index;
+    lookup_index <= response_tag[INDEX_WIDTH-1:0];
   end
 
-  assign lookup_entry = entry[lookup_index];
+  always_comb begin
+    lookup_entry = '0;
+    for (int tag = 0; tag < NUM_ENTRIES; tag++) begin
+      lookup_entry = lookup_entry | (entry[tag] & {ENTRY_WIDTH{lookup_select[tag]}});
+    end
+  end
 
   // ENTRIES
   // The look-up clears the outstanding bit, so a second response for the
@@ -82,7 +80,7 @@ module veu_tag_table #(
 
     assign write_here = allocate && (allocate_tag == INDEX_WIDTH'(tag));
     assign sent_here = sent && (sent_tag == INDEX_WIDTH'(tag));
-    assign clear_here = lookup_hit && (lookup_index == INDEX_WIDTH'(tag));
+    assign clear_here = lookup_hit && lookup_select[tag];
     assign gate_enable = write_here || core_reset;
 
     veu_clock_gate u_gate (
@@ -110,10 +108,6 @@ module veu_tag_table #(
 
     assign outstanding_next[tag] = outstanding_q && !clear_here;
     assign entry[tag] = entry_q;
-  end
-
-  if (GROUPS * 8 > NUM_ENTRIES) begin : g_pad
-    assign outstanding_next[GROUPS*8-1:NUM_ENTRIES] = '0;
   end
 
 endmodule
