@@ -41,41 +41,45 @@ module veu_request_queue #(
   logic [COUNT_WIDTH-1:0] port_count;
   logic                   room_if_taken;
   logic                   room_if_kept;
-  logic                   room;
+  logic                   room_hit;
+  logic                   room_miss;
 
   assign taken = treq_valid && treq_ready;
   assign port_count = sent_count - COUNT_WIDTH'(lookup_hit);
   assign room_if_taken = (port_count < COUNT_WIDTH'(NUM_TAGS - 1));
   assign room_if_kept = (port_count < COUNT_WIDTH'(NUM_TAGS));
 
-  always_comb begin
-    if (taken) begin
-      room = response_hit ? room_if_kept : room_if_taken;
-    end else begin
-      room = response_hit || room_if_kept;
-    end
-  end
+  assign room_hit = !taken || room_if_kept;
+  assign room_miss = taken ? room_if_taken : room_if_kept;
 
   // HEAD REGISTER
   // treq_ready selects the load directly. The candidate word is formed from
   // flops and the X stage beforehand, so the ready input meets one mux. A
   // request that the port limit holds stays in the head, which is full but
-  // not valid, and is not loaded again.
+  // not valid, and is not loaded again. The valid flop takes one of two
+  // values formed beforehand, and the response hit, the latest input,
+  // selects between them.
   assign head_load = !head_full || taken;
   assign from_queue = (waiting != 2'd0);
   assign next_data = from_queue ? entry[read_pointer] : enqueue_data;
   assign next_valid = from_queue || enqueue;
   assign bypass = head_load && !from_queue;
 
+  logic valid_if_hit;
+  logic valid_if_miss;
+
+  assign valid_if_hit = head_load ? (next_valid && room_hit) : room_hit;
+  assign valid_if_miss = head_load ? (next_valid && room_miss) : room_miss;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       head_full <= 1'b0;
       treq_valid <= 1'b0;
-    end else if (head_load) begin
-      head_full <= next_valid;
-      treq_valid <= next_valid && room;
     end else begin
-      treq_valid <= room;
+      if (head_load) begin
+        head_full <= next_valid;
+      end
+      treq_valid <= response_hit ? valid_if_hit : valid_if_miss;
     end
   end
 

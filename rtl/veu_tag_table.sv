@@ -24,8 +24,13 @@ module veu_tag_table #(
   output logic [ENTRY_WIDTH-1:0] lookup_entry
 );
 
-  logic [NUM_ENTRIES-1:0] outstanding_next;
+  localparam int GROUPS = (NUM_ENTRIES + 7) / 8;
+
+  logic [GROUPS*8-1:0]    outstanding_next;
   logic [ENTRY_WIDTH-1:0] entry [NUM_ENTRIES];
+  logic [7:0]             low_select;
+  logic [GROUPS-1:0]      group_select;
+  logic [GROUPS-1:0]      group_hit;
   logic [NUM_ENTRIES-1:0] response_select;
   logic [NUM_ENTRIES-1:0] lookup_select;
 
@@ -34,13 +39,23 @@ module veu_tag_table #(
   // look-up of its response. The hit is decided from the port, so that the
   // look-up starts from flops and the request port's limit sees the
   // response at its capture edge. A response for a request taken at the
-  // same edge is a stray. The tag is decoded to one bit per entry, and a tag
-  // beyond the last entry selects none.
-  for (genvar tag = 0; tag < NUM_ENTRIES; tag++) begin : g_response_select
-    assign response_select[tag] = (response_tag == 8'(tag));
+  // same edge is a stray. The tag arrives late, so it is decoded in two
+  // parts, bits 2:0 and bits 7:3, and each tag bit drives only those
+  // decoders. A tag beyond the last entry selects none.
+  for (genvar low = 0; low < 8; low++) begin : g_low_select
+    assign low_select[low] = (response_tag[2:0] == 3'(low));
   end
 
-  assign response_hit = response_valid && (|(response_select & outstanding_next));
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group_select
+    assign group_select[group] = (response_tag[7:3] == 5'(group));
+    assign group_hit[group] = group_select[group] && (|(outstanding_next[8*group +: 8] & low_select));
+  end
+
+  for (genvar tag = 0; tag < NUM_ENTRIES; tag++) begin : g_response_select
+    assign response_select[tag] = group_select[tag / 8] && low_select[tag % 8];
+  end
+
+  assign response_hit = response_valid && (|group_hit);
 
   // LOOK-UP
   // The decoded tag is registered, so that each entry's select drives only
@@ -108,6 +123,10 @@ module veu_tag_table #(
 
     assign outstanding_next[tag] = outstanding_q && !clear_here;
     assign entry[tag] = entry_q;
+  end
+
+  if (GROUPS * 8 > NUM_ENTRIES) begin : g_pad
+    assign outstanding_next[GROUPS*8-1:NUM_ENTRIES] = '0;
   end
 
 endmodule
