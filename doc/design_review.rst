@@ -412,10 +412,12 @@ as built, against the RTL.
      - serious
      - The guess check is a flop, set one gate after the ALU's compare, and
        the need cache is read again through a second copy of the PC's
-       index bits. The look-up starts from a registered hit and index. At
-       placement the paths into the wake queue read +32.4 ps at SS against
-       -4.5 ps for release 1.0 at the same stage (runs p1 and r19).
-     - placed timing at SS before routing, in the run record of release 1.1
+       index bits. The look-up starts from a registered hit and a
+       registered one-hot select of the tag. At placement the paths into
+       the wake queue read +62.2 ps at SS against -4.5 ps for release 1.0
+       at the same stage (runs r20e and r19).
+     - placed timing at SS before routing (run r20), and the routed timing
+       of release 1.1
    * - E1
      - Once one read is older than ``NUM_TAGS`` - 1 cycles the allowance is
        withdrawn, and the port budget held the head of the wake queue back

@@ -191,3 +191,12 @@ last ``make signoff`` (``signoff run --record``).
      - 0
      - 0
      - 13,716
+   * - `r20 <r20_rate_change_placement.rst>`_
+     - 6d4cbf2 to 1d8246e
+     - placement, rate change, five trials (r20a to r20e)
+     - -21.1 (r20e)
+     - -21 (r20e)
+     - n/a
+     - n/a
+     - n/a
+     - 13,053 (r20e)
