@@ -137,7 +137,7 @@ fails = "bench:run/test=reset_cpl,seed=7,host_ratio=1.6072,verilator+rand+reset+
 [[fault]]
 name = "gate_enable_without_reset"
 patch = "tests/cases/fault_gate_enable_without_reset.patch"
-fails = "bench:run/test=reset_cpl,seed=7,host_ratio=1.6072,verilator+rand+reset+2,verilator+seed+7"
+fails = "bench:run/test=chains"
 
 [[fault]]
 name = "partial_completion_offered"
@@ -197,12 +197,12 @@ fails = "bench:run/test=chains"
 [[fault]]
 name = "port_limit_in_picker"
 patch = "tests/cases/fault_port_limit_in_picker.patch"
-fails = "bench:run/test=workload,round_trip=31"
+fails = "bench:run/test=long_rtt"
 
 [[fault]]
 name = "tag_range_from_num_tags"
 patch = "tests/cases/fault_tag_range_from_num_tags.patch"
-fails = "bench:run/test=workload,round_trip=31"
+fails = "bench:run/test=chains"
 
 [[fault]]
 name = "line_buffer_by_tag"
