@@ -315,17 +315,31 @@ module shiba_veu_tb;
 
   // 32 threads of independent one-field verbs, and a window once all have
   // started. The verbs must be in the program store.
-  task automatic independent_window(int length, output int requests, output int required, output string started_before);
+  //
+  // With long_paths every thread has r6 from 0x4000_0000 to 0x7FFF_FFFF, so
+  // that its loop runs verbs 0 to 4, 6 and 7 and writes a field register
+  // again three verbs later at the earliest, and the window starts two round
+  // trips later, once the threads have spread out. Otherwise a loop through
+  // verbs 2, 4 and 6 writes r2 again two verbs later, about 64 cycles with 32
+  // threads, and at 64 tags and a round trip near 63 the rewrite waits for the
+  // response. The early picks that the interface notes allow then cost up to
+  // 130 cycles of a window, and those were enough to hide the shortfall of
+  // release 1.0 at round trips 59 to 62.
+  task automatic independent_window(int length, bit long_paths, output int requests, output int required,
+                                    output string started_before);
     longint stop;
-    for (int t = 0; t < THREADS; t++)
+    for (int t = 0; t < THREADS; t++) begin
       model.preload(t, PROGRAM_INDEPENDENT);
+      if (long_paths)
+        model.send_register(t, 6, {32'd0, 2'b01, 30'($urandom)});
+    end
     wait_host_idle();
     for (int t = 0; t < THREADS; t++)
       model.send_launch(t, PC_INDEPENDENT, 130 + 2 * t, model.random64(), PROGRAM_INDEPENDENT);
     model.launch_deadlines = 0;
     wait_all_started(THREADS, 600);
     started_before = model.unstarted(THREADS);
-    wait_cycles(64);
+    wait_cycles(long_paths ? 64 + 2 * round_trip : 64);
 
     // Status queries keep the ingress and completion paths busy; they take no issue slot.
     fork
@@ -340,7 +354,26 @@ module shiba_veu_tb;
     join
   endtask
 
-  // 32 threads of independent one-field verbs at a 20-cycle round trip.
+  // 32 threads looping on one verb without fields, and a window once all
+  // have started. No register of theirs is ever pending, so no pick can be
+  // lost and the window must carry one verb a cycle. The budget outlasts the
+  // window, so that no thread is killed in it.
+  task automatic no_field_window(int length, output int requests, output int allowed);
+    int required;
+    for (int t = 0; t < THREADS; t++)
+      model.send_launch(t, PC_NO_FIELD, 60 + (length + 64 + 2 * round_trip) / 24, model.random64(), PROGRAM_NO_FIELD);
+    model.launch_deadlines = 0;
+    wait_all_started(THREADS, 600);
+    wait_cycles(64 + 2 * round_trip);
+    measure_window(length, requests, required);
+    allowed = length - required;
+    model.launch_deadlines = 1;
+    wait_quiet(8000, $sformatf("verbs without fields at round trip %0d", round_trip));
+  endtask
+
+  // 32 threads of independent one-field verbs at a 20-cycle round trip. At a
+  // round trip from NUM_TAGS - 5 to NUM_TAGS - 1, where fewer than NUM_TAGS
+  // reads are outstanding, a window of verbs without fields follows.
   task automatic test_workload();
     verb_t verbs [$];
     string started_before;
@@ -351,14 +384,11 @@ module shiba_veu_tb;
     void'($value$plusargs("round_trip=%d", round_trip));
     build_independent(PC_INDEPENDENT, verbs);
     model.load_verbs(PC_INDEPENDENT, verbs);
-    independent_window(2000, requests, required, started_before);
+    independent_window(2000, round_trip >= NUM_TAGS - 5, requests, required, started_before);
     figure = requests * 1000 / 2000;
     $display("FIGURE verbs_per_kcycle %0d", figure);
     if (requests < required)
       bench_fail($sformatf("workload: %0d verbs in 2000 cycles, %0d required", requests, required));
-    if (round_trip >= NUM_TAGS - 5 && round_trip < NUM_TAGS && requests < 2000)
-      bench_fail($sformatf("workload: %0d verbs in 2000 cycles at round trip %0d, one a cycle required below the port limit of %0d reads",
-                           requests, round_trip, NUM_TAGS));
     if (started_before != "")
       bench_fail($sformatf("workload: the window ran without threads%s, which had not started 600 cycles after their launches",
                            started_before));
@@ -373,6 +403,18 @@ module shiba_veu_tb;
     for (int t = 0; t < 16; t++)
       model.send_launch(t, t % 2 == 0 ? PC_END_LINE : PC_END_PAIR, 4, model.random64(), PROGRAM_END_LINE);
     wait_quiet(3000, "workload retire");
+
+    if (round_trip >= NUM_TAGS - 5 && round_trip < NUM_TAGS) begin
+      int allowed;
+      build_no_field(PC_NO_FIELD, verbs);
+      model.load_verbs(PC_NO_FIELD, verbs);
+      wait_host_idle();
+      no_field_window(2000, requests, allowed);
+      $display("workload: %0d verbs without fields in 2000 cycles at round trip %0d", requests, round_trip);
+      if (requests < 2000)
+        bench_fail($sformatf("workload: %0d verbs without fields in 2000 cycles at round trip %0d, one a cycle required below the port limit of %0d reads (%0d cycles were early picks or kills)",
+                             requests, round_trip, NUM_TAGS, allowed));
+    end
   endtask
 
   // Dependent chains with all 32 threads busy, across round trips around 28.
@@ -1161,9 +1203,9 @@ module shiba_veu_tb;
     checks = model.dependent_checks;
     model.outstanding_peak = 0;
     jitter = 8;
-    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_CHASE, PROGRAM_CHASE_CHAIN, 32, 60, "port full, chase and chain");
+    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_CHASE, PROGRAM_INDEPENDENT, 32, 60, "port full, chase");
+    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_CHASE_CHAIN, PROGRAM_BUSY, 32, 60, "port full, chain and busy");
     peak = model.outstanding_peak;
-    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_BUSY, PROGRAM_CHASE, 32, 60, "port full, busy and chase");
     jitter = 0;
     $display("port full: %0d dependent requests timed, at most %0d reads outstanding at the port",
              model.dependent_checks - checks, model.outstanding_peak);
@@ -1407,13 +1449,14 @@ module shiba_veu_tb;
   endtask
 
   // Fewer than NUM_TAGS reads are outstanding at every round trip up to
-  // NUM_TAGS - 1, so each window must carry one verb a cycle. The allowance
-  // for early picks is not given here: at 64 tags it reaches 130 cycles and
-  // hid the shortfall of the tag count at round trips 59 to 62. Every round
-  // trip is measured before the run fails, so that one run shows them all.
+  // NUM_TAGS - 1, so the block owes one verb a cycle. Verbs without fields
+  // must carry exactly that, and independent verbs with fields that less the
+  // early picks that the interface notes allow. Every round trip is measured
+  // before the run fails, so that one run shows them all.
   task automatic port_limit_rates();
     int requests;
     int required;
+    int allowed;
     int worst;
     string started_before;
     string misses;
@@ -1421,17 +1464,22 @@ module shiba_veu_tb;
     misses = "";
     for (int rtt = NUM_TAGS - 5; rtt < NUM_TAGS; rtt++) begin
       round_trip = rtt;
-      independent_window(2000, requests, required, started_before);
-      $display("port limit: round trip %0d, %0d requests in 2000 cycles", rtt, requests);
-      if (requests < 2000)
-        misses = {misses, $sformatf(" %0d at round trip %0d;", requests, rtt)};
+      independent_window(2000, 1, requests, required, started_before);
+      $display("port limit: round trip %0d, %0d independent verbs in 2000 cycles, %0d required", rtt, requests, required);
+      if (requests < required)
+        misses = {misses, $sformatf(" %0d independent verbs of %0d required at round trip %0d;", requests, required, rtt)};
       if (started_before != "")
         bench_fail($sformatf("port limit: the window at round trip %0d ran without threads%s, which had not started 600 cycles after their launches",
                              rtt, started_before));
-      if (requests * 1000 / 2000 < worst)
-        worst = requests * 1000 / 2000;
       model.launch_deadlines = 1;
       wait_quiet(8000, $sformatf("port limit, round trip %0d", rtt));
+
+      no_field_window(2000, requests, allowed);
+      $display("port limit: round trip %0d, %0d verbs without fields in 2000 cycles", rtt, requests);
+      if (requests < 2000)
+        misses = {misses, $sformatf(" %0d verbs without fields at round trip %0d;", requests, rtt)};
+      if (requests * 1000 / 2000 < worst)
+        worst = requests * 1000 / 2000;
     end
     $display("FIGURE port_limit_verbs_per_kcycle %0d", worst);
     if (misses != "")
