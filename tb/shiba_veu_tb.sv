@@ -316,18 +316,19 @@ module shiba_veu_tb;
   // 32 threads of independent one-field verbs, and a window once all have
   // started. The verbs must be in the program store.
   //
-  // With long_paths every thread has r6 from 0x4000_0000 to 0x7FFF_FFFF, so
-  // that its loop runs verbs 0 to 4, 6 and 7 and writes a field register
-  // again three verbs later at the earliest, and the window starts two round
-  // trips later, once the threads have spread out. Otherwise a loop through
-  // verbs 2, 4 and 6 writes r2 again two verbs later, about 64 cycles with 32
-  // threads, and at 64 tags and a round trip near 63 the rewrite waits for the
-  // response. The early picks that the interface notes allow then cost up to
-  // 130 cycles of a window, and those were enough to hide the shortfall of
-  // release 1.0 at round trips 59 to 62.
-  task automatic independent_window(int length, bit long_paths, output int requests, output int required,
-                                    output string started_before);
+  // A loop through verbs 2, 4 and 6 writes r2 again two verbs later, about
+  // 64 cycles with 32 threads. Once the round trip comes near that, at 64
+  // tags, the rewrite waits for the response, and the early picks that the
+  // interface notes allow cost up to 130 cycles of a window, which hid the
+  // shortfall of release 1.0 at round trips 59 to 62. There every thread
+  // gets r6 from 0x4000_0000 to 0x7FFF_FFFF, so that its loop runs verbs 0
+  // to 4, 6 and 7 and writes a field register again three verbs later at
+  // the earliest, and the window starts two round trips later, once the
+  // threads have spread out.
+  task automatic independent_window(int length, output int requests, output int required, output string started_before);
     longint stop;
+    bit long_paths;
+    long_paths = round_trip + 8 > 2 * THREADS;
     for (int t = 0; t < THREADS; t++) begin
       model.preload(t, PROGRAM_INDEPENDENT);
       if (long_paths)
@@ -384,7 +385,7 @@ module shiba_veu_tb;
     void'($value$plusargs("round_trip=%d", round_trip));
     build_independent(PC_INDEPENDENT, verbs);
     model.load_verbs(PC_INDEPENDENT, verbs);
-    independent_window(2000, round_trip >= NUM_TAGS - 5, requests, required, started_before);
+    independent_window(2000, requests, required, started_before);
     figure = requests * 1000 / 2000;
     $display("FIGURE verbs_per_kcycle %0d", figure);
     if (requests < required)
@@ -1464,7 +1465,7 @@ module shiba_veu_tb;
     misses = "";
     for (int rtt = NUM_TAGS - 5; rtt < NUM_TAGS; rtt++) begin
       round_trip = rtt;
-      independent_window(2000, 1, requests, required, started_before);
+      independent_window(2000, requests, required, started_before);
       $display("port limit: round trip %0d, %0d independent verbs in 2000 cycles, %0d required", rtt, requests, required);
       if (requests < required)
         misses = {misses, $sformatf(" %0d independent verbs of %0d required at round trip %0d;", requests, required, rtt)};
