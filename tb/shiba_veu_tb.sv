@@ -1204,7 +1204,7 @@ module shiba_veu_tb;
     checks = model.dependent_checks;
     model.outstanding_peak = 0;
     jitter = 8;
-    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_CHASE, PROGRAM_INDEPENDENT, 32, 60, "port full, chase");
+    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_INDEPENDENT, PROGRAM_CHASE, 32, 60, "port full, chase");
     chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_CHASE_CHAIN, PROGRAM_BUSY, 32, 60, "port full, chain and busy");
     peak = model.outstanding_peak;
     jitter = 0;
