@@ -9,6 +9,7 @@ module veu_request_queue #(
   input  logic                    enqueue,
   input  logic [127:0]            enqueue_data,
   input  logic                    response_hit,    // a response for an outstanding read is captured at this edge
+  input  logic                    lookup_hit,      // the response captured at the last edge hit
   input  logic                    treq_ready,
   output logic                    treq_valid,
   output logic [127:0]            treq_data,
@@ -30,62 +31,55 @@ module veu_request_queue #(
   logic [1:0]   waiting_next;
 
   // READS OUTSTANDING AT THE PORT
-  // Up on a taken request, down when a response that hits an outstanding
-  // tag is captured. The limit tests for the count after this edge are
-  // formed from the flop, so treq_ready and the response hit each meet a
-  // mux only.
+  // The register counts reads taken and not yet looked up, so it is fed
+  // from flops. A read stops being outstanding at the edge that captures
+  // its response, one cycle before its look-up, so the count at the port
+  // is the register less the look-up in this cycle. The limit tests for the
+  // count after this edge are formed from flops, so treq_ready and the
+  // response hit each meet a mux only.
+  logic [COUNT_WIDTH-1:0] sent_count;
   logic [COUNT_WIDTH-1:0] port_count;
-  logic [COUNT_WIDTH-1:0] port_count_next;
-  logic [COUNT_WIDTH-1:0] port_count_up;
-  logic [COUNT_WIDTH-1:0] port_count_down;
   logic                   room_if_taken;
   logic                   room_if_kept;
-  logic                   room;
+  logic                   room_hit;
+  logic                   room_miss;
 
   assign taken = treq_valid && treq_ready;
-  assign port_count_up = port_count + COUNT_WIDTH'(1);
-  assign port_count_down = port_count - COUNT_WIDTH'(1);
-
-  always_comb begin
-    if (taken == response_hit) begin
-      port_count_next = port_count;
-    end else if (taken) begin
-      port_count_next = port_count_up;
-    end else begin
-      port_count_next = port_count_down;
-    end
-  end
+  assign port_count = sent_count - COUNT_WIDTH'(lookup_hit);
   assign room_if_taken = (port_count < COUNT_WIDTH'(NUM_TAGS - 1));
   assign room_if_kept = (port_count < COUNT_WIDTH'(NUM_TAGS));
 
-  always_comb begin
-    if (taken) begin
-      room = response_hit ? room_if_kept : room_if_taken;
-    end else begin
-      room = response_hit || room_if_kept;
-    end
-  end
+  assign room_hit = !taken || room_if_kept;
+  assign room_miss = taken ? room_if_taken : room_if_kept;
 
   // HEAD REGISTER
   // treq_ready selects the load directly. The candidate word is formed from
   // flops and the X stage beforehand, so the ready input meets one mux. A
   // request that the port limit holds stays in the head, which is full but
-  // not valid, and is not loaded again.
+  // not valid, and is not loaded again. The valid flop takes one of two
+  // values formed beforehand, and the response hit, the latest input,
+  // selects between them.
   assign head_load = !head_full || taken;
   assign from_queue = (waiting != 2'd0);
   assign next_data = from_queue ? entry[read_pointer] : enqueue_data;
   assign next_valid = from_queue || enqueue;
   assign bypass = head_load && !from_queue;
 
+  logic valid_if_hit;
+  logic valid_if_miss;
+
+  assign valid_if_hit = head_load ? (next_valid && room_hit) : room_hit;
+  assign valid_if_miss = head_load ? (next_valid && room_miss) : room_miss;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       head_full <= 1'b0;
       treq_valid <= 1'b0;
-    end else if (head_load) begin
-      head_full <= next_valid;
-      treq_valid <= next_valid && room;
     end else begin
-      treq_valid <= room;
+      if (head_load) begin
+        head_full <= next_valid;
+      end
+      treq_valid <= response_hit ? valid_if_hit : valid_if_miss;
     end
   end
 
@@ -147,10 +141,10 @@ module veu_request_queue #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      port_count <= '0;
+      sent_count <= '0;
       port_budget <= '0;
     end else begin
-      port_count <= port_count_next;
+      sent_count <= sent_count + COUNT_WIDTH'(taken) - COUNT_WIDTH'(lookup_hit);
       port_budget <= taken ? clamp(budget_taken) : clamp(budget_kept);
     end
   end
