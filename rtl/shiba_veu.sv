@@ -256,6 +256,7 @@ module shiba_veu #(
     .queue_count             (queue_count),
     .port_budget             (port_budget),
     .request_valid           (request_valid),
+    .request_woken           (request_woken),
     .request_data            (request_data),
     .thread_done             (thread_done),
     .take                    (take),
@@ -277,6 +278,7 @@ module shiba_veu #(
 
   // REQUEST QUEUE
   logic response_hit;
+  logic request_woken;
 
   veu_request_queue #(
     .NUM_TAGS (NUM_TAGS)
@@ -285,6 +287,7 @@ module shiba_veu #(
     .core_reset    (core_reset),
     .enqueue       (request_valid),
     .enqueue_data  (request_data),
+    .enqueue_woken (request_woken),
     .response_hit  (response_hit),
     .lookup_hit    (lookup_hit),
     .treq_ready    (treq_ready),
