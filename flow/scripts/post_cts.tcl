@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 
+# SPARE FLOPS
+foreach name $::spare_flops {
+  [$block findInst $name] setDoNotTouch 1
+}
+
 # MACRO CLOCK PINS
 # Each SRAM takes a clock buffer of its own, fed from the net that drives the nearest leaf
 # buffer of the register tree, so it sees about the registers' insertion delay. A macro

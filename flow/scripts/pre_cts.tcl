@@ -22,3 +22,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Disconnected [llength $::macro_clock_pins] macro clock pins for the tree build"
+
+# HOST FENCE
+# The fence ends with placement. Clock and repair buffers join no group, and the legalizer
+# after the tree would push those that land inside it out of the host band.
+set group [$block findGroup host_units]
+if { $group != "NULL" } {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "Host fence removed for the tree build"
+}
+
+# SPARE FLOPS
+# The tree builder must connect the spare flops' clock pins, which it refuses on a
+# dont_touch cell (ODB-0370). They are protected again once the tree is built.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+  if { [string match spare* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 0
+    lappend ::spare_flops [$inst getName]
+  }
+}
+puts "Spare flops freed for the tree build: [llength $::spare_flops]"
