@@ -31,7 +31,7 @@ STAGE_synth = $(SOURCES) design.json constraints/func.sdc flow/config.mk
 STAGE_floorplan = flow/floorplan.py flow/scripts/scan_swap.tcl flow/scripts/macro_placement.tcl flow/scripts/pdn.tcl
 STAGE_place = flow/scripts/pin_placement.tcl flow/scripts/post_global_place.tcl flow/scripts/clock_gate_split.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/host_fence.tcl \
-	flow/scripts/host_fence_join.tcl flow/scripts/spare_cells.tcl
+	flow/scripts/spare_cells.tcl
 STAGE_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/set_rc.tcl \
 	flow/scripts/port_registers.tcl flow/scripts/port_clock_balance.tcl
 

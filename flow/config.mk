@@ -62,7 +62,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY ?= 0.60
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/host_fence.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = flow/scripts/host_fence_join.tcl
 
 # Repair after placement and global routing leaves 20% of Liberty's slew and capacitance
 # limits. On the routed block of run r06, extracted slews at the scan-enable pins came out up

@@ -33,8 +33,8 @@ EAST_PINS = 396  # treq_* and trsp_*, on two layers
 WINDOW = 6.0  # span for a single pair of clock and reset pins
 
 # HOST BAND
-# The host link and the completion unit are held in the host band by a fence, which the
-# placer keeps free of all other cells. The band is widened until their registers, with
+# Global placement holds the host link and the completion unit in the host band by a fence,
+# which it keeps free of all other cells. The band is widened until their registers, with
 # the gates that feed only them, fill it to HOST_DENSITY. A strip along the core edge
 # stays outside the fence for the port buffers and the clock and reset roots.
 HOST_UNITS = ("u_host_link", "u_completion")

@@ -23,20 +23,6 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $::macro_clock_pins] macro clock pins for the tree build"
 
-# HOST FENCE
-# The fence ends with placement. Clock and repair buffers join no group, and the legalizer
-# after the tree would push those that land inside it out of the host band.
-set group [$block findGroup host_units]
-if { $group != "NULL" } {
-  set region [$group getRegion]
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-  puts "Host fence removed for the tree build"
-}
-
 # SPARE FLOPS
 # The tree builder must connect the spare flops' clock pins, which it refuses on a
 # dont_touch cell (ODB-0370). They are protected again once the tree is built.
