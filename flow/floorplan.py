@@ -22,7 +22,8 @@ DIE_MARGIN = 2.16
 # FLOORPLAN RULES (um)
 HALO = 2.0
 MIN_CHANNEL = 6.0
-HOST_BAND = 14.0  # least width, core edge to program store
+HOST_BAND = 14.0
+PORT_STRIP = 1.08  # west of the host fence, for the port buffers and the clock roots
 PROGRAM_STORE_GAP = 2.0  # least gap between the two program-store macros in one column
 ALU_CHANNEL = 12.0
 STACK_GAP = 4.0  # between banks stacked in one column
@@ -31,16 +32,6 @@ EAST_STRIP = 8.0
 EAST_PIN_SPAN = 100.0
 EAST_PINS = 396  # treq_* and trsp_*, on two layers
 WINDOW = 6.0  # span for a single pair of clock and reset pins
-
-# HOST BAND
-# Global placement holds the host link and the completion unit in the host band by a fence,
-# which it keeps free of all other cells. The band is widened until their registers, with
-# the gates that feed only them, fill it to HOST_DENSITY. A strip along the core edge
-# stays outside the fence for the port buffers and the clock and reset roots.
-HOST_UNITS = ("u_host_link", "u_completion")
-HOST_LOGIC_SHARE = 0.5  # gate area per unit of register area (0.45 in run r19's placement)
-HOST_DENSITY = 0.55
-PORT_STRIP = 1.08
 
 # CORE M5 STRAPS (um)
 M5_PITCH = 5.4
@@ -94,22 +85,6 @@ def scan_swap_area(report, platform):
     if flops == 0 or "SDFHx1_ASAP7_75t_L" not in areas or "DFFHQNx1_ASAP7_75t_L" not in areas:
         raise FloorplanError(f"{report}: no DFFHQNx1 rows, or no flop areas in {platform}")
     return flops * (areas["SDFHx1_ASAP7_75t_L"] - areas["DFFHQNx1_ASAP7_75t_L"])
-
-
-def host_unit_area(netlist, platform):
-    """Registers and clock gates of the host units in the synthesized netlist, flops at scan-flop area."""
-    library = sorted(Path(platform, "lib/NLDM").glob("asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib"))
-    areas = liberty_areas(library)
-    pattern = re.compile(r"^\s*((?:DFF|ICG)\w+)\s+\\?(" + "|".join(HOST_UNITS) + r")\.", re.M)
-    area = 0.0
-    count = 0
-    for match in pattern.finditer(Path(netlist).read_text()):
-        master = match.group(1)
-        area += areas["SDFHx1_ASAP7_75t_L"] if master.startswith("DFF") else areas[master]
-        count += 1
-    if count == 0:
-        raise FloorplanError(f"{netlist}: no registers of {', '.join(HOST_UNITS)}")
-    return area, count
 
 
 def liberty_areas(paths):
@@ -199,14 +174,7 @@ def align_west_pins(core, offset, target, mode="nearest"):
     return snap(base + steps * M5_PITCH, SITE_WIDTH)
 
 
-def host_band_width(core, register_area):
-    """Core edge to program store: the fence at HOST_DENSITY, the port strip and the halo."""
-    height = core[3] - core[1]
-    fence = register_area * (1 + HOST_LOGIC_SHARE) / (HOST_DENSITY * height)
-    return max(HOST_BAND, snap(fence + PORT_STRIP + HALO, SITE_WIDTH, "up"))
-
-
-def macro_slots(core, sizes, host_band):
+def macro_slots(core, sizes):
     llx, lly, urx, ury = core
     middle = snap((lly + ury) / 2, M4_PITCH, "down")
     slots, blockages, notes = [], [], []
@@ -214,7 +182,7 @@ def macro_slots(core, sizes, host_band):
     # program store: one column flush with the north and south edges, pins east
     ps_master, _ = MACROS["program_store"]
     ps_width, ps_height = sizes[ps_master]
-    ps_x = snap(llx + host_band, SITE_WIDTH, "up")
+    ps_x = snap(llx + HOST_BAND, SITE_WIDTH, "up")
     m5_offset = strap_phase(core, ps_x + ps_width + HALO + STRAP_LEAD)
     column_gap = (ury - lly) - 2 * ps_height
     if column_gap >= PROGRAM_STORE_GAP:
@@ -341,15 +309,14 @@ def write_outputs(out, plan):
     lines.append("set veu_blockages {}")
     for box in plan["blockages"]:
         lines.append(f"lappend veu_blockages {tcl_list(box)}")
-    lines.append("set veu_bands {}")
-    for band in plan["bands"]:
-        lines.append(f"lappend veu_bands [dict create band {band['band']} x {tcl_list(band['x'])}]")
-    lines.append(f"set veu_host_fence {tcl_list(plan['host_fence']['box'])}")
-    lines.append(f"set veu_host_units {tcl_list(plan['host_fence']['units'])}")
     lines.append("set veu_pin_regions {}")
     for region in plan["pins"]:
         lines.append(f"lappend veu_pin_regions [dict create pins {tcl_list(region['pins'])} "
                      f"edge {region['edge']} from {region['from']} to {region['to']}]")
+    lines.append("set veu_bands {}")
+    for band in plan["bands"]:
+        lines.append(f"lappend veu_bands [dict create band {band['band']} x {tcl_list(band['x'])}]")
+    lines.append(f"set veu_host_fence {tcl_list(plan['host_fence'])}")
     (out / 'floorplan.tcl').write_text("\n".join(lines) + "\n")
 
     die, core = plan["die"], plan["core"]
@@ -394,10 +361,6 @@ def main():
     # Scan flops replace the plain ones after the floorplan, so the core is sized for them.
     cell_area += scan_swap_area(args.report, args.platform) if args.report else 0.0
 
-    # The synthesized netlist lies in the results folder that matches the report's.
-    netlist = args.netlist or Path(str(Path(args.report).parent).replace("/reports/", "/results/")) / "1_2_yosys.v"
-    host_area, host_registers = host_unit_area(netlist, args.platform)
-
     for kind, (master, count) in MACROS.items():
         if macro_counts[master] != count:
             raise FloorplanError(f"{kind}: {macro_counts[master]} instances of {master}, expected {count}")
@@ -407,10 +370,11 @@ def main():
     width, height = outline(cell_area, macro_area)
     core = [DIE_MARGIN, DIE_MARGIN, round(DIE_MARGIN + width, 3), round(DIE_MARGIN + height, 3)]
     die = [0.0, 0.0, round(width + 2 * DIE_MARGIN, 3), round(height + 2 * DIE_MARGIN, 3)]
-    host_band = host_band_width(core, host_area)
-    arrangement, slots, blockages, channels, notes, m5_offset, bands = macro_slots(core, sizes, host_band)
-    host_fence = {"units": list(HOST_UNITS), "registers": host_registers, "register_area_um2": round(host_area, 1),
-                  "box": [round(core[0] + PORT_STRIP, 3), core[1], bands[0]["x"][1], core[3]]}
+    arrangement, slots, blockages, channels, notes, m5_offset, bands = macro_slots(core, sizes)
+    pins = pin_regions(die)
+
+    # The hq_clk registers are held in the host band, west of the program store.
+    host_fence = [round(core[0] + PORT_STRIP, 3), core[1], bands[0]["x"][1], core[3]]
 
     utilization = (cell_area + macro_area) / (width * height)
     die_aspect = die[3] / die[2]
@@ -423,8 +387,7 @@ def main():
         "die_aspect": round(die_aspect, 4), "halo_um": HALO, "min_channel_um": MIN_CHANNEL,
         "die": die, "core": core, "m5_offset_um": m5_offset, "arrangement": arrangement, "slots": slots, "blockages": blockages,
         "channels_um": {name: round(value, 2) for name, value in channels.items()},
-        "host_band_um": round(bands[0]["x"][1] - core[0] + HALO, 3), "bands": bands, "host_fence": host_fence,
-        "pins": pin_regions(die), "pin_min_distance_um": pin_distance(die), "notes": notes,
+        "bands": bands, "host_fence": host_fence, "pins": pins, "pin_min_distance_um": pin_distance(die), "notes": notes,
     }
     write_outputs(Path(args.out), plan)
 
@@ -432,9 +395,6 @@ def main():
     print(f"die {die[2]:.3f} x {die[3]:.3f} um (height/width {die_aspect:.3f}), "
           f"core {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}%")
     print(f"program store: {arrangement}")
-    fence = host_fence["box"]
-    print(f"host band {plan['host_band_um']:.2f} um; fence {fence[2] - fence[0]:.2f} um wide for "
-          f"{host_registers} registers of {', '.join(HOST_UNITS)} ({host_area:.1f} um2)")
     for name, value in channels.items():
         print(f"  {name:<22} {value:6.2f} um")
     for note in notes:

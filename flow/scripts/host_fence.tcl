@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # FENCE MEMBERS
-# The registers and clock gates of the host link and the completion unit, found by their
-# instance paths, and the gates up to four levels back whose loads all lie in the fence.
-# The fence keeps every other cell out, so the ingress side of the host link is held too.
+# Every register and clock gate on hq_clk, found from the clock port through the clock
+# gates, and the gates up to four levels back whose loads all lie in the fence. With the
+# whole hq_clk domain west of the program store, its tree reaches every port register from
+# the west.
 proc sequential { master } {
   return [expr { [$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]] }]
 }
@@ -33,14 +34,19 @@ proc loads_inside { inst members } {
 }
 
 set members [dict create]
-foreach inst [$block getInsts] {
-  if { ![sequential [$inst getMaster]] || [[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach unit $veu_host_units {
-    if { [string first "$unit." [$inst getName]] == 0 } {
-      dict set members [$inst getName] $inst
-      break
+set nets [list [[$block findBTerm hq_clk] getNet]]
+while { [llength $nets] } {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { ![$iterm isInputSignal] || [$master isBlock] || ![sequential $master] } {
+      continue
+    }
+    dict set members [$inst getName] $inst
+    if { [string match ICG* [$master getName]] } {
+      lappend nets [[$inst findITerm GCLK] getNet]
     }
   }
 }
@@ -51,7 +57,7 @@ for { set level 0 } { $level < 4 } { incr level } {
   set next {}
   foreach inst $frontier {
     foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] eq "CLOCK" } {
         continue
       }
       set driver [[$iterm getNet] getFirstOutput]
@@ -85,6 +91,6 @@ dict for {name inst} $members {
   set area [expr { $area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
 }
 set fence_area [expr { ($x2 - $x1) * ($y2 - $y1) }]
-puts [format "Host fence %.2f x %.2f um: %d registers and %d gates, %.1f um2 (%.1f%% of the fence)" \
+puts [format "Host fence %.2f x %.2f um: %d registers and clock gates on hq_clk and %d gates, %.1f um2 (%.1f%% of the fence)" \
   [expr { $x2 - $x1 }] [expr { $y2 - $y1 }] $registers [expr { [dict size $members] - $registers }] \
   $area [expr { 100.0 * $area / $fence_area }]]
