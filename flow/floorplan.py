@@ -23,6 +23,7 @@ DIE_MARGIN = 2.16
 HALO = 2.0
 MIN_CHANNEL = 6.0
 HOST_BAND = 14.0
+PORT_STRIP = 1.08  # west of the host fence, for the port buffers and the clock roots
 PROGRAM_STORE_GAP = 2.0  # least gap between the two program-store macros in one column
 ALU_CHANNEL = 12.0
 STACK_GAP = 4.0  # between banks stacked in one column
@@ -246,7 +247,19 @@ def macro_slots(core, sizes):
     if low_south < lly or high_north + rb_height > ury:
         raise FloorplanError("response-buffer stack does not fit the core height")
 
-    return arrangement, slots, [[round(value, 3) for value in box] for box in blockages], channels, notes, m5_offset
+    # standard-cell bands, west to east, over the whole core height
+    bands = [
+        {"band": "host", "x": [llx, ps_x - HALO]},
+        {"band": "sequencer", "x": [ps_east + HALO, a_x - HALO]},
+        {"band": "alu", "x": [a_x + rf_width + HALO, b_x - HALO]},
+        {"band": "response", "x": [b_x + rf_width + HALO, rb_x - HALO]},
+        {"band": "east", "x": [rb_x + rb_width + HALO, urx]},
+    ]
+    for band in bands:
+        band["x"] = [round(value, 3) for value in band["x"]]
+
+    return (arrangement, slots, [[round(value, 3) for value in box] for box in blockages], channels, notes,
+            m5_offset, bands)
 
 
 # PINS
@@ -300,6 +313,10 @@ def write_outputs(out, plan):
     for region in plan["pins"]:
         lines.append(f"lappend veu_pin_regions [dict create pins {tcl_list(region['pins'])} "
                      f"edge {region['edge']} from {region['from']} to {region['to']}]")
+    lines.append("set veu_bands {}")
+    for band in plan["bands"]:
+        lines.append(f"lappend veu_bands [dict create band {band['band']} x {tcl_list(band['x'])}]")
+    lines.append(f"set veu_host_fence {tcl_list(plan['host_fence'])}")
     (out / 'floorplan.tcl').write_text("\n".join(lines) + "\n")
 
     die, core = plan["die"], plan["core"]
@@ -353,7 +370,11 @@ def main():
     width, height = outline(cell_area, macro_area)
     core = [DIE_MARGIN, DIE_MARGIN, round(DIE_MARGIN + width, 3), round(DIE_MARGIN + height, 3)]
     die = [0.0, 0.0, round(width + 2 * DIE_MARGIN, 3), round(height + 2 * DIE_MARGIN, 3)]
-    arrangement, slots, blockages, channels, notes, m5_offset = macro_slots(core, sizes)
+    arrangement, slots, blockages, channels, notes, m5_offset, bands = macro_slots(core, sizes)
+    pins = pin_regions(die)
+
+    # The hq_clk registers are held in the host band, west of the program store.
+    host_fence = [round(core[0] + PORT_STRIP, 3), core[1], bands[0]["x"][1], core[3]]
 
     utilization = (cell_area + macro_area) / (width * height)
     die_aspect = die[3] / die[2]
@@ -366,7 +387,7 @@ def main():
         "die_aspect": round(die_aspect, 4), "halo_um": HALO, "min_channel_um": MIN_CHANNEL,
         "die": die, "core": core, "m5_offset_um": m5_offset, "arrangement": arrangement, "slots": slots, "blockages": blockages,
         "channels_um": {name: round(value, 2) for name, value in channels.items()},
-        "pins": pin_regions(die), "pin_min_distance_um": pin_distance(die), "notes": notes,
+        "bands": bands, "host_fence": host_fence, "pins": pins, "pin_min_distance_um": pin_distance(die), "notes": notes,
     }
     write_outputs(Path(args.out), plan)
 
