@@ -841,6 +841,32 @@ The transport engine must keep to these rules at the block's east edge.
   moving. The minimum reset lengths and how long a port stays closed are
   given in the interface notes (Resets).
 
+Spare cells
+-----------
+
+The block holds 480 spare cells for metal-only changes, in 40 groups over
+every band of standard cells (host 5, sequencer 12, ALU 4, response 15,
+east 4, in run r21). A group holds two INVx2, two NAND2x1, two NOR2x1, one
+AO22x1, two BUFx2 and two SDFHx1, all LVT, and one tie-low cell. The kit
+has no 2:1 multiplexer, so a multiplexer is built from the AO22x1 and one
+of the group's inverters on the select.
+
+Every spare instance is named ``spare_<band>_<row>_<column>_<kind>_<index>``,
+where the kind is ``inverter``, ``nand``, ``nor``, ``andor``, ``buffer`` or
+``flop``. The group's tie cell is ``..._tie`` and its net ``..._low``. All
+inputs are on the tie net and the outputs are open. The flops' D, SI and
+SE are tied low, so they are in no scan chain, and their clock pins are
+on ``clk`` tree leaves, so a spare flop used in a change is clocked by
+``clk``. A register on ``hq_clk`` needs its clock pin moved to an
+``hq_clk`` leaf net. Every spare cell and tie net is dont_touch, and the
+block report counts them apart from the logic.
+
+To use a spare in a metal-only change, the inputs that the change needs
+are disconnected from the tie net and connected, with the output, to the
+change's nets, and the cell stays where it is. The sign-off configuration
+of such an ECO names the spares in its ``[frozen]`` table under
+``except = ["spare*"]``.
+
 Scan
 ----
 

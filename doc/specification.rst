@@ -493,14 +493,22 @@ core of 129.6 by 196.6 um, at 47.5% after synthesis (run r09).
 
 From west to east the bands follow the data:
 
-* Host band (about 14 um): the FIFO storage and host-side ends, with
-  ``hq_*`` on the north half and ``cpl_*`` on the south half of the west
-  edge. No region holds the host link there, and the placer puts the
-  completion FIFO and about half of the completion slots east of the
-  program store, at the south end of the sequencer band, beside the
-  completion unit that writes them (runs r13 to r16). Their ``hq_clk``
-  leaves are the late ones that the port clock balance (Clock and test)
-  allows for.
+* Host band (14.04 um, from the core edge to the program store): the
+  ``hq_clk`` side of the host link, with ``hq_*`` on the north half and
+  ``cpl_*`` on the south half of the west edge. That is the ingress FIFO
+  entries, the framer, the completion buffer, the FIFO pointers and their
+  synchronizers, and the reset controller's ``hq_clk`` side. Global
+  placement holds every register and clock gate on ``hq_clk``, with the
+  gates that feed only them, in a fence over the band that the floorplan
+  script derives from its band plan, and the fence is released before
+  legalization. A 1.08 um strip along the core edge stays outside it for
+  the port buffers and clock roots. The ``hq_clk`` tree then never passes
+  the program store, so the port clock balance adds no delay buffers on
+  ``hq_clk`` (114 without the fence at this RTL, 45 in release 1.0). The
+  completion FIFO entries, which are written in ``clk``, and the completion
+  unit are not fenced, and the placer still puts them east of the program
+  store. A fence wide enough to hold them moved the program store and the
+  register files 5.2 um east and cost 18 ps of setup at placement.
 * Program store: both ``fakeram_256x128`` in one column, flush with the
   north and south core edges and mirrored so that their pins face east to
   the sequencer. The column needs 168 um plus halos. The floorplan script
@@ -520,6 +528,14 @@ From west to east the bands follow the data:
 
 Every macro sits on the manufacturing grid with a 2 um halo, in R0 or MY
 only, with channels of at least 6 um wherever its pins face logic.
+
+Spare cells for metal-only changes are placed after scan stitching, in
+groups on a grid through each band of standard cells. A group holds two
+each of INVx2, NAND2x1, NOR2x1, BUFx2 and SDFHx1 and one AO22x1, with a
+tie-low cell for their inputs. The number of groups in a band is 1% of its
+logic cells over the group's 12 cells, rounded up to whole rows of a grid
+with columns about 10 um apart (40 groups, 480 cells, in run r21). The
+integration notes say how to use them.
 
 .. list-table::
    :header-rows: 1
