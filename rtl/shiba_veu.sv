@@ -195,6 +195,7 @@ module shiba_veu #(
   logic [4:0]             read_thread;
   logic [1:0]             read_register;
   logic                   read_slot;
+  logic                   request_woken;
 
   veu_sequencer #(
     .NUM_TAGS (NUM_TAGS)
@@ -278,7 +279,6 @@ module shiba_veu #(
 
   // REQUEST QUEUE
   logic response_hit;
-  logic request_woken;
 
   veu_request_queue #(
     .NUM_TAGS (NUM_TAGS)
