@@ -195,7 +195,6 @@ module shiba_veu #(
   logic [4:0]             read_thread;
   logic [1:0]             read_register;
   logic                   read_slot;
-  logic                   request_woken;
 
   veu_sequencer #(
     .NUM_TAGS (NUM_TAGS)
@@ -257,7 +256,6 @@ module shiba_veu #(
     .queue_count             (queue_count),
     .port_budget             (port_budget),
     .request_valid           (request_valid),
-    .request_woken           (request_woken),
     .request_data            (request_data),
     .thread_done             (thread_done),
     .take                    (take),
@@ -287,7 +285,6 @@ module shiba_veu #(
     .core_reset    (core_reset),
     .enqueue       (request_valid),
     .enqueue_data  (request_data),
-    .enqueue_woken (request_woken),
     .response_hit  (response_hit),
     .lookup_hit    (lookup_hit),
     .treq_ready    (treq_ready),

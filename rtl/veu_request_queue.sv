@@ -8,7 +8,6 @@ module veu_request_queue #(
   input  logic                    core_reset,
   input  logic                    enqueue,
   input  logic [127:0]            enqueue_data,
-  input  logic                    enqueue_woken,   // request of a thread granted from the wake queue
   input  logic                    response_hit,    // a response for an outstanding read is captured at this edge
   input  logic                    lookup_hit,      // the response captured at the last edge hit
   input  logic                    treq_ready,
@@ -21,11 +20,7 @@ module veu_request_queue #(
   logic [127:0] entry [3];
   logic [1:0]   read_pointer;
   logic [1:0]   write_pointer;
-  logic [1:0]   front_pointer;
   logic [1:0]   waiting;
-  logic [2:0]   entry_valid;
-  logic         held;
-  logic         swap;
   logic         head_full;
   logic         head_load;
   logic         taken;
@@ -50,7 +45,6 @@ module veu_request_queue #(
   logic                   room_miss;
 
   assign taken = treq_valid && treq_ready;
-  assign held = head_full && !treq_valid;
   assign port_count = sent_count - COUNT_WIDTH'(lookup_hit);
   assign room_if_taken = (port_count < COUNT_WIDTH'(NUM_TAGS - 1));
   assign room_if_kept = (port_count < COUNT_WIDTH'(NUM_TAGS));
@@ -58,46 +52,15 @@ module veu_request_queue #(
   assign room_hit = !taken || room_if_kept;
   assign room_miss = taken ? room_if_taken : room_if_kept;
 
-  // WOKEN REQUEST AHEAD OF A HELD HEAD
-  // Requests granted on the responses due may wait at the head when the
-  // round trip grows. A woken thread's request passes such a request, as
-  // requests of different threads may leave in any order. It is loaded into
-  // the head, and the held request goes back in front of the waiting
-  // entries. It never passes a request of its own thread.
-  logic [4:0] enqueue_thread;
-  logic       same_thread;
-
-  for (genvar slot = 0; slot < 3; slot++) begin : g_entry_valid
-    logic [2:0] distance;
-
-    assign distance = (2'(slot) >= read_pointer) ? 3'(slot) - 3'(read_pointer) : 3'(slot) + 3'd3 - 3'(read_pointer);
-    assign entry_valid[slot] = (distance < 3'(waiting));
-  end
-
-  assign enqueue_thread = enqueue_data[92:88];
-
-  always_comb begin
-    same_thread = (treq_data[92:88] == enqueue_thread);
-    for (int slot = 0; slot < 3; slot++) begin
-      if (entry_valid[slot] && (entry[slot][92:88] == enqueue_thread)) begin
-        same_thread = 1'b1;
-      end
-    end
-  end
-
-  assign swap = enqueue && enqueue_woken && held && !same_thread;
-  assign front_pointer = (read_pointer == 2'd0) ? 2'd2 : read_pointer - 2'd1;
-
   // HEAD REGISTER
   // treq_ready selects the load directly. The candidate word is formed from
   // flops and the X stage beforehand, so the ready input meets one mux. A
   // request that the port limit holds stays in the head, which is full but
-  // not valid, and is not loaded again unless a woken request passes it.
-  // The valid flop takes one of two
+  // not valid, and is not loaded again. The valid flop takes one of two
   // values formed beforehand, and the response hit, the latest input,
   // selects between them.
-  assign head_load = !head_full || taken || swap;
-  assign from_queue = (waiting != 2'd0) && !swap;
+  assign head_load = !head_full || taken;
+  assign from_queue = (waiting != 2'd0);
   assign next_data = from_queue ? entry[read_pointer] : enqueue_data;
   assign next_valid = from_queue || enqueue;
   assign bypass = head_load && !from_queue;
@@ -199,17 +162,14 @@ module veu_request_queue #(
   // WAITING ENTRIES
   // The entry at the write pointer is written on every enqueue, and the
   // pointer only moves when the word did not go straight to the head. The
-  // picker's stop keeps that entry free. A held head that a woken request
-  // passes goes into the entry in front of the read pointer.
+  // picker's stop keeps that entry free.
   always_ff @(posedge clk) begin
-    if (swap) begin
-      entry[front_pointer] <= treq_data;
-    end else if (enqueue) begin
+    if (enqueue) begin
       entry[write_pointer] <= enqueue_data;
     end
   end
 
-  assign waiting_next = waiting + 2'((enqueue && !bypass) || swap) - 2'(head_load && from_queue);
+  assign waiting_next = waiting + 2'(enqueue && !bypass) - 2'(head_load && from_queue);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -218,12 +178,10 @@ module veu_request_queue #(
       waiting <= '0;
       count <= '0;
     end else begin
-      if (enqueue && !bypass && !swap) begin
+      if (enqueue && !bypass) begin
         write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
       end
-      if (swap) begin
-        read_pointer <= front_pointer;
-      end else if (head_load && from_queue) begin
+      if (head_load && from_queue) begin
         read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       end
       waiting <= waiting_next;

@@ -73,7 +73,6 @@ module veu_sequencer #(
   input  logic [2:0]             queue_count,
   input  logic [BUDGET_WIDTH-1:0] port_budget,
   output logic                   request_valid,
-  output logic                   request_woken,
   output logic [127:0]           request_data,
 
   // completion unit
@@ -238,19 +237,15 @@ module veu_sequencer #(
   logic [8:0]  f_pc;
   logic        f_completion_read;
 
-  logic        f_woken;
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       f_valid <= 1'b0;
       f_onehot <= '0;
       f_completion_read <= 1'b0;
-      f_woken <= 1'b0;
     end else begin
       f_valid <= grant_valid;
       f_onehot <= grant;
       f_completion_read <= cpl_slot;
-      f_woken <= woken_pop;
     end
   end
 
@@ -386,17 +381,13 @@ module veu_sequencer #(
   logic [5:0]  x_select_a;
   logic [5:0]  x_select_b;
 
-  logic        x_woken;
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       x_valid <= 1'b0;
       x_onehot <= '0;
-      x_woken <= 1'b0;
     end else begin
       x_valid <= f_accept;
       x_onehot <= f_accept ? f_onehot : 32'd0;
-      x_woken <= f_accept && f_woken;
     end
   end
 
@@ -463,7 +454,6 @@ module veu_sequencer #(
 
   // REQUEST AND TAG ALLOCATION
   assign request_valid = x_valid;
-  assign request_woken = x_woken;
   assign request_data = {35'd0, x_thread, 8'(next_tag), length, address};
   assign allocate = x_valid;
   assign allocate_thread = x_thread;
