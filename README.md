@@ -15,14 +15,24 @@ drawn by `make picture` from the ECO database and reduced with
 ImageMagick: macros, floorplan bands, cells coloured by unit, M6 and M7
 straps and the pin buses.
 
-The block is signed off, and release 1.0 is commit 765a71a (release note
-Shiba-VEU release 1.0). Run r19, a `make signoff` of a clean checkout of
-that commit with an empty build folder (127 minutes with the own checks),
-ended `SIGNOFF PASS shiba_veu: 30 passed; not applicable: frozen,
-antenna, levels, record`, every own check passed, and every view that it
-built is byte for byte the one committed. `signoff run --release` on its
-build, with the release bars, passed too (31 passed). Runs r16b, r17 and
-r18 (commit b1aa340, also SIGNOFF PASS) gave the same sign-off figures.
+Release 1.0 is commit 765a71a (tag `release-1.0`, release note
+Shiba-VEU release 1.0), signed off by run r19: a `make signoff` of a clean
+checkout of that commit with an empty build folder ended `SIGNOFF PASS
+shiba_veu: 30 passed; not applicable: frozen, antenna, levels, record`.
+`git checkout release-1.0` and `make signoff` rebuild it.
+
+Release 1.1 is in progress and not signed off. Its RTL keeps one verb per
+cycle for every round trip up to `NUM_TAGS` - 1 (design review S5 and
+D1 to D5): `NUM_TAGS` + 5 tag entries, at most `NUM_TAGS` reads
+outstanding at the request port, a port budget in the picker and the end
+verb's line kept per thread. The flow adds 480 spare cells and a fence
+that holds the `hq_clk` domain in the host band. The bench passes at 32
+and 64 tags but for one listed case, coverage and mutants pass their bars,
+and the trial placements of run r20 put the paths into the wake queue at
++62.2 ps against release 1.0's -4.5 ps at the same stage. Run r21, the
+first full build of the change, is recorded as far as it went (runs r21).
+The figures in the table below are still those of release 1.0 unless a
+row says otherwise; `signoff/pending` lists what is open.
 
 ## Targets and results
 
@@ -62,12 +72,36 @@ the macros, power, IR drop) are estimates. Power at the workload is
 
 ## What is open
 
-- Design review S5 (serious, for the block owner): a tag stays taken for
-  R + 5 cycles of a round trip of R, so the block keeps one verb per
-  cycle only while R is at most `NUM_TAGS` - 6 (26 at 32 tags), not up
-  to `NUM_TAGS` reads outstanding. `test=workload +round_trip=28` sent
-  1,939 verbs in 2,000 cycles. Five more tag entries, or the restated
-  rate, is the owner's decision.
+- Release 1.1 is not signed off. Run r21 (commit 2bad2dd) built the rate
+  change to detailed routing and beyond (runs r21). Its die came out at
+  135.38 x 203.04 um (27,487 um2, over the 27,450 um2 outline goal),
+  because the woken request's pass of a held head cost about 1,600
+  cells. That logic is gone again (the derived die is 133.92 x 200.88 um),
+  and a `make signoff` from an empty build folder at the final commit is
+  the next step, with the views, records and release note after it.
+- The six-cycle bound when the round trip varies around `NUM_TAGS`: the
+  picker counts on the responses due only while every read is younger
+  than `NUM_TAGS` - 1 cycles, and holds that off for `NUM_TAGS` cycles
+  after an old read. The sign-off bench passes, but `test=strays` at
+  seeds 1 to 30 at 32 tags fails the bound at 8 seeds by one or two
+  cycles (7 or 8 cycles). The interface notes state a bound of six cycles
+  after the fifth later response for this case, which the requirements do
+  not allow, so this stays open.
+- `make bench-64`: the port-full phase of `test=chains` reaches 63 of 64
+  reads outstanding and the case needs 64 (`signoff/pending`, bench_64).
+- Two faults of earlier review fixes are no longer caught by any bench
+  run (gate enables without reset, idle turn ahead of a woken thread),
+  listed in `signoff/pending` with the reason.
+- The completion FIFO entries (written in `clk`) and the completion unit
+  stay east of the program store. The host-band fence holds the `hq_clk`
+  domain only, which removed every port-clock delay buffer (114 without
+  the fence at this RTL, 45 in release 1.0), but costs 27% more wire at
+  global routing because the ingress FIFO's read multiplexer is pushed
+  east of the program store; detailed routing took 57 minutes in r21
+  against about 30. A fence wide enough for the completion unit moved the
+  macros 5.2 um east and cost 18 ps at placement.
+- RTL coverage is 98.3% of lines and 98.1% of branches, above the bars
+  but below release 1.0's 99.3% and 98.9%.
 - Design review S3 and S4. Threads woken while `treq_ready` is low form a
   long wake queue that a waiting host register write may go ahead of, so
   the six-cycle bound is stated only while `treq_ready` stays at 1. A
@@ -85,10 +119,6 @@ the macros, power, IR drop) are estimates. Power at the workload is
   scan-enable pin of a flop that the ECO leaves in place with all its
   neighbours and the same access points, and routes clean at its second
   attempt, which routes that net from its guides (runs r18).
-- The placer puts the completion FIFO and half of the completion slots
-  east of the program store, not in the host band. Their `hq_clk` leaves
-  arrive late, and the clock tree stage delays the early leaves to match
-  (45 BUFx2 in r16).
 - One mutant survives `make mutants`: the core reset of a thread's
   outstanding-read count stuck at 0. The count is read only in the
   running and draining states. A core reset sends every thread to the
@@ -99,14 +129,12 @@ the macros, power, IR drop) are estimates. Power at the workload is
   ports. It takes a request five or six cycles after a response for its
   thread as a woken thread's, which can count an unrelated round-robin
   pick as due and loosens the host bounds in the block's favour.
-  Sign-off runs it at the design's default `NUM_TAGS` only. `make
-  bench-64` runs the same twelve runs at 64, outside sign-off and without
-  gate-level runs.
+  Sign-off runs it at the design's default `NUM_TAGS` only. `make bench-64` runs them at 64 with seven more runs (the rate at round trips 59 to 63, `test=line_rtt`, `test=line_hold`), outside sign-off and without gate-level runs.
 - The timing models carry no on-chip variation or power, and their setup
   and hold do not follow input slew (integration notes, Timing models).
   Their pin limits and supply pins are added by `make views`.
 
-`signoff/pending` is empty: sign-off of r19 had no open item.
+`signoff/pending` lists the open items of release 1.1.
 
 ## Layout of the repository
 
@@ -138,7 +166,7 @@ make lint             # Verilator lint of the RTL
 make model            # reference-model tests
 make bench            # signoff run --only lock,design,bench
 make mutants          # the same with coverage and mutants
-make bench-64         # the bench's twelve runs with NUM_TAGS at 64 (Verilator, outside sign-off)
+make bench-64         # the bench's runs with NUM_TAGS at 64, plus the rate at round trips 59 to 63 and the line-buffer runs (Verilator, outside sign-off)
 make place-check      # flow through global placement, its checks, signoff --early, floorplan check
 make eco              # the whole flow to GDS, with the ECO on the routed block
 make signoff          # the above and the views, then signoff run in full and the own checks (about 2 hours, runs r19)
