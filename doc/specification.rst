@@ -142,9 +142,12 @@ thread (design review row P1). At 32 the block synthesizes to 56,315
 cells, of which 51,590 are logic cells, with 11,997 um2 of cell and macro
 area (run r09). The planned size was therefore 51,600 logic cells, and
 release 1.0 synthesized to 51,561. The five extra tag entries, the port
-count and the port budget were estimated at about 52,300 logic cells, less
-the 32 end-verb tags that the thread contexts no longer hold. Half of each
-response-buffer macro is unused.
+count and the port budget were estimated at about 52,300 logic cells. The
+change synthesizes to 55,559 cells, of which 50,974 are logic cells, with
+11,987 um2 of cell and macro area (run r20f), because the thread contexts
+no longer hold an end verb's tag and the look-up reads the tag table
+through a one-hot select. The planned size is therefore 51,000 logic
+cells. Half of each response-buffer macro is unused.
 
 Ingress
 ~~~~~~~

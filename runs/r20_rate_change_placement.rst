@@ -101,3 +101,8 @@ hit's OR, which synthesis maps as a chain. The flow's repair after the
 tree and at global routing, and the ECO's Vt swaps, are left to recover
 it. None of these runs was routed, and the hold, slew and clock figures
 were not read.
+
+Run r20f synthesized the final RTL of this round (commit 5aa4c60, after
+the woken request's pass of a held head was dropped again) through the
+floorplan only: 55,559 cells, 50,974 of them logic cells, 11,987 um2, and
+a derived die of 133.92 x 200.88 um (26,902 um2), as in release 1.0.
