@@ -200,3 +200,12 @@ last ``make signoff`` (``signoff run --record``).
      - n/a
      - n/a
      - 13,053 (r20e)
+   * - `r21 <r21_rate_change_first_build.rst>`_
+     - 2bad2dd
+     - ``make signoff`` from an empty build folder, stopped in the ECO at the end of the session
+     - -35.5 (routed, flow parasitics)
+     - -2,326
+     - met after the tree and at global routing
+     - 0
+     - 0
+     - 14,406

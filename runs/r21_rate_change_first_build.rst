@@ -1,0 +1,73 @@
+r21: first full build of the rate change
+========================================
+
+``make signoff`` ran on a clean checkout of commit 2bad2dd (the rate
+change with the woken request's pass of a held head, the spare cells and
+the ``hq_clk`` fence) with an empty build folder, 4 threads and 8 in
+detailed routing, from 17:17. It was still in its ECO stage when this
+record was written and the session ended, so no sign-off figures exist
+for it. What the flow's own stages reported:
+
+.. code-block:: text
+
+   Host fence 10.96 x 198.72 um: 1831 registers and clock gates on hq_clk and 3282 gates, 991.6 um2 (45.5% of the fence)
+   Spare cells: 40 groups of 12 cells, 480 in all
+   Port clock delay buffers: 0
+       final |  ... |   25.954 | ... | u_sequencer.u_wake_queue.head_hold$_SDFF_PP0_/D      (repair after the tree, 20 ps margin)
+       final |  ... |   21.071 | ... | u_request_queue.treq_data\[62\]$_DFFE_PP_/D          (repair at global routing)
+   Elapsed time: 57:09.20[h:]min:sec. CPU time: user 24909.07 sys 197.95 (732%). Peak memory: 12336956K   (detailed routing)
+   Total wire length = 663251 um.
+   worst slack max -35.49                                                              (6_finish, flow parasitics)
+   hold violation count 0
+   ECO: 97 cells swapped to SLVT on setup paths, worst setup slack -35.489722413885076 ps before and 3.5201841582449456 ps after
+   ECO: 90 slew, 0 capacitance and 0 fanout misses, 0 clock leaves over 62.0 ps, worst hold slack 6.6621153304886755 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r19 (release 1.0)
+     - r21
+   * - cells at synthesis
+     - 56,317
+     - 56,638
+   * - die
+     - 133.92 x 200.88 um (26,902 um2)
+     - 135.38 x 203.04 um (27,487 um2)
+   * - port-clock delay buffers
+     - 45
+     - 0
+   * - setup WNS at SS after the tree
+     - n/a
+     - +26.0 ps (repair target +20)
+   * - routing DRC after detailed routing
+     - 0
+     - 0
+   * - detailed routing time
+     - about 30 min
+     - 57 min
+   * - worst setup slack, routed, before the ECO
+     - -17.6 ps
+     - -35.5 ps (TNS -2,326 ps)
+   * - the ECO's Vt swaps and its own slack after them
+     - 84, +0.006 ps
+     - 97, +3.5 ps
+
+Three findings decide the next build:
+
+* The die is over the outline goal (27,450 um2). The woken request's pass
+  of a held head added about 1,600 cells and the derived outline grew with
+  them. It changed nothing measurable in the bench and was dropped (commit
+  af1d8b6); run r20f then derived 133.92 x 200.88 um again.
+* The worst routed path runs from ``u_response.u_tag_table.lookup_select``
+  through the entry read and a 67 ps wire between two repeaters into
+  ``u_sequencer.u_wake_queue``. At placement these paths had 62 ps to spare
+  (r20e, without the fence). The fence keeps every other cell out of the
+  host band, so the ingress FIFO's read multiplexer moves east of the
+  program store, 27% more wire is routed, and the response and sequencer
+  logic spreads. Detailed routing took 57 minutes against about 30.
+* Every port-clock delay buffer is gone, and hold was met after the tree
+  and at global routing (136 buffers there).
+
+Not run or not read: the ECO's detailed route and final report, sign-off's
+extraction, the views, sign-off and the own checks.
