@@ -25,6 +25,13 @@ r17's by less than 0.1 ps in the clock and port timing quoted here.
 The plan behind the figures (pin edges and layers, strap pitch, clock
 structure and constraints) stays as described here.
 
+Release 1.1 changes what the top sees in three places, and its views are
+not built yet, so every figure here is still release 1.0's: the tags on
+``treq_data[87:80]`` run to 36 with at most 32 reads outstanding
+(Transport engine), ``treq_data[85]`` is no longer a tied output, and the
+block holds spare cells (Spare cells). The pins, their edges and the
+supply structure do not change.
+
 Pins
 ----
 
