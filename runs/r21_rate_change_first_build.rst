@@ -68,6 +68,18 @@ Three findings decide the next build:
   logic spreads. Detailed routing took 57 minutes against about 30.
 * Every port-clock delay buffer is gone, and hold was met after the tree
   and at global routing (136 buffers there).
+* The ECO's detailed route stopped with DRT-1231 again, now on two pins in
+  turn, and the make target's retry routed their nets again each time:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_sequencer.g_need\[27\].mask_q\[5\]$_DFF_P_/D does not have access point
+     ECO: net7808 is routed again after DRT-1231
+     [ERROR DRT-1231] Pin u_response.u_tag_table.g_entry\[26\].entry_q\[12\]$_DFFE_PP_/SE does not have access point
+     ECO: net10403 is routed again after DRT-1231
+
+  Release 1.0 met it once, on the SE pin of
+  ``u_sequencer.g_need[19].mask_q[4]``.
 
 Not run or not read: the ECO's detailed route and final report, sign-off's
 extraction, the views, sign-off and the own checks.
