@@ -202,9 +202,9 @@ last ``make signoff`` (``signoff run --record``).
      - 13,053 (r20e)
    * - `r21 <r21_rate_change_first_build.rst>`_
      - 2bad2dd
-     - ``make signoff`` from an empty build folder, stopped in the ECO at the end of the session
-     - -35.5 (routed, flow parasitics)
-     - -2,326
+     - ``make signoff`` from an empty build folder, through the ECO (views and sign-off not read)
+     - +3.5 after the ECO (flow parasitics; -35.5 before it)
+     - 0
      - met after the tree and at global routing
      - 0
      - 0

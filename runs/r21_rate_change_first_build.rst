@@ -5,8 +5,8 @@ r21: first full build of the rate change
 change with the woken request's pass of a held head, the spare cells and
 the ``hq_clk`` fence) with an empty build folder, 4 threads and 8 in
 detailed routing, from 17:17. It was still in its ECO stage when this
-record was written and the session ended, so no sign-off figures exist
-for it. What the flow's own stages reported:
+record was written, in its views stage after the ECO, so no sign-off
+figures exist for it. What the flow's own stages reported:
 
 .. code-block:: text
 
@@ -52,6 +52,9 @@ for it. What the flow's own stages reported:
    * - the ECO's Vt swaps and its own slack after them
      - 84, +0.006 ps
      - 97, +3.5 ps
+   * - after the ECO (flow's final report): setup WNS, TNS, hold misses, routing violations
+     - n/a
+     - +3.51 ps, 0, 0, 0 (third route attempt)
 
 Three findings decide the next build:
 
@@ -81,5 +84,6 @@ Three findings decide the next build:
   Release 1.0 met it once, on the SE pin of
   ``u_sequencer.g_need[19].mask_q[4]``.
 
-Not run or not read: the ECO's detailed route and final report, sign-off's
-extraction, the views, sign-off and the own checks.
+Not run or not read: sign-off's extraction and checks, the views and the
+own checks. The run's die is over the goal, so sign-off's goals check
+would fail on it in any case.
