@@ -5,8 +5,8 @@ r21: first full build of the rate change
 change with the woken request's pass of a held head, the spare cells and
 the ``hq_clk`` fence) with an empty build folder, 4 threads and 8 in
 detailed routing, from 17:17. It was still in its ECO stage when this
-record was written, in its views stage after the ECO, so no sign-off
-figures exist for it. What the flow's own stages reported:
+record was written, in its sign-off stage. What the flow's own stages
+reported:
 
 .. code-block:: text
 
@@ -84,6 +84,30 @@ Three findings decide the next build:
   Release 1.0 met it once, on the SE pin of
   ``u_sequencer.g_need[19].mask_q[4]``.
 
-Not run or not read: sign-off's extraction and checks, the views and the
-own checks. The run's die is over the goal, so sign-off's goals check
-would fail on it in any case.
+Sign-off had reported these groups when the record was written:
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 9 items passed, 2 s
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  size         2 of 2 items passed, 42 s
+   FAIL  structure    6 of 7 items passed, 50 s
+           fail listed: 37 [[allow]] names that match no finding: constant_output treq_data[86], constant_output treq_data[87], constant_output treq_data[93], constant_output treq_data[94], constant_output treq_data[95] and 32 more
+   PASS  grid         7 of 7 items passed, 53 s
+   PASS  crossings    6 of 6 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  parasitics   3 of 3 items passed, 221 s
+   PASS  electrical   13 of 13 items passed, 222 s
+   PASS  slack        36 of 36 items passed, 227 s
+   PASS  corners      11 of 11 items passed, 235 s
+   PASS  lvs          7 of 7 items passed, 303 s
+
+Setup and hold pass at every corner in both modes on sign-off's own
+extraction, slew and capacitance pass, and equivalence passes with the
+spare cells in the final netlist. ``rebuilt`` fails because the committed
+views are release 1.0's. ``structure`` no longer finds the tied request
+bits as constant outputs, so its allow list names outputs that it does
+not see; the cause is not yet read. The remaining groups (drc, bench,
+gatesim, goals and the rest), the views' contents and the own checks were
+not read by the end of the session. The die is over the goal, so the
+goals check fails on this run in any case.
