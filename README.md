@@ -75,7 +75,9 @@ the macros, power, IR drop) are estimates. Power at the workload is
 - Release 1.1 is not signed off. Run r21 (commit 2bad2dd) built the rate
   change through the ECO, which closed the flow's own timing at +3.5 ps
   after 97 Vt swaps from -35.5 ps and routed clean at its third attempt
-  after DRT-1231 on two pins (runs r21). Its die came out at
+  after DRT-1231 on two pins (runs r21). Sign-off's slack, corners,
+  electrical, equivalence and LVS groups passed on it, structure failed on
+  its constant-output allow list, and the rest was not read. Its die came out at
   135.38 x 203.04 um (27,487 um2, over the 27,450 um2 outline goal),
   because the woken request's pass of a held head cost about 1,600
   cells. That logic is gone again (the derived die is 133.92 x 200.88 um),
