@@ -512,12 +512,14 @@ response and three cycles before that request.
 * The block counts on the responses due while a verb passes through the
   pipeline only while every outstanding read has been outstanding for
   fewer than ``NUM_TAGS`` - 1 cycles. When the round trip then grows past
-  that, grants made under that assumption may hold the port slots that
-  later responses free. That request then leaves
-  no later than six cycles after the later of its response and the fifth
-  response that follows it. This applies to a response that arrives while
-  ``NUM_TAGS`` reads are outstanding, or within ``NUM_TAGS`` cycles after a
-  read has been outstanding for ``NUM_TAGS`` - 1 cycles.
+  that, or stray and repeated responses arrive in place of due ones, grants
+  made under that assumption may take the port slots that later responses
+  free. A verb woken by such a later response sends its request no later
+  than six cycles after the later of its response and the fifth response
+  for an outstanding read that follows it. This applies to a response that
+  arrives while ``NUM_TAGS`` reads are outstanding, or within ``NUM_TAGS``
+  cycles after a read has been outstanding for ``NUM_TAGS`` - 1 cycles.
+  Stray and repeated responses free no slot and are not counted.
 * Once a request has waited with ``treq_ready`` at 0, the requests leave in
   order and the request queue is back to its head within a few cycles of
   ``treq_ready`` returning to 1. Threads whose responses arrived meanwhile
