@@ -472,7 +472,10 @@ def main():
     scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
     others = sorted(name for name, (master, _) in netlist.instances.items()
                     if SEQUENTIAL.match(master) and not SCAN_FLOP.match(master) and not GATE_CELL.match(master))
-    unchained = sorted(scan_flops - on_chains)
+    # Spare flops keep their inputs tied for later metal-only changes and join no chain.
+    spares = sorted(name for name in scan_flops - on_chains if name.startswith("spare"))
+    unchained = sorted(scan_flops - on_chains - set(spares))
+    print(f"{len(spares)} spare scan flops, on no chain")
     if unchained:
         print(f"FAIL {len(unchained)} scan flops are on no chain, first {unchained[0]}")
         failed = True
