@@ -303,7 +303,11 @@ as built, against the RTL.
        bound is therefore stated only while ``treq_ready`` has stayed 1,
        and no bound is given after a stall. Open: a bound after a stall
        needs the host write's slot to be given only when its bank is free
-       in the write cycle.
+       in the write cycle. Release 1.1 keeps the queue depth and the stop.
+       Case ``backlog`` again left the chasing thread's requests within
+       five cycles after stalls of one to four cycles, at 32 and 64 tags.
+       The port limit adds a second way for requests to wait at the head,
+       which row D4 covers.
      - ``test=chains`` (case ``backlog``) at ``NUM_TAGS`` 32 and 64
    * - S4
      - A launch or register write waits for a cycle without a field write
@@ -324,7 +328,10 @@ as built, against the RTL.
        after its slot and holds that cycle's field for one cycle, with the
        pending bit and the bypass following it. It touches the writeback
        and bypass timing of the dependent-result loop, so it is not a
-       small change.
+       small change. In release 1.1 the port still holds at most
+       ``NUM_TAGS`` reads, although there are ``NUM_TAGS`` + 5 tag entries,
+       so the bound of about ``NUM_TAGS`` slots stands as stated and the
+       row stays open.
      - none yet
    * - S5
      - A tag is held for R + 5 cycles while its read is outstanding at the
