@@ -516,13 +516,14 @@ response and three cycles before that request.
   made under that assumption may take the port slots that later responses
   free. A verb woken by such a later response sends its request no later
   than six cycles after the later of its response and the fifth response
-  for an outstanding read that follows it. This applies in two cases:
+  for an outstanding read that follows it. This applies only while the
+  block may still hold grants made under that assumption, that is, when at
+  the response no read has been outstanding for ``NUM_TAGS`` - 1 cycles,
+  or the first read to reach that age did so no more than ``NUM_TAGS``
+  cycles earlier. It then applies in two cases:
 
   * ``NUM_TAGS`` reads are outstanding at some edge from the response to
-    six cycles after it, while the block may still hold grants made under
-    that assumption. That is, at the response no read has been outstanding
-    for ``NUM_TAGS`` - 1 cycles, or the first read to reach that age did so
-    no more than ``NUM_TAGS`` cycles earlier.
+    six cycles after it.
   * The response arrives within ``NUM_TAGS`` cycles after a read has been
     outstanding for ``NUM_TAGS`` - 1 cycles.
 
