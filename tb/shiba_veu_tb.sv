@@ -1995,8 +1995,11 @@ module shiba_veu_tb;
       bench_fail($sformatf("%0d completions never arrived", model.expected.size()));
     $display("%s: %0d requests, %0d completions (%0d with a line), %0d core and %0d host resets",
              test_name, model.requests_total, model.completions_seen, model.line_completions_seen, model.core_resets, model.host_resets);
-    $display("%s: %0d dependent requests timed (%0d after a chained verb), worst %0d cycles", test_name,
+    $display("%s: %0d dependent requests timed (%0d after a chained verb), worst %0d cycles outside the port-full exception", test_name,
              model.dependent_checks, model.dependent_chain_checks, model.dependent_worst);
+    $display("%s: %0d dependent requests timed under the port-full exception, worst %0d cycles after the response (%0d beyond %0d) and %0d cycles after the fifth response that followed it",
+             test_name, model.exception_checks, model.exception_worst, model.exception_beyond, DEPENDENT_LIMIT,
+             model.exception_checks > 0 ? model.exception_margin : 0);
     $display("%s: at most %0d reads outstanding at the port", test_name, model.outstanding_peak);
     if (model.dependent_checks > 0)
       $display("%s: dependent delay histogram 4:%0d 5:%0d 6:%0d", test_name, model.dependent_histogram[4],

@@ -47,10 +47,17 @@ package veu_tb_model_pkg;
     int          tag_field_b_register [TAG_ENTRIES];
     int          outstanding_reads;
     int          outstanding_peak;
+    longint      tag_taken_cycle [TAG_ENTRIES];
     int          line_tag_thread [TAG_ENTRIES];  // end verb with the line flag that last took the tag, or -1
     int          line_tag_cookie [TAG_ENTRIES];
     int          line_tag_reuses;                // such tags taken again before the completion was seen
     int          line_high_tags;                 // such verbs on a tag at or above NUM_TAGS
+
+    // PORT-FULL EXCEPTION
+    longint      old_read_cycle;    // last edge after which a read had been outstanding for NUM_TAGS - 1 cycles
+    longint      old_since;         // first edge of the present run of edges with such a read, or -1
+    longint      hit_cycles [$];    // responses for outstanding reads
+    bit          hit_late [$];      // the response falls under the exception
 
     // PROGRAM STORE
     logic [127:0] store_word [VERBS];
@@ -133,6 +140,10 @@ package veu_tb_model_pkg;
     int     dependent_histogram [16];
     int     dependent_chain_checks;
     int     dependent_late_checks;     // timed although the previous verb left after the response
+    int     exception_checks;          // timed under the port-full exception
+    int     exception_worst;           // cycles from the response
+    int     exception_beyond;          // more than DEPENDENT_LIMIT cycles from the response
+    longint exception_margin;          // cycles from the later of the response and the fifth after it
     int     chain_bare_checks;
     longint launch_wait_worst;
     longint store_wait_worst;
@@ -201,6 +212,7 @@ package veu_tb_model_pkg;
         tag_field_a_register[i] = 0;
         tag_field_b[i] = 0;
         tag_field_b_register[i] = 4;
+        tag_taken_cycle[i] = 0;
         line_tag_thread[i] = -1;
         line_tag_cookie[i] = -1;
       end
@@ -208,6 +220,10 @@ package veu_tb_model_pkg;
       outstanding_peak = 0;
       line_tag_reuses = 0;
       line_high_tags = 0;
+      old_read_cycle = -1000000;
+      old_since = -1;
+      hit_cycles.delete();
+      hit_late.delete();
       for (int a = 0; a < VERBS; a++) begin
         store_word[a] = '0;
         store_known[a] = 0;
@@ -277,6 +293,10 @@ package veu_tb_model_pkg;
         dependent_histogram[i] = 0;
       dependent_chain_checks = 0;
       dependent_late_checks = 0;
+      exception_checks = 0;
+      exception_worst = 0;
+      exception_beyond = 0;
+      exception_margin = -1000000;
       chain_bare_checks = 0;
       launch_wait_worst = 0;
       store_wait_worst = 0;
@@ -622,19 +642,33 @@ package veu_tb_model_pkg;
           settled_from >= 0 && released_at >= settled_from && cycle - released_at > settled_worst)
         settled_worst = int'(cycle - released_at);
       if (released_at >= th_previous_request[t] - PICK_TO_REQUEST && ready_clean && released_at > core_reset_release) begin
-        int distance;
+        int     distance;
+        longint timed_from;
         distance = int'(cycle - released_at);
         dependent_checks++;
         if (chain_involved)
           dependent_chain_checks++;
         if (released_at < th_previous_request[t])
           dependent_late_checks++;
-        if (distance > dependent_worst)
-          dependent_worst = distance;
         dependent_histogram[distance > 15 ? 15 : distance]++;
-        if (distance > DEPENDENT_LIMIT)
-          bench_fail($sformatf("cycle %0d: thread %0d verb %0d left %0d cycles after the response at cycle %0d that released it (limit %0d)",
-                               cycle, t, th_pc[t], distance, released_at, DEPENDENT_LIMIT));
+        if (late_response(released_at, timed_from)) begin
+          exception_checks++;
+          if (distance > exception_worst)
+            exception_worst = distance;
+          if (distance > DEPENDENT_LIMIT)
+            exception_beyond++;
+          if (cycle - timed_from > exception_margin)
+            exception_margin = cycle - timed_from;
+          if (cycle - timed_from > DEPENDENT_LIMIT)
+            bench_fail($sformatf("cycle %0d: thread %0d verb %0d left %0d cycles after the response at cycle %0d that released it under the port-full exception, and %0d cycles after the fifth response for an outstanding read that followed it at cycle %0d (limit %0d)",
+                                 cycle, t, th_pc[t], distance, released_at, cycle - timed_from, timed_from, DEPENDENT_LIMIT));
+        end else begin
+          if (distance > dependent_worst)
+            dependent_worst = distance;
+          if (distance > DEPENDENT_LIMIT)
+            bench_fail($sformatf("cycle %0d: thread %0d verb %0d left %0d cycles after the response at cycle %0d that released it (limit %0d)",
+                                 cycle, t, th_pc[t], distance, released_at, DEPENDENT_LIMIT));
+        end
       end
 
       // CARRY OUT THE VERB
@@ -664,6 +698,7 @@ package veu_tb_model_pkg;
         line_high_tags++;
 
       tag_busy[tag] = 1;
+      tag_taken_cycle[tag] = cycle;
       tag_thread[tag] = t;
       tag_field_a[tag] = verb.field_a;
       tag_field_a_register[tag] = verb.field_a_register;
@@ -792,12 +827,72 @@ package veu_tb_model_pkg;
       return count;
     endfunction
 
+    // PORT-FULL EXCEPTION
+    // The block counts on the responses due only while every outstanding
+    // read is younger than NUM_TAGS - 1 cycles, so a response for an
+    // outstanding read falls under the exception only while that holds or
+    // for NUM_TAGS cycles after it stopped holding. Within that time it
+    // falls under it when the port held NUM_TAGS reads in the cycle in which
+    // it was presented, or when it moves within NUM_TAGS edges after an edge
+    // after which a read had been outstanding for NUM_TAGS - 1 cycles. Its
+    // dependent request is then timed from the later of the response and
+    // the fifth response for an outstanding read after it. Stray and
+    // repeated responses are never entered here.
+    function bit late_now();
+      bit counted;
+      bit full;
+      bit aged;
+      counted = old_since < 0 || cycle - old_since <= NUM_TAGS;
+      full = outstanding_reads == NUM_TAGS;
+      aged = old_read_cycle < cycle && cycle - old_read_cycle <= NUM_TAGS;
+      return counted && (full || aged);
+    endfunction
+
+    function void note_hit(bit late);
+      hit_cycles.push_back(cycle);
+      hit_late.push_back(late);
+      if (hit_cycles.size() > LATE_HISTORY) begin
+        void'(hit_cycles.pop_front());
+        void'(hit_late.pop_front());
+      end
+    endfunction
+
+    // While fewer than five responses have followed, the request is timed
+    // from its own cycle and meets the bound.
+    function bit late_response(longint released, output longint timed_from);
+      timed_from = released;
+      for (int i = hit_cycles.size() - 1; i >= 0 && hit_cycles[i] >= released; i--)
+        if (hit_cycles[i] == released) begin
+          if (!hit_late[i])
+            return 0;
+          timed_from = i + LATE_RESPONSES < hit_cycles.size() ? hit_cycles[i + LATE_RESPONSES] : cycle;
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    function void note_old_reads();
+      bit old;
+      old = 0;
+      for (int i = 0; i < TAG_ENTRIES; i++)
+        if (tag_busy[i] && cycle - tag_taken_cycle[i] >= NUM_TAGS - 1) begin
+          old = 1;
+          if (cycle - tag_taken_cycle[i] == NUM_TAGS - 1)
+            old_read_cycle = cycle;
+        end
+      if (!old)
+        old_since = -1;
+      else if (old_since < 0)
+        old_since = cycle;
+    endfunction
+
     // RESPONSE AT THE PORT
     function void model_response(int tag);
       int t;
       if (trace)
         $display("%0d response tag %0d%s", cycle, tag, tag < TAG_ENTRIES && tag_busy[tag] ? "" : " (stray)");
       if (tag < TAG_ENTRIES && tag_busy[tag]) begin
+        note_hit(late_now());
         t = tag_thread[tag];
         tag_busy[tag] = 0;
         outstanding_reads--;
@@ -849,6 +944,8 @@ package veu_tb_model_pkg;
       for (int i = 0; i < TAG_ENTRIES; i++)
         tag_busy[i] = 0;
       outstanding_reads = 0;
+      old_read_cycle = -1000000;
+      old_since = -1;
       foreach (expected[c])
         expected[c].core_lost = 1;
       strays_total = 0;
@@ -1075,6 +1172,7 @@ package veu_tb_model_pkg;
           model_response(int'(trsp_tag));
         if (treq_valid && treq_ready)
           model_request(treq_data);
+        note_old_reads();
 
         // LAUNCH BOUND
         for (int t = 0; t < THREADS; t++) begin

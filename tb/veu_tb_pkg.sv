@@ -285,6 +285,8 @@ package veu_tb_pkg;
   localparam int RESET_CLOSE_CYCLES = 5;   // synchronizer, reset register and port flop
   localparam int REOPEN_CYCLES = 30;       // 24 cycles of handshake plus synchronizer and port flops
   localparam int DEPENDENT_LIMIT = 6;
+  localparam int LATE_RESPONSES = 5;     // responses for outstanding reads after a late one that its request may wait for
+  localparam int LATE_HISTORY = 4096;    // responses kept for the port-full exception
   localparam int PICK_TO_REQUEST = 3;     // a verb picked in cycle c is taken at the port in cycle c + 3
   localparam int COMPLETION_CROSSING = 40; // last response to the completion header with no slot to wait for, about 20 cycles
   localparam int ROTATION_STORE_WRITES = 24;
