@@ -1157,6 +1157,8 @@ module shiba_veu_tb;
       partner_wake_phase();
     if (case_name == "port_full")
       port_full_phase();
+    if (case_name == "held_head")
+      held_head_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -1192,6 +1194,7 @@ module shiba_veu_tb;
     // the late wake case broke, so the core is reset first.
     restart_core();
     port_full_phase();
+    held_head_phase();
   endtask
 
   // Independent threads fill the port at a round trip of NUM_TAGS - 2 with up
@@ -1214,6 +1217,89 @@ module shiba_veu_tb;
       bench_fail($sformatf("port full: at most %0d reads were outstanding at the port, the case needs %0d", peak, NUM_TAGS));
     if (model.dependent_checks - checks < 500)
       bench_fail($sformatf("port full: only %0d dependent requests were timed", model.dependent_checks - checks));
+  endtask
+
+  // The port fills with 31 independent threads and one chasing thread while
+  // the transport holds every response, so that the picker's allowance puts
+  // grants in the request queue that the port limit then holds. The chaser's
+  // response comes first and two others follow, after which the responses
+  // pause for gap cycles. The chaser's next request must pass the request
+  // still held at the head to leave within six cycles of its response.
+  task automatic held_head_trial(int chaser, int gap);
+    int chase_tag;
+    int delay;
+    int others;
+    int distance;
+    int edges;
+    bit answered;
+    longint deadline;
+    round_trip = 20;
+    for (int t = 0; t < THREADS; t++)
+      model.start_thread(t, t == chaser ? PROGRAM_CHASE : PROGRAM_INDEPENDENT, 24);
+    wait_all_started(THREADS, 600);
+    wait_cycles(60);
+
+    // fill the port
+    hold_all = 1;
+    deadline = model.cycle + 200;
+    while (transport.port_count < NUM_TAGS || transport.outstanding != transport.port_count) begin
+      @(posedge clk);
+      if (model.cycle > deadline)
+        bench_fail($sformatf("held head: %0d reads outstanding at the port %0d cycles after the transport began to hold responses, %0d needed",
+                             transport.port_count, 200, NUM_TAGS));
+    end
+    wait_cycles(8);
+    chase_tag = -1;
+    for (int tag = 0; tag < TAG_ENTRIES; tag++)
+      if (model.tag_busy[tag] && model.tag_thread[tag] == chaser)
+        chase_tag = tag;
+    if (chase_tag < 0)
+      bench_fail($sformatf("held head: thread %0d has no read outstanding with the port full", chaser));
+
+    // release in order
+    transport.release_tag(chase_tag, 2);
+    delay = 3;
+    others = 0;
+    for (int tag = 0; tag < TAG_ENTRIES; tag++)
+      if (tag != chase_tag && transport.pending[tag] && transport.held[tag]) begin
+        others++;
+        transport.release_tag(tag, delay);
+        delay = delay + (others == 2 ? 1 + gap : 1);
+      end
+    hold_all = 0;
+
+    // chaser's next request
+    answered = 0;
+    edges = 0;
+    distance = -1;
+    others = 0;
+    deadline = model.cycle + 200;
+    while (distance < 0) begin
+      @(posedge clk);
+      if (answered)
+        edges++;
+      if (trsp_valid && int'(trsp_tag) == chase_tag)
+        answered = 1;
+      if (answered && treq_valid && treq_ready) begin
+        if (int'(treq_data[92:88]) == chaser)
+          distance = edges;
+        else
+          others++;
+      end
+      if (model.cycle > deadline)
+        bench_fail($sformatf("held head: no response for thread %0d and request after it within 200 cycles of the release", chaser));
+    end
+    $display("held head: thread %0d request %0d cycles after its response with the port full, %0d requests of other threads between",
+             chaser, distance, others);
+    if (distance > DEPENDENT_LIMIT)
+      bench_fail($sformatf("held head: thread %0d request %0d cycles after its response with the port full and requests held at the head (limit %0d)",
+                           chaser, distance, DEPENDENT_LIMIT));
+    wait_quiet(20000, $sformatf("held head, thread %0d", chaser));
+  endtask
+
+  task automatic held_head_phase();
+    for (int chaser = 0; chaser < THREADS; chaser += 9)
+      held_head_trial(chaser, 2);
   endtask
 
   // Both fields in every verb at full rate.
@@ -1401,6 +1487,7 @@ module shiba_veu_tb;
     model.host_gap_percent = 0;
     held_ready_phase(4);
     line_hold_phase();
+    line_stall_phase();
   endtask
 
   // A round trip longer than NUM_TAGS cycles.
@@ -1582,6 +1669,33 @@ module shiba_veu_tb;
       bench_fail("line hold: no tag of an end verb with the line flag went to a new read before its completion, so the case did not arise");
   endtask
 
+  // With cpl_ready held low, a status completion of one beat goes ahead of
+  // eight completions with a line, so that the completion path fills in
+  // the middle of a line and the completion unit waits with a line beat.
+  task automatic line_stall_phase();
+    int lines;
+    longint deadline;
+    round_trip = 4;
+    lines = model.line_completions_seen;
+    model.cpl_hold_low = 1;
+    model.send_status();
+    wait_host_idle();
+    for (int t = 0; t < 8; t++)
+      model.start_thread(t, t % 2 == 0 ? PROGRAM_END_LINE : PROGRAM_END_FIELD_B, 3);
+    deadline = model.cycle + 1000;
+    for (int t = 0; t < 8; t++)
+      while (model.th_state[t] == RUNNING) begin
+        @(posedge clk);
+        if (model.cycle > deadline)
+          bench_fail($sformatf("line stall: thread %0d did not end while completions were held", t));
+      end
+    repeat (100) @(posedge hq_clk);
+    model.cpl_hold_low = 0;
+    wait_quiet(8000, "line stall");
+    if (model.line_completions_seen - lines != 8)
+      bench_fail($sformatf("line stall: %0d completions with a line, 8 expected", model.line_completions_seen - lines));
+  endtask
+
   task automatic test_line_hold();
     model.load_library();
     wait_host_idle();
@@ -1754,12 +1868,59 @@ module shiba_veu_tb;
     wait_quiet(4000, $sformatf("mid-completion kind %0d gap %0d", kind, gap));
   endtask
 
+  // The host reset pin falls at quarter-cycle steps across a completion
+  // with a line, so that the flush reaches the completion unit in each of
+  // its line states. Either the whole completion arrives or none of it, and
+  // the thread then takes a new launch.
+  task automatic line_flush_trial(int step, ref int kept, ref int lost);
+    int cookie;
+    int lines;
+    lines = model.line_completions_seen;
+    model.send_launch(31, PC_END_LINE, 5, model.random64(), PROGRAM_END_LINE);
+    cookie = model.th_cookie[31];
+    wait_ready(cookie, 2000);
+    #(step * clock_period / 4);
+
+    // The pin falls between host edges, so one more edge keeps the reset at
+    // its minimum length.
+    hq_rst_n = 0;
+    repeat (HOST_RESET_CYCLES + 1) @(negedge hq_clk);
+    hq_rst_n = 1;
+    wait_quiet(4000, $sformatf("line flush step %0d", step));
+    if (model.line_completions_seen > lines)
+      kept++;
+    else
+      lost++;
+    model.send_launch(31, PC_END_PAIR, 5, model.random64(), PROGRAM_END_PAIR);
+    wait_quiet(4000, $sformatf("launch after line flush step %0d", step));
+  endtask
+
+  task automatic line_flush_phase();
+    int kept;
+    int lost;
+    kept = 0;
+    lost = 0;
+    for (int step = 0; step < 24; step++)
+      line_flush_trial(step, kept, lost);
+    $display("line flush: completion kept %0d, lost %0d", kept, lost);
+    if (kept == 0 || lost == 0)
+      bench_fail($sformatf("line flush: completion kept %0d times and lost %0d times, so the resets did not cross the completion",
+                           kept, lost));
+  endtask
+
   task automatic test_reset_completion();
     longint start;
     int latency;
     int cookie;
+    string case_name;
+    case_name = "";
+    void'($value$plusargs("case=%s", case_name));
     model.load_library();
     wait_host_idle();
+    if (case_name == "line_flush") begin
+      line_flush_phase();
+      return;
+    end
 
     // crossing latency without a reset
     model.send_launch(31, PC_END_LINE, 5, model.random64(), PROGRAM_END_LINE);
@@ -1780,6 +1941,7 @@ module shiba_veu_tb;
         mid_completion_trial(kind, gap);
     for (int kind = 0; kind < 3; kind++)
       $display("reset sweep kind %0d: completion kept %0d, lost %0d", kind, reset_outcome_kept[kind], reset_outcome_lost[kind]);
+    line_flush_phase();
   endtask
 
   // Reset of each domain and both, swept over a packet's crossing, and at random.
