@@ -1200,14 +1200,16 @@ module shiba_veu_tb;
   // Independent threads fill the port at a round trip of NUM_TAGS - 2 with up
   // to 8 cycles of jitter (30 to 38 at 32 tags), so that the port limit holds
   // requests at the head, while the other threads chase under the six-cycle
-  // bound.
+  // bound. A third of the threads first loop on verbs without fields, which
+  // never wait for a register, because the one-field loop rewrites r2 within
+  // the round trip at 64 tags and left the port one read short of full.
   task automatic port_full_phase();
     int checks;
     int peak;
     checks = model.dependent_checks;
     model.outstanding_peak = 0;
     jitter = 8;
-    chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_INDEPENDENT, PROGRAM_CHASE, 32, 60, "port full, chase");
+    chain_phase(NUM_TAGS - 2, PROGRAM_NO_FIELD, PROGRAM_INDEPENDENT, PROGRAM_CHASE, 32, 60, "port full, chase");
     chain_phase(NUM_TAGS - 2, PROGRAM_INDEPENDENT, PROGRAM_CHASE_CHAIN, PROGRAM_BUSY, 32, 60, "port full, chain and busy");
     peak = model.outstanding_peak;
     jitter = 0;
