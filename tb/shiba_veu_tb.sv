@@ -1225,8 +1225,9 @@ module shiba_veu_tb;
   // the transport holds every response, so that the picker's allowance puts
   // grants in the request queue that the port limit then holds. The chaser's
   // response comes first and two others follow, after which the responses
-  // pause for gap cycles. The chaser's next request must pass the request
-  // still held at the head to leave within six cycles of its response.
+  // pause for gap cycles. The chaser's response comes with the port full, so
+  // its next request is timed by the port-full exception, from the later of
+  // the response and the fifth response for an outstanding read after it.
   task automatic held_head_trial(int chaser, int gap);
     int chase_tag;
     int delay;
@@ -1235,6 +1236,9 @@ module shiba_veu_tb;
     int edges;
     bit answered;
     longint deadline;
+    longint released;
+    longint requested;
+    longint timed_from;
     round_trip = 20;
     for (int t = 0; t < THREADS; t++)
       model.start_thread(t, t == chaser ? PROGRAM_CHASE : PROGRAM_INDEPENDENT, 24);
@@ -1291,11 +1295,21 @@ module shiba_veu_tb;
       if (model.cycle > deadline)
         bench_fail($sformatf("held head: no response for thread %0d and request after it within 200 cycles of the release", chaser));
     end
-    $display("held head: thread %0d request %0d cycles after its response with the port full, %0d requests of other threads between",
-             chaser, distance, others);
-    if (distance > DEPENDENT_LIMIT)
-      bench_fail($sformatf("held head: thread %0d request %0d cycles after its response with the port full and requests held at the head (limit %0d)",
-                           chaser, distance, DEPENDENT_LIMIT));
+
+    // timing by the exception
+    // The model may see the request's edge after this task does, so its
+    // figures are read one edge later.
+    wait_cycles(1);
+    released = model.th_responses[chaser][0];
+    requested = model.th_previous_request[chaser];
+    if (!model.late_response(released, timed_from))
+      bench_fail($sformatf("held head: the response for thread %0d at cycle %0d does not fall under the port-full exception, so the case was not set up",
+                           chaser, released));
+    $display("held head: thread %0d request %0d cycles after its response with the port full and %0d cycles after the fifth response that followed it, %0d requests of other threads between",
+             chaser, requested - released, requested - timed_from, others);
+    if (requested - timed_from > DEPENDENT_LIMIT)
+      bench_fail($sformatf("held head: thread %0d request %0d cycles after its response with the port full and %0d cycles after the fifth response for an outstanding read that followed it (limit %0d)",
+                           chaser, requested - released, requested - timed_from, DEPENDENT_LIMIT));
     wait_quiet(20000, $sformatf("held head, thread %0d", chaser));
   endtask
 
