@@ -1302,7 +1302,7 @@ module shiba_veu_tb;
     wait_cycles(1);
     released = model.th_responses[chaser][0];
     requested = model.th_previous_request[chaser];
-    if (!model.late_response(released, timed_from))
+    if (!model.late_response(released, requested, timed_from))
       bench_fail($sformatf("held head: the response for thread %0d at cycle %0d does not fall under the port-full exception, so the case was not set up",
                            chaser, released));
     $display("held head: thread %0d request %0d cycles after its response with the port full and %0d cycles after the fifth response that followed it, %0d requests of other threads between",

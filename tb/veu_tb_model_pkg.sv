@@ -56,8 +56,9 @@ package veu_tb_model_pkg;
     // PORT-FULL EXCEPTION
     longint      old_read_cycle;    // last edge after which a read had been outstanding for NUM_TAGS - 1 cycles
     longint      old_since;         // first edge of the present run of edges with such a read, or -1
-    longint      hit_cycles [$];    // responses for outstanding reads
-    bit          hit_late [$];      // the response falls under the exception
+    bit          port_full;         // NUM_TAGS reads outstanding in the cycle before this edge
+    response_hit_t hits [$];        // responses for outstanding reads
+    open_request_t open_requests [$];  // timed within the bound before the response's window closed
 
     // PROGRAM STORE
     logic [127:0] store_word [VERBS];
@@ -222,8 +223,9 @@ package veu_tb_model_pkg;
       line_high_tags = 0;
       old_read_cycle = -1000000;
       old_since = -1;
-      hit_cycles.delete();
-      hit_late.delete();
+      port_full = 0;
+      hits.delete();
+      open_requests.delete();
       for (int a = 0; a < VERBS; a++) begin
         store_word[a] = '0;
         store_known[a] = 0;
@@ -651,24 +653,12 @@ package veu_tb_model_pkg;
         if (released_at < th_previous_request[t])
           dependent_late_checks++;
         dependent_histogram[distance > 15 ? 15 : distance]++;
-        if (late_response(released_at, timed_from)) begin
-          exception_checks++;
-          if (distance > exception_worst)
-            exception_worst = distance;
-          if (distance > DEPENDENT_LIMIT)
-            exception_beyond++;
-          if (cycle - timed_from > exception_margin)
-            exception_margin = cycle - timed_from;
-          if (cycle - timed_from > DEPENDENT_LIMIT)
-            bench_fail($sformatf("cycle %0d: thread %0d verb %0d left %0d cycles after the response at cycle %0d that released it under the port-full exception, and %0d cycles after the fifth response for an outstanding read that followed it at cycle %0d (limit %0d)",
-                                 cycle, t, th_pc[t], distance, released_at, cycle - timed_from, timed_from, DEPENDENT_LIMIT));
-        end else begin
-          if (distance > dependent_worst)
-            dependent_worst = distance;
-          if (distance > DEPENDENT_LIMIT)
-            bench_fail($sformatf("cycle %0d: thread %0d verb %0d left %0d cycles after the response at cycle %0d that released it (limit %0d)",
-                                 cycle, t, th_pc[t], distance, released_at, DEPENDENT_LIMIT));
-        end
+        // A request within the bound can come before the port fills in the
+        // response's window, so only its figures wait for the window to close.
+        if (distance < DEPENDENT_LIMIT && !late_response(released_at, cycle, timed_from))
+          open_requests.push_back('{released: released_at, requested: cycle, thread: t, verb: th_pc[t]});
+        else
+          time_dependent(released_at, cycle, t, th_pc[t]);
       end
 
       // CARRY OUT THE VERB
@@ -828,47 +818,82 @@ package veu_tb_model_pkg;
     endfunction
 
     // PORT-FULL EXCEPTION
-    // The block counts on the responses due only while every outstanding
-    // read is younger than NUM_TAGS - 1 cycles, so a response for an
-    // outstanding read falls under the exception only while that holds or
-    // for NUM_TAGS cycles after it stopped holding. Within that time it
-    // falls under it when the port held NUM_TAGS reads in the cycle in which
-    // it was presented, or when it moves within NUM_TAGS edges after an edge
+    // A response for an outstanding read falls under the exception only
+    // while the block may still hold grants made on due responses, that is
+    // when at the response no read has been outstanding for NUM_TAGS - 1
+    // cycles or the first to reach that age did so at most NUM_TAGS cycles
+    // earlier. Within that time it falls under it when the port holds
+    // NUM_TAGS reads at some edge from the response to DEPENDENT_LIMIT
+    // cycles after it, or when it moves within NUM_TAGS edges after an edge
     // after which a read had been outstanding for NUM_TAGS - 1 cycles. Its
     // dependent request is then timed from the later of the response and
     // the fifth response for an outstanding read after it. Stray and
     // repeated responses are never entered here.
-    function bit late_now();
-      bit counted;
-      bit full;
-      bit aged;
-      counted = old_since < 0 || cycle - old_since <= NUM_TAGS;
-      full = outstanding_reads == NUM_TAGS;
-      aged = old_read_cycle < cycle && cycle - old_read_cycle <= NUM_TAGS;
-      return counted && (full || aged);
+    // The count at an edge is the one in the cycle before it, which holds a
+    // read answered at the edge and not a request taken at it.
+    function void note_port_full();
+      port_full = outstanding_reads == NUM_TAGS;
+      if (port_full)
+        for (int i = hits.size() - 1; i >= 0 && cycle - hits[i].cycle <= DEPENDENT_LIMIT; i--)
+          hits[i].full = 1;
     endfunction
 
-    function void note_hit(bit late);
-      hit_cycles.push_back(cycle);
-      hit_late.push_back(late);
-      if (hit_cycles.size() > LATE_HISTORY) begin
-        void'(hit_cycles.pop_front());
-        void'(hit_late.pop_front());
-      end
+    function void note_hit();
+      response_hit_t hit;
+      hit.cycle = cycle;
+      hit.counted = old_since < 0 || cycle - old_since <= NUM_TAGS;
+      hit.aged = old_read_cycle < cycle && cycle - old_read_cycle <= NUM_TAGS;
+      hit.full = port_full;
+      hits.push_back(hit);
+      if (hits.size() > LATE_HISTORY)
+        void'(hits.pop_front());
     endfunction
 
     // While fewer than five responses have followed, the request is timed
     // from its own cycle and meets the bound.
-    function bit late_response(longint released, output longint timed_from);
-      timed_from = released;
-      for (int i = hit_cycles.size() - 1; i >= 0 && hit_cycles[i] >= released; i--)
-        if (hit_cycles[i] == released) begin
-          if (!hit_late[i])
+    function bit late_response(longint released, longint requested, output longint timed_from);
+      timed_from = requested;
+      for (int i = hits.size() - 1; i >= 0 && hits[i].cycle >= released; i--)
+        if (hits[i].cycle == released) begin
+          if (!hits[i].counted || !(hits[i].full || hits[i].aged))
             return 0;
-          timed_from = i + LATE_RESPONSES < hit_cycles.size() ? hit_cycles[i + LATE_RESPONSES] : cycle;
+          if (i + LATE_RESPONSES < hits.size() && hits[i + LATE_RESPONSES].cycle <= requested)
+            timed_from = hits[i + LATE_RESPONSES].cycle;
           return 1;
         end
       return 0;
+    endfunction
+
+    function void time_dependent(longint released, longint requested, int t, int verb);
+      int     distance;
+      longint timed_from;
+      distance = int'(requested - released);
+      if (late_response(released, requested, timed_from)) begin
+        exception_checks++;
+        if (distance > exception_worst)
+          exception_worst = distance;
+        if (distance > DEPENDENT_LIMIT)
+          exception_beyond++;
+        if (requested - timed_from > exception_margin)
+          exception_margin = requested - timed_from;
+        if (requested - timed_from > DEPENDENT_LIMIT)
+          bench_fail($sformatf("cycle %0d: thread %0d verb %0d left %0d cycles after the response at cycle %0d that released it under the port-full exception, and %0d cycles after the fifth response for an outstanding read that followed it at cycle %0d (limit %0d)",
+                               requested, t, verb, distance, released, requested - timed_from, timed_from, DEPENDENT_LIMIT));
+      end else begin
+        if (distance > dependent_worst)
+          dependent_worst = distance;
+        if (distance > DEPENDENT_LIMIT)
+          bench_fail($sformatf("cycle %0d: thread %0d verb %0d left %0d cycles after the response at cycle %0d that released it (limit %0d)",
+                               requested, t, verb, distance, released, DEPENDENT_LIMIT));
+      end
+    endfunction
+
+    function void close_open_requests();
+      for (int i = open_requests.size() - 1; i >= 0; i--)
+        if (cycle - open_requests[i].released >= DEPENDENT_LIMIT) begin
+          time_dependent(open_requests[i].released, open_requests[i].requested, open_requests[i].thread, open_requests[i].verb);
+          open_requests.delete(i);
+        end
     endfunction
 
     function void note_old_reads();
@@ -892,7 +917,7 @@ package veu_tb_model_pkg;
       if (trace)
         $display("%0d response tag %0d%s", cycle, tag, tag < TAG_ENTRIES && tag_busy[tag] ? "" : " (stray)");
       if (tag < TAG_ENTRIES && tag_busy[tag]) begin
-        note_hit(late_now());
+        note_hit();
         t = tag_thread[tag];
         tag_busy[tag] = 0;
         outstanding_reads--;
@@ -1168,6 +1193,8 @@ package veu_tb_model_pkg;
         strays_earlier[0] = strays_total;
 
         // RESPONSE AND REQUEST
+        note_port_full();
+        close_open_requests();
         if (trsp_valid)
           model_response(int'(trsp_tag));
         if (treq_valid && treq_ready)

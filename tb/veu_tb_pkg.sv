@@ -395,6 +395,20 @@ package veu_tb_pkg;
     bit           certain;
   } store_write_t;
 
+  typedef struct {
+    longint       cycle;
+    bit           counted;        // grants made on due responses may still be held
+    bit           aged;           // within NUM_TAGS cycles after a read reached NUM_TAGS - 1 cycles
+    bit           full;           // NUM_TAGS reads outstanding at an edge up to DEPENDENT_LIMIT cycles after it
+  } response_hit_t;
+
+  typedef struct {
+    longint       released;
+    longint       requested;
+    int           thread;
+    int           verb;
+  } open_request_t;
+
   // ---------------------------------------------------------------------------
   // PROGRAMS
 
