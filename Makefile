@@ -119,11 +119,11 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 eco: $(ECO_RESULTS)/6_final.gds
 
 # eco.tcl writes 6_1_fill directly when nothing is left, and 6_0_eco for routing otherwise.
-# A route attempt that stops with DRT-1231 is repeated, up to four attempts.
+# A route attempt that stops with DRT-1231 is repeated, up to eight attempts. Run r22 needed four.
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	rm -f $(ECO_RESULTS)/6_0_eco.odb $(ECO_RESULTS)/6_0_eco_no_access.txt $@
 	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	for attempt in 1 2 3 4; do test -f $@ && break; \
+	for attempt in 1 2 3 4 5 6 7 8; do test -f $@ && break; \
 		$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt || \
 		grep -q "DRT-1231" $(ECO_LOGS)/6_0_eco_route_$$attempt.log || exit 1; done; test -f $@
 
