@@ -193,7 +193,7 @@ REPORT_RESULTS = $(FLOW_WORK)/results/asap7/shiba_veu/$(REPORT_VARIANT)
 REPORT_ORFS = $(ORFS) FLOW_VARIANT=$(REPORT_VARIANT)
 SCANCHECK = build/scancheck
 
-.PHONY: block-report clock-report track-share scan-shift reset-x-check own-checks
+.PHONY: block-report clock-report track-share scan-shift reset-x-check gate-reset-check own-checks
 
 block-report: $(REPORT_RESULTS)/$(REPORT_STAGE).odb
 	$(REPORT_ORFS) run RUN_SCRIPT=flow/scripts/block_report.tcl RUN_LOG_NAME_STEM=block_report_$(REPORT_STAGE) \
@@ -219,8 +219,18 @@ scan-shift: $(REPORT_RESULTS)/$(REPORT_STAGE).odb
 reset-x-check: $(REPORT_RESULTS)/6_final.odb
 	python3 tools/reset_x_check.py $(REPORT_RESULTS)/6_final.v --work build/resetcheck --jobs 2
 
+# Four-state simulation of the RTL from an unknown start, in which the clock-gated scoreboard
+# must be known after the power-up reset and after the core reset alone. It needs no flow build.
+GATE_RESET_DIR = build/gate-reset-check
+
+gate-reset-check:
+	mkdir -p $(GATE_RESET_DIR)
+	iverilog -g2012 -s gate_reset_check -o $(GATE_RESET_DIR)/sim tb/gate_reset_check.sv $(SOURCES) \
+		rtl/macros/*.sv tb/ICGx1_ASAP7_75t_L.sv
+	vvp -n $(GATE_RESET_DIR)/sim
+
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS = scan-shift reset-x-check block-report clock-report track-share
+OWN_CHECKS = scan-shift reset-x-check gate-reset-check block-report clock-report track-share
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

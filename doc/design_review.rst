@@ -79,7 +79,9 @@ as built, against the RTL.
      - serious
      - Every clock-gate enable is ORed with its domain's reset.
      - gate-level runs of every bench run from all ones and random
-       starts (sign-off ``gatesim``); four-state run after reset
+       starts (sign-off ``gatesim``); four-state run after reset; RTL
+       scoreboard known after the core reset alone
+       (``make gate-reset-check``)
    * - R8
      - Tags run out while verbs are in P and F, and a 24-cycle round trip
        leaves no margin at 32 tags.

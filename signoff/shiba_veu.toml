@@ -137,7 +137,8 @@ fails = "bench:run/test=reset_cpl,seed=7,host_ratio=1.6072,verilator+rand+reset+
 [[fault]]
 name = "gate_enable_without_reset"
 patch = "tests/cases/fault_gate_enable_without_reset.patch"
-fails = "bench:run/test=chains"
+command = "make gate-reset-check"
+says = "gated register unknown after reset"
 
 [[fault]]
 name = "partial_completion_offered"
