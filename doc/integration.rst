@@ -8,29 +8,32 @@ ports are on the east edge, and the host queue and completions are on the
 west edge. The 32-tag block's outline is 133.92 um wide and 200.88 um
 high (specification, Floorplan).
 
-The views in ``views/`` come from run r16b, which is run r16's routed
-block (``NUM_TAGS`` 32, commit 146abbe, built from an empty build folder,
-die 133.92 x 200.88 um) with the ECO stage, the views and sign-off run
-again at commit f2f1f9e. The ECO of r16b moves the 16 far loads of one
-net to a new buffer, which r16's ECO had left over the slew limit at FF.
-Run r17, a ``make signoff`` of a clean checkout of f2f1f9e with an empty
-build folder, built every view byte for byte equal to those. The timing
-models were then finished with their pin limits and supply pins (Timing
-models), and run r19, the sign-off run of release 1.0 at commit 765a71a,
-built every committed view byte for byte as it stands. Each figure in
-these notes names the run and the target or view that it comes from. Figures of run r16 that the ECO of r16b could change were
-read again from the views of r17, and those of r16 that stay differ from
-r17's by less than 0.1 ps in the clock and port timing quoted here.
+The views in ``views/`` are those of release 1.1, from run r22 (commit
+6af72a5 built from an empty build folder, die 133.92 x 200.88 um, the
+same outline and pin names as release 1.0). The reference arrivals, the
+model comparison, the area, leakage and power, the spare cells and the
+tied outputs below were read from r22. Figures that name runs r16 to r19
+are release 1.0's and were not read again on r22; they describe the
+method and the order of magnitude, and the views themselves are the
+values to use.
+
+Release 1.1 changes what the top sees in these places:
+
+* The tags on ``treq_data[87:80]`` and ``trsp_tag`` run to 36 with at most
+  32 reads outstanding, and the credits on ``trsp_credit`` are one per
+  response taken (Transport engine).
+* ``treq_data[85]`` is no longer a tied output.
+* The block holds spare cells (Spare cells).
+* 658 of the 679 pins moved within their regions, so the top routes to
+  the new abstract. The edges, the regions and the supply structure do
+  not change.
+* The timing models change with the new netlist: for example ``clk``
+  takes 17.2 fF at SS (17.5 in release 1.0) and ``cpl_ready`` 1.8 fF
+  (7.8), and the clock arrivals at the reference registers moved by up
+  to 5 ps (below).
 
 The plan behind the figures (pin edges and layers, strap pitch, clock
 structure and constraints) stays as described here.
-
-Release 1.1 changes what the top sees in three places, and its views are
-not built yet, so every figure here is still release 1.0's: the tags on
-``treq_data[87:80]`` run to 36 with at most 32 reads outstanding
-(Transport engine), ``treq_data[85]`` is no longer a tied output, and the
-block holds spare cells (Spare cells). The pins, their edges and the
-supply structure do not change.
 
 Pins
 ----
@@ -317,15 +320,14 @@ register's arrival after the clock edge at the pin. An input delay D of
 the block's constraints is D plus that arrival at the pin, and an output
 delay D is D minus it. For setup the input side takes the late arrival
 and the output side the early one. At SS the transport outputs, for
-example, must then be valid 1,250 - 810 + 277.1 = 717.1 ps after the edge
+example, must then be valid 1,250 - 810 + 276.1 = 716.1 ps after the edge
 at ``clk``.
 ``make views-compare`` reads the arrivals from the routed netlist and its
 wires, with the clock pins driven by sharp edges and without derates, as
 the models give their clock-tree paths, and writes them to
 ``reference_arrival_SS.txt``, ``_TT.txt`` and ``_FF.txt`` beside the
-views. The committed constraints name these registers, and runs r17 and
-r19 read (rising edge, ps after the edge at the clock pin, early and
-late):
+views. The committed constraints name these registers, and run r22 read
+(rising edge, ps after the edge at the clock pin, early and late):
 
 .. list-table::
    :header-rows: 1
@@ -338,28 +340,28 @@ late):
      - FF
    * - func
      - ``clk``
-     - ``u_response.rb_write_data[196]$_DFF_P_``
-     - 277.1, 287.1
-     - 213.1, 220.6
-     - 175.9, 181.7
+     - ``u_response.writeback_lane_data[123]$_SDFFCE_PN0P_``
+     - 276.1, 286.8
+     - 212.7, 220.4
+     - 176.0, 181.9
    * - func
      - ``hq_clk``
-     - ``u_host_link.u_ingress_fifo.g_entry[3].value[131]$_DFF_P_``
-     - 168.7, 177.9
-     - 126.0, 132.3
-     - 101.5, 106.1
+     - ``u_host_link.u_ingress_fifo.g_entry[2].value[51]$_DFF_P_``
+     - 163.3, 173.1
+     - 123.5, 130.2
+     - 100.8, 105.7
    * - shift
      - ``clk``
-     - ``u_ingress.ps_data[6]$_DFFE_PP_``
-     - 273.6, 282.0
-     - 211.4, 217.6
-     - 175.0, 179.9
+     - ``u_response.writeback_lane_data[102]$_SDFFCE_PN0P_``
+     - 277.5, 287.4
+     - 212.8, 220.0
+     - 175.3, 180.7
    * - shift
      - ``hq_clk``
-     - ``u_host_link.u_reset_ctrl.u_core_request_sync.q$_DFF_P_``
-     - 178.9, 186.0
-     - 134.7, 139.6
-     - 109.5, 113.1
+     - ``u_host_link.g_slot[1].value[106]$_DFFE_PP_``
+     - 162.8, 169.6
+     - 123.4, 128.0
+     - 100.6, 104.0
 
 The shift references were read with ``scan_en`` at 0. A clock gate's
 delay does not depend on its enable, so their arrival is the same in
@@ -511,16 +513,16 @@ The models keep these limits:
   they were written with. The top drives the clock pins as the block's
   constraints do (below), since a slower edge at a clock pin adds delay
   that the models do not show.
-* The cell's area is the cell and macro area (13,616.6 um2 in r17), not
+* The cell's area is the cell and macro area (13,930.3 um2 in r22), not
   the outline of 26,901.8 um2.
 * The model writer ends the area attribute without a semicolon.
   ``make views`` adds it, and the r17 models have it.
 * The models carry no power. ``make views-compare`` writes OpenSTA's power
   report of the routed netlist at each corner beside the views
-  (``power_SS.txt``, ``_TT.txt``, ``_FF.txt``). Leakage in run r17 was
-  2.20 mW at SS, 1.40 mW at TT and 1.35 mW at FF, 1.29 mW of it in the
+  (``power_SS.txt``, ``_TT.txt``, ``_FF.txt``). Leakage in run r22 was
+  2.23 mW at SS, 1.40 mW at TT and 1.35 mW at FF, 1.29 mW of it in the
   macros at each corner from their typical-only views. At the sign-off
-  workload the block draws 86.6 mW at SS (Supplies and static IR drop).
+  workload the block draws 87.2 mW at SS in r22 (Supplies and static IR drop).
   These are estimates, as the macros' views are.
 
 The block closed its timing with the drivers and loads of
@@ -553,7 +555,7 @@ above needs margin of its own or flat timing.
 
 We read each functional model back into OpenSTA and compared it with the
 routed netlist and its parasitics at the same corner (``make
-views-compare`` in run r16, repeated exactly in run r17). Both sides had
+views-compare`` in run r22). Both sides had
 propagated clocks, sharp
 edges at the ports, 4 fF on the outputs, no uncertainty and no derates.
 The table gives the worst bit of each bus, in ps from the clock edge at
@@ -570,69 +572,69 @@ the port.
      - FF netlist
      - FF model
    * - ``treq_valid`` clock-to-output, late
-     - 525.4
-     - 523.8
-     - 386.1
-     - 384.9
-     - 305.2
-     - 303.8
+     - 481.8
+     - 480.4
+     - 363.0
+     - 361.7
+     - 295.9
+     - 294.7
    * - ``treq_valid`` clock-to-output, early
-     - 501.7
-     - 520.0
-     - 370.6
-     - 382.6
-     - 294.1
-     - 302.7
+     - 452.9
+     - 471.5
+     - 346.1
+     - 360.1
+     - 282.9
+     - 293.5
    * - ``cpl_valid`` clock-to-output, late
-     - 318.3
-     - 317.8
-     - 230.7
-     - 230.2
-     - 181.6
-     - 181.2
+     - 334.1
+     - 333.5
+     - 244.0
+     - 243.4
+     - 193.9
+     - 193.4
    * - ``cpl_valid`` clock-to-output, early
-     - 295.8
-     - 313.1
-     - 218.1
-     - 229.5
-     - 171.9
-     - 180.3
+     - 309.6
+     - 325.9
+     - 230.4
+     - 242.3
+     - 182.8
+     - 192.0
    * - ``trsp_data`` setup
-     - -71.3
-     - -71.3
-     - -74.6
-     - -74.6
-     - -71.3
-     - -71.3
+     - -43.5
+     - -43.5
+     - -54.5
+     - -54.5
+     - -60.9
+     - -60.9
    * - ``trsp_data`` hold
-     - 194.0
-     - 194.0
-     - 155.3
-     - 155.3
-     - 134.5
-     - 134.5
+     - 187.0
+     - 187.0
+     - 150.1
+     - 150.1
+     - 132.7
+     - 132.7
    * - ``hq_data`` setup
-     - -12.3
-     - -12.3
-     - -21.5
-     - -21.5
-     - -22.0
-     - -22.0
+     - 39.9
+     - 39.9
+     - 20.0
+     - 20.0
+     - 8.9
+     - 8.9
    * - ``hq_data`` hold
-     - 90.4
-     - 90.4
-     - 71.4
-     - 71.4
-     - 61.6
-     - 61.6
+     - 71.3
+     - 71.3
+     - 57.5
+     - 57.5
+     - 50.5
+     - 50.5
 
 Setup and hold of the inputs agree exactly. The late clock-to-output is
-0.4 to 1.6 ps early in the models (under 1%). The models hold one delay
+0.5 to 1.4 ps early in the models (under 1%). The models hold one delay
 for each output edge, taken from the late analysis, so their early
-clock-to-output is 8.4 to 18.3 ps later than the netlist's. That is
+clock-to-output is 9.2 to 18.6 ps later than the netlist's. That is
 optimistic for hold at the registers that take ``treq_*`` and ``cpl_*``
 in the top, so the top must keep 19 ps of hold margin on those paths at
-SS and 9 ps at FF, or time them flat with the block's netlist and
+SS and 11 ps at FF, or time them flat with the block's netlist and
 parasitics under the boundary constraints below.
 
 Constraints and parasitics
@@ -851,9 +853,9 @@ The transport engine must keep to these rules at the block's east edge.
 Spare cells
 -----------
 
-The block holds 480 spare cells for metal-only changes, in 40 groups over
-every band of standard cells (host 5, sequencer 12, ALU 4, response 15,
-east 4, in run r21). A group holds two INVx2, two NAND2x1, two NOR2x1, one
+The block holds 492 spare cells for metal-only changes, in 41 groups over
+every band of standard cells (host 6, sequencer 12, ALU 5, response 15,
+east 3, in run r22), about 1% of each band's logic cells, with the group count rounded to a grid of rows and columns. A group holds two INVx2, two NAND2x1, two NOR2x1, one
 AO22x1, two BUFx2 and two SDFHx1, all LVT, and one tie-low cell. The kit
 has no 2:1 multiplexer, so a multiplexer is built from the AO22x1 and one
 of the group's inverters on the select.
