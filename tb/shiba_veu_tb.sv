@@ -769,6 +769,53 @@ module shiba_veu_tb;
     wait_quiet(4000, $sformatf("idle turn after %0d cycles with tags exhausted", idle_wait));
   endtask
 
+  // Sixteen threads chase at an 11-cycle round trip, so a wake comes in every
+  // cycle, and thread 16 loops on verbs without fields beside them. Once the
+  // ring is full its reads come back, it is idle, and its idle turn comes due
+  // with a woken thread in every cycle. It must wait until a thread of the
+  // ring ends. Had it gone ahead of a fresh woken thread, a chasing thread in
+  // its place would have joined the loop and left a due thread in every
+  // cycle.
+  localparam int IDLE_RING_SETTLE = 200;
+
+  task automatic idle_ring_phase();
+    int outside;
+    int sent;
+    longint watched;
+    longint ring_end;
+    outside = 16;
+    round_trip = 11;
+    model.start_thread(outside, PROGRAM_NO_FIELD, 1200);
+    wait_started(outside, 1000);
+    for (int t = 0; t < 16; t++)
+      model.start_thread(t, PROGRAM_CHASE, 80);
+    for (int t = 0; t < 16; t++)
+      wait_started(t, 1000);
+    wait_host_idle();
+    wait_cycles(IDLE_RING_SETTLE);
+
+    watched = model.cycle;
+    sent = model.th_hops[outside];
+    ring_end = 0;
+    while (ring_end == 0) begin
+      @(posedge clk);
+      for (int t = 0; t < 16; t++)
+        if (model.th_state[t] != RUNNING)
+          ring_end = model.cycle;
+      if (model.cycle > watched + 5000)
+        bench_fail($sformatf("cycle %0d: idle ring: no thread of the ring ended", model.cycle));
+    end
+    sent = model.th_hops[outside] - sent;
+    $display("idle ring: thread %0d sent %0d requests in the %0d cycles from cycle %0d until the first thread of the full ring ended",
+             outside, sent, ring_end - watched, watched);
+    if (model.th_state[outside] != RUNNING)
+      bench_fail($sformatf("idle ring: thread %0d ended before the ring, so it was never idle", outside));
+    if (sent != 0)
+      bench_fail($sformatf("cycle %0d: idle ring: thread %0d sent %0d requests while a woken thread waited in every cycle",
+                           model.cycle, outside, sent));
+    wait_quiet(8000, "idle ring");
+  endtask
+
   // A thread's verb that reads r2 is woken by the response for r2 and granted
   // two cycles later. The response for r1 follows by one of these gaps, so
   // that the verb is in X, F or past X when it is looked up. The next verb
@@ -1159,6 +1206,8 @@ module shiba_veu_tb;
       port_full_phase();
     if (case_name == "held_head")
       held_head_phase();
+    if (case_name == "idle_ring")
+      idle_ring_phase();
     if (case_name != "")
       return;
     // case: dependent verb without the chain flag, 32 threads, 28-cycle round trip
@@ -1175,6 +1224,7 @@ module shiba_veu_tb;
     full_ring_phase(0, 12, 60);
     full_ring_phase(16, 12, 60);
     due_run_phase();
+    idle_ring_phase();
     host_rotation_phase();
     idle_pick_phase();
     two_wake_phase();
