@@ -164,8 +164,13 @@ as built, against the RTL.
        woken thread's, from registered counts beside the round-robin term.
        Since row A3 an idle turn never goes ahead of a woken thread, and a
        grant in the cycle in which the head is held still needs the spare
-       tag.
-     - ``test=chains`` (case ``idle_turn``) at ``NUM_TAGS`` 32 and 64
+       tag. In release 1.1 the port budget leaves at least one free tag
+       entry for each woken thread, so the idle grant can no longer take
+       A's tag. The picker's rule still stands, and case ``idle_ring``
+       holds it: with a thread woken in every cycle, an idle thread sends
+       nothing.
+     - ``test=chains`` (cases ``idle_turn`` and ``idle_ring``) at
+       ``NUM_TAGS`` 32 and 64; fault ``idle_turn_takes_woken_tag``
    * - P2
      - A thread whose independent verb is in X when the response for an
        earlier verb is looked up is never woken. PC10 writes r1, PC11 does

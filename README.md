@@ -8,67 +8,62 @@ or compare value. It issues one verb per 800 MHz cycle. The block is one
 flat ASAP7 hard macro on a seven-layer stack (signals on M2 to M7), about
 52,000 logic cells and ten SRAM macros.
 
-<img src="runs/r16b_layout.png" width="300" alt="routed Shiba-VEU at 32 tags: host band and program store west, sequencer and register files mid, response band and buffers east">
+<img src="runs/r22_layout.png" width="300" alt="routed Shiba-VEU release 1.1: host band and program store west, sequencer and register files mid, response band and buffers east">
 
-Routed layout of run r16b, which is also that of release 1.0 (runs r19),
-drawn by `make picture` from the ECO database and reduced with
-ImageMagick: macros, floorplan bands, cells coloured by unit, M6 and M7
-straps and the pin buses.
+Routed layout of run r22, release 1.1, drawn by `make picture` from the
+ECO database and reduced with ImageMagick: macros, floorplan bands, cells
+coloured by unit, M6 and M7 straps and the pin buses.
+
+Release 1.1 is the current release (release note Shiba-VEU release 1.1).
+It keeps one verb per cycle for every round trip up to `NUM_TAGS` - 1
+(design review S5 and D1 to D5) with `NUM_TAGS` + 5 tag entries, at most
+`NUM_TAGS` reads outstanding at the request port, a port budget in the
+picker and the end verb's line kept per thread. The layout adds 492 spare
+cells and a fence that holds the `hq_clk` domain in the host band.
+RELEASE_STATUS
 
 Release 1.0 is commit 765a71a (tag `release-1.0`, release note
-Shiba-VEU release 1.0), signed off by run r19: a `make signoff` of a clean
-checkout of that commit with an empty build folder ended `SIGNOFF PASS
-shiba_veu: 30 passed; not applicable: frozen, antenna, levels, record`.
-`git checkout release-1.0` and `make signoff` rebuild it.
-
-Release 1.1 is in progress and not signed off. Its RTL keeps one verb per
-cycle for every round trip up to `NUM_TAGS` - 1 (design review S5 and
-D1 to D5): `NUM_TAGS` + 5 tag entries, at most `NUM_TAGS` reads
-outstanding at the request port, a port budget in the picker and the end
-verb's line kept per thread. The flow adds 480 spare cells and a fence
-that holds the `hq_clk` domain in the host band. The bench passes at 32
-and 64 tags but for one listed case, coverage and mutants pass their bars,
-and the trial placements of run r20 put the paths into the wake queue at
-+62.2 ps against release 1.0's -4.5 ps at the same stage. Run r21, the
-first full build of the change, is recorded as far as it went (runs r21).
-The figures in the table below are still those of release 1.0 unless a
-row says otherwise; `signoff/pending` lists what is open.
+Shiba-VEU release 1.0), signed off by run r19. `git checkout release-1.0`
+and `make signoff` rebuild it.
 
 ## Targets and results
 
-Figures are those of run r19 (commit 765a71a, release 1.0), which are
-also those of runs r16b to r18, and `runs/signoff.csv` holds its sign-off
-figures, unless a row names another source.
+Figures are those of run r22 (flow from an empty build folder at commit
+6af72a5, sign-off with the bench of commit e65fda1), whose figures
+`runs/signoff.csv` holds, unless a row names another source. Release
+1.0's figure (run r19) follows in brackets where it differs.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | verbs per 1000 cycles, `+test=workload` | 1000 | 1000 | sign-off bench |
-| dependent request after its response, `treq_ready` at 1 | 6 cycles | 4 to 6 in every sign-off bench run, and in `test=host_mix` at seeds 1 to 200 at 32 and 64 tags | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` |
+| verbs per 1000 cycles at round trips `NUM_TAGS` - 5 to `NUM_TAGS` - 1 | 1000 | 1000 at 27 to 31 (32 tags) and 59 to 63 (64 tags) [1.0: 1,939 to 1,779 of 2,000 at 28 to 31] | sign-off bench (`test=long_rtt`), `make bench-64` |
+| dependent request after its response, `treq_ready` at 1 | 6 cycles | 6 or less in every sign-off bench run outside the interface notes' port-full exception; under it up to 7 cycles after the response and within 6 after the fifth later response (`test=strays` seeds 1 to 30, held-head trials) | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
 | mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off mutants |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.9% | sign-off coverage |
-| faults of the design review's fixes | each caught | 18 of 18 | sign-off faults |
-| cells (planned size) | about 50,000 | 51,561 logic (56,307 at synthesis), 61,952 placed after routing | sign-off size, placement |
-| outline | 28,950 um2 | 26,902 um2 (133.92 x 200.88 um) | sign-off goals |
-| utilization | 50% at the floorplan | 54.5% routed | sign-off placement |
-| setup slack, `func`, SS / TT / FF | 0 | +8.0 / +114.4 / +156.6 ps; `shift` +6.0 ns at SS | sign-off slack |
-| hold slack, SS / TT / FF, both modes | 0 | +17.4 / +12.5 / +8.2 ps | sign-off slack |
-| hold buffers | half of r06's 9,808 | 1,177 (953 after the tree, 224 at global routing, 0 in the ECO) | flow logs, runs r16 |
-| skew at port registers, SS, `clk` / `hq_clk` | 62.5 / 100 ps | 15.2 / 22.2 ps | sign-off clocks |
-| port registers from their mean, SS / FF | 30 ps (specification) | `clk` 15.8 / 11.7 ps, `hq_clk` 17.5 / 15.3 ps | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 25.1 ps | sign-off clocks |
-| slew and capacitance | Liberty | 0 pins over (worst 0.312 ns at FF against 0.32) | sign-off electrical |
+| RTL coverage, lines and branches | 90% | 98.99% and 99.02% [99.33% and 98.95%] | sign-off coverage |
+| faults of the design review's fixes | each caught | FAULTS_FIGURE | sign-off faults |
+| cells (planned size) | about 50,000 | 50,964 logic (55,549 at synthesis), 63,367 placed after routing [51,561, 56,307, 61,952] | sign-off size, placement |
+| outline | 27,450 um2 (release 1.0 plus 2%) | 26,902 um2 (133.92 x 200.88 um) | sign-off goals |
+| utilization | 50% at the floorplan | 55.7% routed [54.5%] | sign-off placement |
+| setup slack, `func`, SS / TT / FF | 0 | +17.8 / +140.1 / +196.2 ps; `shift` +6.0 ns at SS [+8.0 / +114.4 / +156.6 ps] | sign-off slack |
+| hold slack, SS / TT / FF, both modes | 0 | +24.0 / +15.9 / +4.6 ps [+17.4 / +12.5 / +8.2 ps] | sign-off slack |
+| hold buffers | half of r06's 9,808 | 144 (9 after the tree, 135 at global routing, 0 in the ECO) [1,177] | flow logs, runs r22 |
+| skew at port registers, SS, `clk` / `hq_clk` | 62.5 / 100 ps | 20.0 / 25.0 ps [15.2 / 22.2 ps] | sign-off clocks |
+| port registers from their mean, SS | 30 ps (specification) | `clk` 22.6 ps, `hq_clk` 26.4 ps | `make clock-report` |
+| clock-pin slew at TT | 60 ps | 41.6 ps [25.1 ps] | sign-off clocks |
+| slew and capacitance | Liberty | 0 pins over (worst 0.307 ns at SS against 0.32) | sign-off electrical |
 | power on M6 and M7 tracks | 20% | 15.4% and 13.3% of track length (17.5% and 13.3% of tracks) | `make track-share` |
-| static IR drop | 3% | 1.54% (9.67 mV on VSS) (estimate) with each M7 strap held at the supply along its length; 35% if the straps are fed at their ends only, which is all that the seven-layer stack allows (open) | sign-off ir; `make feed-spacing`, run r16 |
-| SLVT share | 28% | 6.6% of standard cells | `make block-report` |
-| scan chains | 8, shift clean | 8 chains of 911 to 1,355 flops flushed, no mismatch | `make scan-shift` |
+| static IR drop | 3% | 1.54% (9.68 mV on VSS) (estimate) with each M7 strap held at the supply along its length; 35% if the straps are fed at their ends only, which is all that the seven-layer stack allows (open) | sign-off ir; `make feed-spacing`, run r16 |
+| SLVT share | 28% | 6.7% of standard cells | `make block-report` |
+| spare cells | about 1% of each band | 492 in 41 groups (host 6, sequencer 12, ALU 5, response 15, east 3) | flow log, `make block-report` |
+| scan chains | 8, shift clean | 8 chains of 911 to 1,370 flops flushed, no mismatch; 82 spare flops on no chain | `make scan-shift` |
 | control outputs after reset, four-state | known | proof from every start state, and no X on any control output from three start states | `make reset-x-check` |
-| routing DRC, DRC deck, LVS | clean | router 0 markers; deck clean (26,713 markers in classes that stock blocks break are not judged); LVS traced metal to cell pins (the kit has no LVS deck) | sign-off routing, drc, lvs |
+| routing DRC, DRC deck, LVS | clean | router 0 markers; deck clean (28,650 markers in classes that stock blocks break are not judged); LVS traced metal to cell pins (the kit has no LVS deck) | sign-off routing, drc, lvs |
 | equivalence and crossings | pass | pass; 5,270 crossings | sign-off equiv, rtl, crossings |
 
 Figures that rest on the SRAM macros' typical-only Liberty (paths through
 the macros, power, IR drop) are estimates. Power at the workload is
-86.6 mW, 74.1 mW of it in the macros (estimate).
+87.2 mW, 74.1 mW of it in the macros (estimate).
 
 ## What is open
 
