@@ -202,10 +202,28 @@ last ``make signoff`` (``signoff run --record``).
      - 13,053 (r20e)
    * - `r21 <r21_rate_change_first_build.rst>`_
      - 2bad2dd
-     - ``make signoff`` from an empty build folder, through the ECO (views and sign-off not read)
+     - ``make signoff`` from an empty build folder, SIGNOFF FAIL (gatesim, rtl, structure, rebuilt, goals, faults)
      - +3.5 after the ECO (flow parasitics; -35.5 before it)
      - 0
      - met after the tree and at global routing
      - 0
      - 0
      - 14,406
+   * - `r22 <r22_release_1.1_build.rst>`_
+     - 6af72a5 (sign-off at e65fda1)
+     - ``make signoff`` from an empty build folder, release 1.1, SIGNOFF FAIL (rebuilt on 1.0's views, two faults open)
+     - +17.8 (routed, sign-off; -16.9 before the ECO)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 14,030
+   * - `r23 <r23_completion_fence_trial.rst>`_
+     - 6af72a5 with a trial fence
+     - placement, completion unit in the host fence
+     - -49.3
+     - -6,326
+     - n/a
+     - n/a
+     - n/a
+     - 13,307

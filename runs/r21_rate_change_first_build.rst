@@ -111,3 +111,12 @@ not see; the cause is not yet read. The remaining groups (drc, bench,
 gatesim, goals and the rest), the views' contents and the own checks were
 not read by the end of the session. The die is over the goal, so the
 goals check fails on this run in any case.
+
+Sign-off finished after the record was written and ended ``SIGNOFF FAIL``
+with gatesim, rtl, structure, rebuilt, goals and faults failing. The
+final netlist took another random path through ``test=strays`` seed 5
+and missed the six-cycle bound by one cycle (7 cycles), the case that the
+interface notes now state as the port-full exception. ``rtl`` matched
+only part of the registers, ``structure`` found the tied request bits
+driven by flops, and ``goals`` failed on the die. Run r22, without the
+woken request's pass, passed rtl, structure, gatesim and goals.
