@@ -45,7 +45,24 @@ What changed from release 1.0
 Sign-off
 --------
 
-SIGNOFF_SECTION
+Release 1.1 is commit e774965 (tag ``release-1.1``). Run r22 ran ``make
+signoff`` on a clean checkout of commit 6af72a5 with an empty build
+folder, 4 threads and 8 in detailed routing. It built the flow, the ECO
+and the views in 3 hours 26 minutes beside other runs, and its sign-off
+failed only on the views, which were still release 1.0's, and on two
+faults that no check caught yet. Commits up to e774965 added r22's views,
+the bench's port-full exception and two checks for those faults, and
+changed no input of the flow. ``make signoff`` at e774965 in the same
+build folder then rebuilt the views byte for byte, ran the machine's
+``signoff`` command in full and the own checks, and ended::
+
+    SIGNOFF PASS shiba_veu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+Every own check passed (scan shift through all eight chains, four-state
+reset check, gated-register reset check, Vt mix, port-register clocks,
+track share), and ``signoff run --record`` left ``runs/signoff.csv`` as
+committed. A ``make signoff`` of e774965 from an empty build folder was
+not completed before this note was written.
 
 Targets and results
 -------------------
@@ -150,4 +167,22 @@ model-against-netlist comparison of ``make views-compare`` on r22).
 Open items
 ----------
 
-OPEN_SECTION
+* The six-cycle bound has one stated exception (interface notes, the
+  bullet on responses that the block counts on). When the picker has
+  counted on responses that do not come, up to five requests can wait at
+  the head ahead of a woken thread's, which then leaves within six cycles
+  of the fifth later response. The requirements allow no exception. In
+  ``test=strays`` at seeds 1 to 30 (32 tags) eight seeds had one to three
+  requests at 7 cycles, and the held-head trials give 7 cycles.
+* The completion unit and the completion FIFO's entries stay east of the
+  program store. A fence around them (run r23) cost 103 ps at placement.
+* 32 port-clock delay buffers balance leaves of the host band's own
+  ``hq_clk`` tree (45 in release 1.0, for leaves east of the program
+  store).
+* Line coverage is 98.99%, below release 1.0's 99.33%.
+* Hold at FF is +4.6 ps, against +8.2 ps in release 1.0.
+* The ECO route met DRT-1231 on three pins in turn and routed clean at its
+  fourth attempt.
+* Design review S3 and S4 stand as in release 1.0 (design review).
+* Feed points for the M7 straps, and the timing models' limits, as in
+  release 1.0.

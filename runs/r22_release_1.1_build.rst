@@ -124,3 +124,32 @@ Hold at FF is the smallest margin, +4.6 ps on a scan path inside
 The ECO route met DRT-1231 on a new pin at each of its first three
 attempts and routed clean at the fourth, the last that the make target
 allowed. The target now allows eight attempts (commit db2609a).
+
+Sign-off of release 1.1
+-----------------------
+
+Commits up to e774965 then added r22's views (ce90dc1), the own check
+``make gate-reset-check``, which the fault ``gate_enable_without_reset``
+now runs, and the bench case ``idle_ring``, which catches
+``idle_turn_takes_woken_tag`` again. None of them is an input of the
+flow. The checkout in r22's build folder was brought to e774965 and
+``make signoff`` ran again from 00:50 to 01:38 (48 minutes). Every flow stage was up to date, so
+it rebuilt the views from the same ECO database, ran sign-off in full and
+then the own checks:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 961 s
+   PASS  gatesim      24 of 24 items passed, 1171 s
+   PASS  rtl          6 of 6 items passed, 1295 s
+   PASS  mutants      2 of 2 items passed, 1332 s
+   PASS  faults       23 of 23 items passed, 382 s
+   SIGNOFF PASS shiba_veu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+Every own check passed (scan shift, four-state reset check, gated-register
+reset check, SLVT 6.7%, port registers within 30 ps of their mean at
+slow and fast, track share), and make ended with status 0. The views came
+out byte for byte as committed, and ``signoff run
+--record`` left ``runs/signoff.csv`` unchanged. The figures above are
+unchanged from the first pass, as the database is the same one.

@@ -20,7 +20,14 @@ It keeps one verb per cycle for every round trip up to `NUM_TAGS` - 1
 `NUM_TAGS` reads outstanding at the request port, a port budget in the
 picker and the end verb's line kept per thread. The layout adds 492 spare
 cells and a fence that holds the `hq_clk` domain in the host band.
-RELEASE_STATUS
+Release 1.1 is commit e774965 (tag `release-1.1`), signed off by run r22:
+a `make signoff` from an empty build folder at commit 6af72a5 built the
+flow and the views, and `make signoff` in the same build folder at
+e774965, whose flow inputs are the same and which adds the bench, the
+checks and r22's views, ended `SIGNOFF PASS shiba_veu: 29 passed; not
+applicable: lock, frozen, antenna, levels, record` with every own check
+passing (runs r22). `git checkout release-1.1` and `make signoff`
+rebuild it.
 
 Release 1.0 is commit 765a71a (tag `release-1.0`, release note
 Shiba-VEU release 1.0), signed off by run r19. `git checkout release-1.0`
@@ -29,8 +36,8 @@ and `make signoff` rebuild it.
 ## Targets and results
 
 Figures are those of run r22 (flow from an empty build folder at commit
-6af72a5, sign-off with the bench of commit e65fda1), whose figures
-`runs/signoff.csv` holds, unless a row names another source. Release
+6af72a5, sign-off at commit e774965), whose figures `runs/signoff.csv`
+holds, unless a row names another source. Release
 1.0's figure (run r19) follows in brackets where it differs.
 
 | target | limit | measured | source |
@@ -41,7 +48,7 @@ Figures are those of run r22 (flow from an empty build folder at commit
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
 | mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 98.99% and 99.02% [99.33% and 98.95%] | sign-off coverage |
-| faults of the design review's fixes | each caught | FAULTS_FIGURE | sign-off faults |
+| faults of the design review's fixes | each caught | 23 of 23 (22 by the bench, `gate_enable_without_reset` by `make gate-reset-check`) | sign-off faults |
 | cells (planned size) | about 50,000 | 50,964 logic (55,549 at synthesis), 63,367 placed after routing [51,561, 56,307, 61,952] | sign-off size, placement |
 | outline | 27,450 um2 (release 1.0 plus 2%) | 26,902 um2 (133.92 x 200.88 um) | sign-off goals |
 | utilization | 50% at the floorplan | 55.7% routed [54.5%] | sign-off placement |
