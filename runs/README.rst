@@ -210,8 +210,8 @@ last ``make signoff`` (``signoff run --record``).
      - 0
      - 14,406
    * - `r22 <r22_release_1.1_build.rst>`_
-     - 6af72a5 (sign-off at e65fda1)
-     - ``make signoff`` from an empty build folder, release 1.1, SIGNOFF FAIL (rebuilt on 1.0's views, two faults open)
+     - 6af72a5, sign-off at e774965
+     - ``make signoff`` from an empty build folder (SIGNOFF FAIL on 1.0's views and two open faults), then at e774965 on its build: SIGNOFF PASS, release 1.1
      - +17.8 (routed, sign-off; -16.9 before the ECO)
      - 0
      - +4.6 (FF)
