@@ -61,8 +61,9 @@ build folder then rebuilt the views byte for byte, ran the machine's
 Every own check passed (scan shift through all eight chains, four-state
 reset check, gated-register reset check, Vt mix, port-register clocks,
 track share), and ``signoff run --record`` left ``runs/signoff.csv`` as
-committed. A ``make signoff`` of e774965 from an empty build folder was
-not completed before this note was written.
+committed. ``signoff run --release`` on the same build passed with the
+release bars (30 passed). A ``make signoff`` of e774965 from an empty
+build folder was not completed before this note was written.
 
 Targets and results
 -------------------

@@ -153,3 +153,15 @@ slow and fast, track share), and make ended with status 0. The views came
 out byte for byte as committed, and ``signoff run
 --record`` left ``runs/signoff.csv`` unchanged. The figures above are
 unchanged from the first pass, as the database is the same one.
+
+``signoff run --release`` then ran on the same build with its own output
+folder and passed with the release bars (38 minutes):
+
+.. code-block:: text
+
+   PASS  faults       23 of 23 items passed, 627 s
+   SIGNOFF PASS shiba_veu: 30 passed; not applicable: lock, frozen, antenna, levels
+
+A ``make signoff`` of e774965 from an empty build folder (run r24) was in
+detailed routing when this record was written, and its result is not
+recorded.
