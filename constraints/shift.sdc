@@ -8,8 +8,16 @@ set_clock_uncertainty -setup 300 [get_clocks {clk hq_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hq_clk}]
 
 # SCAN ENABLE
-# scan_en is 1 throughout shift mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is 1 throughout shift mode. OpenSTA passes no clock edge through an ICG whose SE
+# pin is held at 1, so holding the port would leave every gated register untimed. The scan
+# flops' SE pins are held instead, and the port stays free on the clock gates.
+set scan_enables {}
+foreach flop [get_cells -quiet -filter "ref_name =~ SDF*" *] {
+    lappend scan_enables [get_full_name $flop]/SE
+}
+if {[llength $scan_enables]} {
+    set_case_analysis 1 [get_pins $scan_enables]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk hq_clk}]

@@ -277,6 +277,7 @@ module shiba_veu #(
 
   // REQUEST QUEUE
   logic response_hit;
+  logic aged_read;
 
   veu_request_queue #(
     .NUM_TAGS (NUM_TAGS)
@@ -286,6 +287,7 @@ module shiba_veu #(
     .enqueue       (request_valid),
     .enqueue_data  (request_data),
     .response_hit  (response_hit),
+    .aged_read     (aged_read),
     .lookup_hit    (lookup_hit),
     .treq_ready    (treq_ready),
     .treq_valid    (treq_valid),
@@ -327,6 +329,7 @@ module shiba_veu #(
     .request_sent            (request_sent),
     .request_sent_tag        (treq_data[80 +: TAG_WIDTH]),
     .response_hit            (response_hit),
+    .aged_read               (aged_read),
     .host_write_valid        (host_write_valid),
     .host_write_thread       (host_write_thread),
     .host_write_register     (host_write_register),

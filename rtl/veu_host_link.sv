@@ -55,6 +55,7 @@ module veu_host_link (
   logic [2:0]              header_kind;
   logic                    beat_needs_push;
   logic                    beat_taken;
+  logic                    beat_dropped;
   logic                    packet_push;
   logic [PACKET_WIDTH-1:0] packet_entry;
   logic                    packet_ready;
@@ -119,6 +120,12 @@ module veu_host_link (
   assign beat_taken = beat_valid && !host_closed && (packet_ready || !beat_needs_push);
   assign beat_valid_next = (beat_valid && !beat_taken) || (hq_valid && hq_ready);
 
+  // A core reset loses every whole packet on the host side, so the framer
+  // drops one that it holds along with the FIFO entries. A store header
+  // whose verb has not arrived is kept, because the host sends that verb
+  // after the reset.
+  assign beat_dropped = host_freeze && beat_valid && beat_needs_push;
+
   // Ready is registered, so it is raised only when a held beat is sure to
   // leave in the next cycle. The level can only fall until then.
   assign fifo_has_room = ({1'b0, packet_level} + {4'd0, packet_push}) < 5'(FIFO_DEPTH);
@@ -129,9 +136,11 @@ module veu_host_link (
       header_held <= 1'b0;
       hq_ready <= 1'b0;
     end else begin
-      beat_valid <= beat_valid_next;
+      beat_valid <= beat_valid_next && !beat_dropped;
       hq_ready <= !host_closed_next && (!beat_valid_next || fifo_has_room);
-      if (beat_taken && store_header) begin
+      if (beat_dropped) begin
+        header_held <= 1'b0;
+      end else if (beat_taken && store_header) begin
         header_held <= 1'b1;
       end else if (beat_taken) begin
         header_held <= 1'b0;

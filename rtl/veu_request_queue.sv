@@ -10,6 +10,7 @@ module veu_request_queue #(
   input  logic [127:0]            enqueue_data,
   input  logic                    response_hit,    // a response for an outstanding read is captured at this edge
   input  logic                    lookup_hit,      // the response captured at the last edge hit
+  input  logic                    aged_read,       // a read outstanding for NUM_TAGS - 1 cycles
   input  logic                    treq_ready,
   output logic                    treq_valid,
   output logic [127:0]            treq_data,
@@ -101,11 +102,8 @@ module veu_request_queue #(
   // the cycle after its capture, so that the port slot it frees goes to the
   // thread that it wakes.
   localparam int SUM_WIDTH = BUDGET_WIDTH + 2;
-  localparam int WINDOW = NUM_TAGS - 1;
   localparam int ALLOWANCE = 5;
 
-  logic [WINDOW-1:0]      sent_history;
-  logic [COUNT_WIDTH-1:0] sent_recently;
   logic                   old_read;
   logic [COUNT_WIDTH-1:0] old_lately;
   logic [2:0]             count_if_load;
@@ -119,21 +117,15 @@ module veu_request_queue #(
     clamp = value[SUM_WIDTH-1] ? '0 : BUDGET_WIDTH'(value);
   endfunction
 
-  // More reads outstanding than were sent in the last NUM_TAGS - 1 cycles
-  // means that one of them is older than that. The allowance stays off for
-  // NUM_TAGS cycles after an old read, because a round trip that varies
-  // around NUM_TAGS would otherwise switch it on and off, and each switch
-  // on commits grants that wait at the head.
+  // The allowance stays off for NUM_TAGS cycles after an old read, because
+  // a round trip that varies around NUM_TAGS would otherwise switch it on
+  // and off, and each switch on commits grants that wait at the head.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      sent_history <= '0;
-      sent_recently <= '0;
       old_read <= 1'b0;
       old_lately <= '0;
     end else begin
-      sent_history <= {sent_history[WINDOW-2:0], taken};
-      sent_recently <= sent_recently + COUNT_WIDTH'(taken) - COUNT_WIDTH'(sent_history[WINDOW-1]);
-      old_read <= port_count > sent_recently;
+      old_read <= aged_read;
       if (old_read) begin
         old_lately <= COUNT_WIDTH'(NUM_TAGS);
       end else if (old_lately != '0) begin

@@ -30,6 +30,7 @@ module veu_response #(
   input  logic                   request_sent,
   input  logic [TAG_WIDTH-1:0]   request_sent_tag,
   output logic                   response_hit,
+  output logic                   aged_read,         // a read outstanding for NUM_TAGS - 1 cycles
 
   // host register write
   input  logic                   host_write_valid,
@@ -104,7 +105,8 @@ module veu_response #(
 
   veu_tag_table #(
     .NUM_ENTRIES (NUM_ENTRIES),
-    .ENTRY_WIDTH (ENTRY_WIDTH)
+    .ENTRY_WIDTH (ENTRY_WIDTH),
+    .OLD_AGE     (NUM_TAGS - 1)
   ) u_tag_table (
     .clk            (clk),
     .core_reset     (core_reset),
@@ -117,6 +119,7 @@ module veu_response #(
     .response_valid (trsp_valid),
     .response_tag   (trsp_tag),
     .response_hit   (response_hit),
+    .aged_read      (aged_read),
     .lookup_hit     (lookup_hit),
     .lookup_index   (lookup_tag),
     .lookup_entry   (lookup_entry)

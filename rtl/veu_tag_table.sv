@@ -2,7 +2,9 @@
 module veu_tag_table #(
   parameter int  NUM_ENTRIES = 37,
   parameter int  ENTRY_WIDTH = 30,
-  localparam int INDEX_WIDTH = $clog2(NUM_ENTRIES)
+  parameter int  OLD_AGE     = 31,
+  localparam int INDEX_WIDTH = $clog2(NUM_ENTRIES),
+  localparam int AGE_WIDTH   = $clog2(OLD_AGE + 1)
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
@@ -18,6 +20,7 @@ module veu_tag_table #(
   input  logic                   response_valid,    // at the port, captured at this edge
   input  logic [7:0]             response_tag,
   output logic                   response_hit,
+  output logic                   aged_read,         // a read outstanding for OLD_AGE cycles
 
   output logic                   lookup_hit,
   output logic [INDEX_WIDTH-1:0] lookup_index,
@@ -33,6 +36,7 @@ module veu_tag_table #(
   logic [GROUPS-1:0]      group_hit;
   logic [NUM_ENTRIES-1:0] response_select;
   logic [NUM_ENTRIES-1:0] lookup_select;
+  logic [NUM_ENTRIES-1:0] aged;
 
   // HIT AT CAPTURE
   // A tag is outstanding from the edge at which its request is taken to the
@@ -123,7 +127,24 @@ module veu_tag_table #(
 
     assign outstanding_next[tag] = outstanding_q && !clear_here;
     assign entry[tag] = entry_q;
+
+    // Age since the request was taken, held at OLD_AGE
+    logic [AGE_WIDTH-1:0] age_q;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        age_q <= AGE_WIDTH'(OLD_AGE);
+      end else if (sent_here) begin
+        age_q <= '0;
+      end else if (age_q != AGE_WIDTH'(OLD_AGE)) begin
+        age_q <= age_q + AGE_WIDTH'(1);
+      end
+    end
+
+    assign aged[tag] = outstanding_next[tag] && (age_q == AGE_WIDTH'(OLD_AGE));
   end
+
+  assign aged_read = |aged;
 
   if (GROUPS * 8 > NUM_ENTRIES) begin : g_pad
     assign outstanding_next[GROUPS*8-1:NUM_ENTRIES] = '0;

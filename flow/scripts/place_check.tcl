@@ -8,21 +8,11 @@ set block [ord::get_db_block]
 set failures {}
 
 # CONSTRAINTS
-# The committed SDC is read as sign-off reads it: scan_en held by the mode, not left free.
+# The committed SDC is read as sign-off reads it, with scan_en or the scan flops held by the mode.
 set mode $::env(CHECK_MODE)
 set ::env(SCAN_ENABLE_FREE) 0
 read_sdc constraints/$mode.sdc
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every
-# gated register untimed in shift mode. Hold the scan flops' SE pins instead of the port.
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-  set enables {}
-  foreach flop [get_cells -filter "ref_name =~ SDF*" *] {
-    lappend enables [get_full_name $flop]/SE
-  }
-  set_case_analysis 1 [get_pins $enables]
-}
 estimate_parasitics -placement
 
 if { ![check_setup -verbose] } {

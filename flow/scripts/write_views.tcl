@@ -101,12 +101,6 @@ set ::env(VIEW_PORTS_UNDRIVEN) 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so with scan_en
-# tied high the registers behind clock gates would lose their scan arcs. The shift model
-# leaves scan_en free and carries the arcs of both values.
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-}
 read_spef $spef
 
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
