@@ -10,10 +10,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hq_clk}]
 # SCAN ENABLE
 # scan_en is 1 throughout shift mode. OpenSTA passes no clock edge through an ICG whose SE
 # pin is held at 1, so holding the port would leave every gated register untimed. The scan
-# flops' SE pins are held instead, and the port stays free on the clock gates.
+# flops' SE pins that scan_en drives are held instead, and the port stays free on the clock
+# gates.
 set scan_enables {}
-foreach flop [get_cells -quiet -filter "ref_name =~ SDF*" *] {
-    lappend scan_enables [get_full_name $flop]/SE
+foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "SE" && [string match SDF* [get_property $cell ref_name]]} {
+        lappend scan_enables $pin
+    }
 }
 if {[llength $scan_enables]} {
     set_case_analysis 1 [get_pins $scan_enables]
