@@ -842,9 +842,9 @@ The transport engine must keep to these rules at the block's east edge.
   for 32 reads only, as in release 1.0, but must take any tag up to 36.
 * After the core reset the engine holds no credits. The block returns
   32 credits (``NUM_TAGS``) on ``trsp_credit``, one a cycle, and then one
-  for each response that it takes, three cycles after it, or drops. The
-  engine sends a response only while it holds a credit, and at most one a
-  cycle.
+  for each response, five cycles after a response that it takes and three
+  after one that it drops (interface notes, Handshakes). The engine sends a
+  response only while it holds a credit, and at most one a cycle.
 * While a reset closes the request port, ``treq_valid`` and
   ``trsp_credit`` stay at 0, and ``treq_valid`` may fall without a beat
   moving. The minimum reset lengths and how long a port stays closed are

@@ -123,6 +123,12 @@ Ports
      - shift
      - end of each scan chain, stitched by the flow (the RTL drives 0)
 
+The figures on this page are given for ``clk`` at 800 MHz and ``hq_clk``
+at 500 MHz. Those that involve both clocks (the reset lengths, the closing
+and reopening times of the ports, and the host bounds in Timing at the
+ports) depend on the ratio of the two, and are stated for these
+frequencies only.
+
 The design parameter ``NUM_TAGS`` sets how many reads may be outstanding
 at the request port. Its value, from 32 to 64, is given in the
 specification. Tags run from 0 to ``NUM_TAGS`` + 4 (0 to 36 at 32 tags, 0
@@ -150,10 +156,13 @@ and sends a response only while it holds a credit. At most one response
 arrives in a cycle.
 
 After the core reset the block returns ``NUM_TAGS`` credits, one a cycle.
-It then returns one credit for each response that it takes, when that
-response's tag is released, and one for each response that it drops. A tag
-is released when its fields have been written, three cycles after its
-response, and can be used by a new request from the next cycle on.
+It then returns one credit for each response that it takes, five cycles
+after the response, and one for each response that it drops, three cycles
+after it. Credits leave one a cycle, so a credit that falls due in the
+same cycle as another, or while earlier ones still wait, leaves later. The
+tag of a response that is taken is released when its fields have been
+written, three cycles after the response, and can be used by a new request
+from the next cycle on.
 
 Host-queue packets
 ------------------
@@ -282,7 +291,8 @@ A verb is carried out as follows.
 * Register B is read when the length comes from it or the compare is 2 to 5.
   Register A is always read.
 * A field is the bytes from its offset for its size, zero-extended to 64
-  bits. Bytes past byte 31 of the line read as zero.
+  bits. The byte at the offset is bits 7:0 of the value. Bytes past byte 31
+  of the line read as zero.
 * Each verb costs one hop. A thread that is picked with its hop count equal
   to its budget sends nothing, and is killed. A budget of 0 kills the thread
   at its first verb.
@@ -332,7 +342,8 @@ A response carries the tag of its request. A response whose tag is at or
 above ``NUM_TAGS`` + 5, or is not outstanding, is dropped and counted as a
 stray response. A tag stops being outstanding when its first response is taken, so
 a second response for the same tag is dropped, unless the tag has been given
-to a new request by then. Responses may come back in any order.
+to a new request by then. A response at the edge at which its tag's request
+is taken is a stray. Responses may come back in any order.
 
 Completions
 -----------
@@ -374,9 +385,10 @@ zero if that verb has no field A. It is zero for a killed thread and for
 error completions. An error completion carries the refused packet's thread
 and cookie, and hops used is zero in error and status completions. A status
 completion gives the stray responses in value bits 15:0 and the bad packets
-in bits 31:16. Both counters saturate, the core reset clears them, and the
-counts are those at the time the query is carried out. The line bit is set for a retired thread whose end
-verb has the line flag.
+in bits 31:16, and its value bits 63:32 are zero. Both counters saturate,
+the core reset clears them, and the counts are those at the time the query
+is carried out. The line bit is set for a retired thread whose end verb has
+the line flag.
 
 Resets
 ------
@@ -401,31 +413,37 @@ run while either reset is asserted.
 
 While the logic behind a port is in reset, or its side of a crossing is
 being cleared, the port does not move a beat. A port closes within 4
-cycles of its own clock after its reset pin falls, and the ports of the
-other domain within 8 cycles of their clock. Closed ports hold ``hq_ready``, ``cpl_valid``,
-``treq_valid`` and ``trsp_credit`` at 0. The block holds each domain
-inside its reset until the crossing handshake has finished, so a port can
-stay closed for up to 24 cycles of its clock after its reset pin is
-released. The transport engine must reset its end of both transport ports
-with ``rst_n``.
+cycles of its own clock after its reset pin falls. A core reset also
+closes ``hq_*`` and ``cpl_*`` within 8 cycles of ``hq_clk``. A host reset
+leaves ``treq_*`` and ``trsp_*`` open. Closed ports hold ``hq_ready``,
+``cpl_valid``, ``treq_valid`` and ``trsp_credit`` at 0. The block holds
+each domain inside its reset until the crossing handshake has finished, so
+a port can stay closed for up to 24 cycles of its clock after its reset
+pin is released. The transport engine must reset its end of both
+transport ports with ``rst_n``. The host must reset its ends of ``hq_*``
+and ``cpl_*`` with ``hq_rst_n``, and from the fall of ``hq_rst_n`` until
+those ports close it offers no beat and takes none.
 
 A reset of one domain alone has these outcomes.
 
-* Core reset alone: whole packets waiting in the host queue are lost. A
-  program-store write of which only the header beat has been taken is
-  kept, and is carried out when its verb beat arrives. The host side holds
-  up to four beats of whole completions, and only these survive. A
+* Core reset alone: every whole packet whose last beat moved on ``hq_*``
+  before that port closed, and that has not been carried out, is lost.
+  Only a program-store write of which only the header beat has been taken
+  is kept, and is carried out when its verb beat arrives. The host side
+  holds up to four beats of whole completions, and only these survive. A
   completion that the host had started to take is finished first, so the
   host never sees part of a completion.
 * Host reset alone: packets in the host queue are lost, and so are the
   completions in the completion FIFO and buffer. A packet that the core
   side has already read out of the host queue is kept and carried out after
-  the reset. These are at most one packet waiting for its issue cycle or
-  its error or status completion, and up to two launches or register
-  writes waiting to write the register file. Which packets they are is not
+  the reset. The core side holds at most one packet waiting for its issue
+  cycle, a place in the write queue or room for its completion, up to two
+  launches or register writes waiting to write the register file, and up
+  to two error or status completions not yet written to the completion
+  FIFO, which are sent after the reset. Which packets these are is not
   seen at the ports, so a packet whose last beat moved before the host
-  reset may be carried out or lost. A completion that was being
-  written into the FIFO is dropped whole, and its thread is freed. The
+  reset may be carried out or lost. A completion that was being written
+  into the FIFO is dropped whole, and its thread is freed. The
   threads go on running, and their later completions are sent after the
   reset. The stray and bad-packet counts keep their values.
 * Both together: the block starts as from power-up, but for the program
@@ -519,8 +537,9 @@ response and three cycles before that request.
   for an outstanding read that follows it. This applies only while the
   block may still hold grants made under that assumption, that is, when at
   the response no read has been outstanding for ``NUM_TAGS`` - 1 cycles,
-  or the first read to reach that age did so no more than ``NUM_TAGS``
-  cycles earlier. It then applies in two cases:
+  or the first read to reach that age since the last edge at which no read
+  had been outstanding that long did so no more than ``NUM_TAGS`` cycles
+  earlier. It then applies in two cases:
 
   * ``NUM_TAGS`` reads are outstanding at some edge from the response to
     six cycles after it.
@@ -537,25 +556,27 @@ response and three cycles before that request.
 * A program-store write, register write or launch is carried out within
   R + 24 counted cycles of the later of two events: its last beat on
   ``hq_*`` and the carrying out of the host write before it. Only cycles in
-  which ``treq_ready`` is 1 and no cycle is due are counted. The completion
-  of a retired thread whose end verb has field A takes one such cycle of
-  its own. The carrying out of a launch is seen at the ports as its
-  thread's first request, or at a later launch behind it. The other writes
-  are seen through the launches behind them, since packets are carried out
-  in order.
+  which ``treq_ready`` is 1, no cycle is due and no packet ahead of it waits
+  for room in the completion FIFO are counted. The completion of a retired
+  thread whose end verb has field A takes one such cycle of its own. The
+  carrying out of a launch is seen at the ports as its thread's first
+  request, or at a later launch behind it. The other writes are seen
+  through the launches behind them, since packets are carried out in
+  order.
 * The first verb of a launched thread is taken within 250 cycles, counting
-  only cycles that are not waking, once its launch is due by the bound
-  above.
-* Threads that each wait for their last read can make every cycle due, and
-  host packets and launched threads then wait. Such a run holds at most
-  R + 6 threads. It ends once one of them ends or sends a verb that does
-  not wait for its read. A host write waiting when the run began is carried
-  out at the latest (b + 2) x (R + 6) + 1 cycles after it began waiting,
-  where b is the smallest number of hops that those threads had left, and
-  one round of R + 6 cycles later for each host write ahead of it. A
-  launched thread also waits while R + 5 such threads send a request in
-  every cycle without a due one. It is picked only once the loop has fallen
-  to R + 4 threads, which can take a second thread of the loop to end.
+  only cycles in which ``treq_ready`` is 1 and that are not waking, once its
+  launch is due by the bound above.
+* Threads that each wait for their last read, or whose next verb the block
+  does not know, can make every cycle due, and host packets and launched
+  threads then wait. Such a run holds at most R + 6 threads. It ends once
+  one of them ends or sends a verb that the block knows does not wait, and
+  it lasts at most (b + 2) x (R + 6) + 1 cycles, where b is the smallest
+  number of hops that its threads had left at its first cycle. The R + 24
+  bound above does not count the cycles of such a run, so each run that a
+  host write meets delays it by at most that length. A launched thread
+  also waits while R + 5 such threads send a request in every cycle
+  without a due one. It is picked only once the loop has fallen to R + 4
+  threads, which can take a second thread of the loop to end.
 * ``treq_*`` and ``cpl_*`` outputs come from flops, ``trsp_*`` and
   ``hq_*`` inputs go to flops. ``treq_ready`` and ``cpl_ready`` each drive
   the load of their port's head register directly.

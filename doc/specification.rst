@@ -27,10 +27,14 @@ Clocks, resets and modes
      - 2.0 ns (500 MHz)
      - host-queue framer, completion buffer, host ends of the FIFOs
 
-The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
-``shift`` both clock ports run at 10 ns and ``scan_en`` is 1. Setup
-uncertainty is 3% of each period (37.5, 60 and 300 ps) and hold
-uncertainty 8 ps.
+The two clocks are asynchronous. The minimum reset lengths, the handshake
+times below and the host bounds of the interface notes span both clocks,
+so in cycles they depend on the ratio of the two. We give them for these
+two frequencies only, at which the reset lengths are proved and the bench
+runs (its reset runs move the ratio by under 1% to vary the phase). The
+modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
+10 ns and ``scan_en`` is 1. Setup uncertainty is 3% of each period (37.5,
+60 and 300 ps) and hold uncertainty 8 ps.
 
 Each reset pin goes through a two-flop synchronizer in its own domain. All
 other flops take a synchronous reset, because ASAP7's scan flops have no
@@ -63,7 +67,10 @@ final netlist, alone and together, and then runs the four-state check.
 
 Because the core side reads whole packets, a core reset cannot cut a
 packet in two. The host-side framer holds a packet until it is whole and
-writes it to the FIFO as one entry.
+writes it to the FIFO as one entry. When a core reset freezes the host
+ends, the framer drops a whole packet that it holds, as the FIFO loses its
+entries, and keeps a program-store header whose verb beat has not arrived,
+because the host sends that verb after the reset.
 
 On the completion side the host end has a four-beat completion buffer. It
 presents a completion at ``cpl_*`` only once all its beats are in the
@@ -106,10 +113,15 @@ request queue: ``NUM_TAGS`` less the reads outstanding and the requests in
 the queue, plus an allowance of five. The allowance stands for the
 responses that arrive while a grant passes F and X, and it is given only
 while every outstanding read is younger than ``NUM_TAGS`` - 1 cycles, which
-holds at every round trip up to ``NUM_TAGS`` - 1. The age test compares the
-port count with the requests taken in the last ``NUM_TAGS`` - 1 cycles. A
-response counts towards the budget only from the cycle after its capture,
-so the slot that it frees is not given away in its look-up cycle.
+holds at every round trip up to ``NUM_TAGS`` - 1. Each tag entry counts the
+age of its read from the edge at which the request is taken and holds it
+at ``NUM_TAGS`` - 1, and the request queue registers whether an
+outstanding read has reached that age. The allowance then stays off for
+``NUM_TAGS`` cycles after the last cycle with such a read, because a round
+trip that varies around ``NUM_TAGS`` would otherwise switch it on and off,
+and each switch commits grants that wait at the head. A response counts
+towards the budget only from the cycle after its capture, so the slot that
+it frees is not given away in its look-up cycle.
 
 Port slots are kept for the woken threads. The head of the wake queue
 needs no port slot, because the response that woke it freed one, and the
@@ -147,7 +159,9 @@ change synthesizes to 55,559 cells, of which 50,974 are logic cells, with
 11,987 um2 of cell and macro area (run r20f), because the thread contexts
 no longer hold an end verb's tag and the look-up reads the tag table
 through a one-hot select. The planned size is therefore 51,000 logic
-cells. Half of each response-buffer macro is unused.
+cells. Run r20f's figures do not include the tag entries' read-age
+counters (below), which no run has synthesized. Half of each
+response-buffer macro is unused.
 
 Ingress
 ~~~~~~~
@@ -328,9 +342,11 @@ waits for a cycle in which no woken thread can be granted.
 The picker cannot keep a loop from filling every cycle by itself, for
 example when the round trip shortens under threads that are already
 running, or when threads that issued independent verbs turn to dependent
-ones. Every cycle of such a run grants a hop to one of the R + 6 threads
-that then form the loop, and the run ends once one of them ends or issues
-a verb that does not wait for its read. A run is therefore bounded by the
+ones. Threads whose next verb is unknown are woken by any field response,
+so they can form such a loop even when their verbs never wait. Every cycle
+of such a run grants a hop to one of the R + 6 threads that then form the
+loop, and the run ends once one of them ends or issues a verb that the
+need cache knows does not wait. A run is therefore bounded by the
 hop budgets that its threads have left (interface notes, Timing at the
 ports). A thread that is picked with no hops left is killed at F and sends
 nothing, and the empty slot that it leaves reaches the picker only one
@@ -395,14 +411,14 @@ Response path and dependent-result loop
        bits clear
      - P: wake grant ahead of round robin
    * - 3
-     - fields written to both register-file copies; tag released and one
-       credit returned
+     - fields written to both register-file copies; tag released; credit
+       counted
      - F: read of a register being written (stale); scoreboard clear
    * - 4
      - last written fields held for the bypass
      - X: bypass replaces the stale operand; add, compare, tag
    * - 5
-     -
+     - ``trsp_credit`` at 1
      - head register drives ``treq_valid``
 
 The loop takes five cycles, one under the limit of six. The spare cycle
@@ -414,19 +430,24 @@ picked in cycle 0 it is refused at F in cycle 1 and picked again in cycle
 leaves in cycle 6.
 
 The tag table has ``NUM_TAGS`` + 5 entries in flops: outstanding, thread,
-both field descriptions, and the end, line and chain flags. A response's
-hit (tag below ``NUM_TAGS`` + 5 and outstanding) is decided from
-``trsp_tag`` before the capture edge and captured beside the tag, so the
-look-up reads the entry with a registered index and a registered hit. Two crossbar lanes
-extract field A into bank 0 (``r0`` to ``r3``) and field B into bank 1
-(``r4`` to ``r7``), so both are written in the same cycle. The bypass holds
-the writeback registers and the last written fields, one of each per lane.
+both field descriptions, the end, line and chain flags, and the read's age
+for the port budget, a ``$clog2(NUM_TAGS)``-bit counter (185 flops at 32
+tags, 414 at 64). A response's hit (tag below ``NUM_TAGS`` + 5 and
+outstanding) is decided from ``trsp_tag`` before the capture edge and
+captured beside the tag, so the look-up reads the entry with a registered
+index and a registered hit. Two crossbar lanes extract field A into bank 0
+(``r0`` to ``r3``) and field B into bank 1 (``r4`` to ``r7``), so both are
+written in the same cycle. The bypass holds the writeback registers and the
+last written fields, one of each per lane.
 
-The response port returns ``NUM_TAGS`` credits after reset, one a cycle,
-then one for each response when its tag is released at writeback and one
-for each dropped response. The transport engine holds at most ``NUM_TAGS``
-responses because the port limit keeps at most ``NUM_TAGS`` reads
-outstanding.
+The credit counter starts at ``NUM_TAGS`` after reset. It counts one for
+each tag released at writeback (cycle 3) and one for each dropped response
+in its look-up cycle (cycle 1), and sends one credit a cycle while its
+count is above zero, through the ``trsp_credit`` flop. A credit therefore
+reaches the port two cycles after it is counted, in cycle 5 for a taken
+response and cycle 3 for a dropped one, and later while earlier credits
+still wait. The transport engine holds at most ``NUM_TAGS`` responses
+because the port limit keeps at most ``NUM_TAGS`` reads outstanding.
 
 Completions and the response buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

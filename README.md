@@ -44,7 +44,7 @@ holds, unless a row names another source. Release
 |---|---|---|---|
 | verbs per 1000 cycles, `+test=workload` | 1000 | 1000 | sign-off bench |
 | verbs per 1000 cycles at round trips `NUM_TAGS` - 5 to `NUM_TAGS` - 1 | 1000 | 1000 at 27 to 31 (32 tags) and 59 to 63 (64 tags) [1.0: 1,939 to 1,779 of 2,000 at 28 to 31] | sign-off bench (`test=long_rtt`), `make bench-64` |
-| dependent request after its response, `treq_ready` at 1 | 6 cycles | 6 or less in every sign-off bench run outside the interface notes' port-full exception; under it up to 7 cycles after the response and within 6 after the fifth later response (`test=strays` seeds 1 to 30, held-head trials) | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` |
+| dependent request after its response, `treq_ready` at 1 | 6 cycles | missed under the interface notes' port-full exception, whose bound is 6 cycles after the later of the response and the fifth later response for an outstanding read (What is open); 6 or less outside it. Every bench run kept both bounds | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` (`test=strays` seeds 1 to 30) |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
 | mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 98.99% and 99.02% [99.33% and 98.95%] | sign-off coverage |
