@@ -101,9 +101,10 @@ committed = "views/track_share.txt"
 built = "build/flow/views/track_share.txt"
 
 # FAULTS
-# Each fix of a serious design-review finding is undone by its patch, and the bench run named
-# must fail on it. R9 and R10 have none: R9's case does not arise with a 203 um core, and R10
-# changed nothing. D5 has none, because its fix changes timing and not function; placed timing covers it.
+# Each fix of a serious design-review finding, and each repair of a fault that a bench case
+# found, is undone by its patch, and the bench run named must fail on it. R9 and R10 have
+# none: R9's case does not arise with a 203 um core, and R10 changed nothing. D5 has none,
+# because its fix changes timing and not function; placed timing covers it.
 [[fault]]
 name = "registered_request_ready"
 patch = "tests/cases/fault_registered_request_ready.patch"
@@ -219,3 +220,13 @@ fails = "bench:run/test=long_rtt"
 name = "woken_slots_not_kept"
 patch = "tests/cases/fault_woken_slots_not_kept.patch"
 fails = "bench:run/test=long_rtt"
+
+[[fault]]
+name = "held_packet_kept_at_core_reset"
+patch = "tests/cases/fault_held_packet_kept_at_core_reset.patch"
+fails = "bench:run/test=reset_hq,seed=11,host_ratio=1.5931,verilator+rand+reset+2,verilator+seed+11"
+
+[[fault]]
+name = "read_age_by_recent_requests"
+patch = "tests/cases/fault_read_age_by_recent_requests.patch"
+fails = "bench:run/test=strays,seed=5"

@@ -42,6 +42,8 @@ module shiba_veu_tb;
   int idle_stray_requests;
   bit idle_stray_high;
   bit stray_on_first_credit;
+  int stray_window_period;
+  int stray_window_percent;
   bit hold_all;
   int hold_thread;
   bit [31:0] hold_threads;
@@ -100,6 +102,8 @@ module shiba_veu_tb;
     .idle_stray_requests   (idle_stray_requests),
     .idle_stray_high       (idle_stray_high),
     .stray_on_first_credit (stray_on_first_credit),
+    .stray_window_period   (stray_window_period),
+    .stray_window_percent  (stray_window_percent),
     .hold_all              (hold_all),
     .hold_thread           (hold_thread),
     .hold_threads          (hold_threads),
@@ -290,6 +294,8 @@ module shiba_veu_tb;
     high_stray_permille = 0;
     duplicate_percent = 0;
     idle_stray_high = 0;
+    stray_window_period = 0;
+    stray_window_percent = 0;
     hold_all = 0;
     hold_thread = -1;
     hold_threads = '0;
@@ -1841,10 +1847,100 @@ module shiba_veu_tb;
     wait_quiet(2000, "relaunch on completion");
   endtask
 
+  // Thread 31's read is held while threads 0 to 7 loop on a verb without
+  // fields and threads 8 to 29 chase on two verbs that each wait for the
+  // read before them, at a round trip of NUM_TAGS - 3. Every 150 cycles, for
+  // 8 to 15 cycles, strays take the place of half the due responses, so the
+  // port fills. Once the held read has been outstanding for NUM_TAGS - 1
+  // cycles and NUM_TAGS cycles more, the port-full exception no longer
+  // applies, and every dependent request must leave within six cycles of
+  // its response. The trial runs twice, because the port fills at only a
+  // few edges of each.
+  localparam int OLD_READ_HOLD = 4000;
+  localparam int OLD_READ_TIMED = 500;   // dependent requests timed without the exception that a trial needs
+
+  task automatic old_read_trial(int trial);
+    int timed;
+    int strays;
+    int full;
+    int loop_budget;
+    int chase_budget;
+    bit lapsed;
+    longint held_from;
+    hold_thread = 31;
+    model.send_launch(31, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
+    wait_started(31, 1000);
+    held_from = model.th_previous_request[31];
+
+    // The budgets last a little beyond the hold. A chaser sends one verb in
+    // about NUM_TAGS + 2 cycles, and the eight looping threads share the
+    // issue slots that the 22 chasers leave.
+    chase_budget = OLD_READ_HOLD / (NUM_TAGS + 2) + 8;
+    loop_budget = OLD_READ_HOLD * (NUM_TAGS - 20) / (8 * (NUM_TAGS + 2)) + 30;
+    for (int t = 8; t < 30; t++)
+      model.preload(t, PROGRAM_PAIR_CHASE);
+    for (int t = 0; t < 8; t++)
+      model.send_launch(t, PC_NO_FIELD, loop_budget, model.random64(), PROGRAM_NO_FIELD);
+    for (int t = 8; t < 30; t++)
+      model.send_launch(t, PC_PAIR_CHASE, chase_budget, model.random64(), PROGRAM_PAIR_CHASE);
+    stray_window_period = 150;
+    stray_window_percent = 50;
+
+    // exception lapsed
+    lapsed = 0;
+    timed = 0;
+    strays = 0;
+    full = 0;
+    while (model.cycle < held_from + OLD_READ_HOLD) begin
+      @(posedge clk);
+      if (!lapsed && model.old_since >= 0 && model.cycle - model.old_since > NUM_TAGS) begin
+        lapsed = 1;
+        timed = model.exception_checks - model.dependent_checks;
+        strays = -model.strays_total;
+      end
+      if (lapsed && model.outstanding_reads == NUM_TAGS)
+        full++;
+    end
+    stray_window_period = 0;
+    timed += model.dependent_checks - model.exception_checks;
+    strays += model.strays_total;
+    $display("old read trial %0d: %0d dependent requests timed and %0d strays after the port-full exception lapsed while thread 31's read was held for %0d cycles, %0d edges with %0d reads outstanding",
+             trial, timed, strays, OLD_READ_HOLD, full, NUM_TAGS);
+    for (int t = 0; t < 30; t++)
+      if (model.th_state[t] != RUNNING)
+        bench_fail($sformatf("old read: thread %0d ended before thread 31's read was answered", t));
+    if (timed < OLD_READ_TIMED || strays == 0)
+      bench_fail($sformatf("old read: %0d dependent requests timed and %0d strays once the held read was old, so the case did not arise",
+                           timed, strays));
+    hold_thread = -1;
+    transport.release_held();
+    wait_quiet(20000, $sformatf("old read with strays, trial %0d", trial));
+  endtask
+
+  task automatic old_read_strays_phase();
+    verb_t verbs [$];
+    round_trip = NUM_TAGS - 3;
+    build_pair_chase(verbs);
+    model.load_verbs(PC_PAIR_CHASE, verbs);
+    wait_host_idle();
+    for (int trial = 0; trial < 2; trial++)
+      old_read_trial(trial);
+    model.send_status();
+    wait_quiet(2000, "old read status");
+  endtask
+
   // Stray and repeated responses, counted by status queries and credits.
+  // +case=old_read runs the held old read alone.
   task automatic test_strays();
+    string case_name;
+    case_name = "";
+    void'($value$plusargs("case=%s", case_name));
     model.load_library();
     wait_host_idle();
+    if (case_name == "old_read") begin
+      old_read_strays_phase();
+      return;
+    end
     wait_quiet(2000, "strays start");
     model.send_status();
     wait_quiet(2000, "strays first status");
@@ -1886,6 +1982,7 @@ module shiba_veu_tb;
     duplicate_percent = 0;
     model.send_status();
     wait_quiet(2000, "strays last status");
+    old_read_strays_phase();
   endtask
 
   // Reset of each domain and both, swept over a completion's crossing.
@@ -2081,9 +2178,147 @@ module shiba_veu_tb;
     wait_quiet(8000, $sformatf("random reset kind %0d", kind));
   endtask
 
+  // cpl_ready is held low, so that status completions fill the completion
+  // path, the next status query waits in the core side, and the host queue
+  // fills behind it. Three bad packets go first, so that every status query
+  // counts them. Packets go one at a time until hq_ready stays low after
+  // one has been taken, which the host queue then holds whole. Status
+  // queries go from the first packet on and launches from packet
+  // launch_from on.
+  localparam int FRAMER_BAD_PACKETS = 3;
+  localparam int FRAMER_HELD_CYCLES = 40;   // host cycles of hq_ready low that show a held packet
+  localparam int FRAMER_WAITS [2] = '{437, 40};   // cycles from the held packet's beat to the core reset, beyond and within UNCERTAIN_WINDOW
+
+  task automatic framer_fill(int launch_from, int limit, output int taken, output int last_serial, output bit held);
+    int low;
+    longint deadline;
+    for (int i = 0; i < FRAMER_BAD_PACKETS; i++)
+      model.send_bad(i == 0 ? 0 : 12 + i);
+    wait_host_idle();
+    taken = FRAMER_BAD_PACKETS;
+    held = 0;
+    last_serial = model.packet_sequence;
+    while (!held && taken < limit) begin
+      if (taken >= launch_from)
+        model.send_launch(taken - launch_from, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
+      else
+        model.send_status();
+      last_serial = model.packet_sequence;
+      deadline = model.cycle + 2000;
+      while (!model.packets[last_serial].taken) begin
+        @(posedge hq_clk);
+        if (model.cycle > deadline)
+          bench_fail($sformatf("cycle %0d: reset framer: packet %0d was not taken although hq_ready had not stayed low", model.cycle, taken));
+      end
+      taken++;
+      repeat (2) @(posedge hq_clk);
+      low = 0;
+      while (!hq_ready && low < FRAMER_HELD_CYCLES) begin
+        @(posedge hq_clk);
+        low++;
+      end
+      held = low >= FRAMER_HELD_CYCLES;
+    end
+  endtask
+
+  // The host goes on with one more status query, which waits at the port
+  // and is carried out after the reset. The core reset comes delay cycles
+  // after the last beat taken. Only the completions that the host side
+  // holds whole survive it, at most four beats, and of the packets taken
+  // before it none is carried out after it, which the bench model checks.
+  task automatic framer_reset(int last_serial, int delay, string name);
+    int survivors;
+    survivors = model.core_lost_seen;
+    model.send_status();
+    while (model.cycle < model.packets[last_serial].taken_cycle + delay)
+      @(posedge clk);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    model.cpl_hold_low = 0;
+    model.send_status();
+    wait_quiet(4000, name);
+    model.launch_deadlines = 1;
+    survivors = model.core_lost_seen - survivors;
+    $display("%s: %0d completions from before the core reset arrived after it", name, survivors);
+    if (survivors > 4)
+      bench_fail($sformatf("%s: %0d status completions from before the core reset arrived after it, the host side holds four beats",
+                           name, survivors));
+  endtask
+
+  // The packet held is a status query in the first trial and a launch in the
+  // second, which starts the launches four packets before the first trial's
+  // count. In the third the host queue is one packet short of that count
+  // when the header beat of a program-store write is taken, and its verb
+  // beat follows the core reset, which keeps the write.
+  task automatic framer_phase();
+    int full_count;
+    int taken;
+    int last_serial;
+    int address;
+    bit held;
+    logic [127:0] word;
+    verb_t v;
+    restart_core();
+
+    // status query held
+    model.cpl_hold_low = 1;
+    framer_fill(1000, 64, full_count, last_serial, held);
+    if (!held || model.packets[last_serial].kind != KIND_STATUS)
+      bench_fail($sformatf("reset framer: hq_ready did not stay low after %0d status queries and bad packets", full_count));
+    $display("reset framer: hq_ready stayed low after %0d packets, the last a status query", full_count);
+    framer_reset(last_serial, FRAMER_WAITS[0], "reset framer, status query held");
+
+    // launch held
+    model.cpl_hold_low = 1;
+    model.launch_deadlines = 0;
+    framer_fill(full_count - 4, full_count + 4, taken, last_serial, held);
+    if (!held || model.packets[last_serial].kind != KIND_LAUNCH)
+      bench_fail($sformatf("reset framer: the launch case was not set up (%0d packets taken, hq_ready %s)", taken,
+                           held ? "low after a status query" : "not low"));
+    $display("reset framer: hq_ready stayed low after %0d packets, the last a launch of thread %0d", taken,
+             model.packets[last_serial].thread);
+    framer_reset(last_serial, FRAMER_WAITS[1], "reset framer, launch held");
+
+    // header beat alone
+    model.cpl_hold_low = 1;
+    framer_fill(1000, full_count - 1, taken, last_serial, held);
+    if (held)
+      bench_fail($sformatf("reset framer: hq_ready stayed low after %0d packets, %0d expected", taken, full_count));
+    address = PC_SCRATCH + 7;
+    v = field_verb(0, 'h6_0000 + $urandom_range(255, 0), 1, 5, 8);
+    v.end_flag = 1;
+    word = encode_verb(v);
+    model.send_store(address, word, 40);
+    last_serial = model.packet_sequence;
+    while (!model.packets[last_serial].first_taken) begin
+      @(posedge clk);
+      if (model.cycle > model.packets[last_serial - 1].taken_cycle + 2000)
+        bench_fail("reset framer: the header beat of the program-store write was not taken");
+    end
+    pulse_core_reset(CORE_RESET_CYCLES);
+    model.cpl_hold_low = 0;
+    wait_host_idle();
+    if (!model.packets[last_serial].taken)
+      bench_fail("reset framer: the verb beat was not taken after the core reset");
+    model.send_launch(28, address, 2, model.random64(), PROGRAM_END_LINE);
+    wait_started(28, 1000);
+    if (model.store_word[address] !== word)
+      bench_fail("reset framer: the program-store write whose header beat alone was taken before the core reset was not carried out");
+    $display("reset framer: a program-store write whose header beat alone was taken after %0d packets, with the host queue full, was carried out after the core reset",
+             taken);
+    wait_quiet(4000, "reset framer, header beat alone");
+  endtask
+
+  // +case=framer runs the host queue full at a core reset alone.
   task automatic test_reset_packet();
+    string case_name;
+    case_name = "";
+    void'($value$plusargs("case=%s", case_name));
     model.load_library();
     wait_host_idle();
+    if (case_name == "framer") begin
+      framer_phase();
+      return;
+    end
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset <= (kind == 0 ? 14 : 10); offset++)
         packet_sweep_trial(kind, offset);
@@ -2093,6 +2328,7 @@ module shiba_veu_tb;
       deep_reset_trial(kind);
     for (int i = 0; i < 12; i++)
       random_reset_trial();
+    framer_phase();
   endtask
 
   // Reset with most tags outstanding and a stray in the first credit cycle after it.

@@ -128,6 +128,7 @@ package veu_tb_model_pkg;
     bit           cpl_hold_low;
     int           cpl_burst_left;
     int           completions_seen;
+    int           core_lost_seen;    // completions that arrived although a core reset could have lost them
     int           line_completions_seen;
     longint       last_header_cycle;
     int           last_header_cookie;
@@ -283,6 +284,7 @@ package veu_tb_model_pkg;
       cpl_hold_low = 0;
       cpl_burst_left = 0;
       completions_seen = 0;
+      core_lost_seen = 0;
       line_completions_seen = 0;
       last_header_cycle = 0;
       last_header_cookie = -1;
@@ -368,6 +370,19 @@ package veu_tb_model_pkg;
         end
     endfunction
 
+    // Error and status completions come in the order of their packets. A
+    // packet carried out again after a core reset can be older than one
+    // queued while the reset pin was low.
+    function void order_insert(int cookie, int serial);
+      for (int i = 0; i < order_queue.size(); i++)
+        if (expected.exists(order_queue[i]))
+          if (expected[order_queue[i]].serial > serial) begin
+            order_queue.insert(i, cookie);
+            return;
+          end
+      order_queue.push_back(cookie);
+    endfunction
+
     // EXPECTATIONS
     function void expect_thread(int t, int status, logic [63:0] value, bit line, logic [255:0] line_data);
       expectation_t e;
@@ -384,6 +399,7 @@ package veu_tb_model_pkg;
       e.host_lost = e.ready && host_window_open();
       e.value_unchecked = 0;
       e.stray_low = 0;
+      e.stray_high = -1;
       e.bad = 0;
       e.serial = th_launch_sequence[t];
       expected[th_cookie[t]] = e;
@@ -404,10 +420,11 @@ package veu_tb_model_pkg;
       e.host_lost = 0;
       e.value_unchecked = 0;
       e.stray_low = 0;
+      e.stray_high = -1;
       e.bad = 0;
       e.serial = serial;
       expected[cookie] = e;
-      order_queue.push_back(cookie);
+      order_insert(cookie, serial);
     endfunction
 
     function void expect_status(int cookie, int serial, int stray_low);
@@ -425,10 +442,11 @@ package veu_tb_model_pkg;
       e.host_lost = 0;
       e.value_unchecked = bad_uncertain;
       e.stray_low = stray_low;
+      e.stray_high = -1;
       e.bad = bad_total;
       e.serial = serial;
       expected[cookie] = e;
-      order_queue.push_back(cookie);
+      order_insert(cookie, serial);
     endfunction
 
     function bit expectation_may_be_lost(expectation_t e);
@@ -954,8 +972,12 @@ package veu_tb_model_pkg;
 
     function void model_core_reset();
       for (int t = 0; t < THREADS; t++) begin
-        if (th_launch_sequence[t] >= 0 && packets.exists(th_launch_sequence[t]) && !packets[th_launch_sequence[t]].taken)
-          th_reserved[t] = 1;
+        // The simulator reads both operands of an && here, and a read of a
+        // missing key adds it, so the tests are nested.
+        if (th_launch_sequence[t] >= 0)
+          if (packets.exists(th_launch_sequence[t]))
+            if (!packets[th_launch_sequence[t]].taken)
+              th_reserved[t] = 1;
         th_state[t] = FREE;
         th_maybe[t] = 0;
         th_outstanding[t] = 0;
@@ -971,8 +993,11 @@ package veu_tb_model_pkg;
       outstanding_reads = 0;
       old_read_cycle = -1000000;
       old_since = -1;
-      foreach (expected[c])
+      foreach (expected[c]) begin
         expected[c].core_lost = 1;
+        if (expected[c].kind == EXPECT_STATUS && expected[c].stray_high < 0)
+          expected[c].stray_high = strays_total;
+      end
       strays_total = 0;
       for (int i = 0; i < 4; i++)
         strays_earlier[i] = 0;
@@ -980,9 +1005,13 @@ package veu_tb_model_pkg;
       bad_uncertain = 0;
     endfunction
 
-    // Packets not yet taken are carried out after the reset, and so is a packet
-    // whose first beat the host side holds. Packets taken shortly before it may
-    // have been carried out or lost.
+    // Packets not yet taken are carried out after the reset, and so is a
+    // program-store write of which only the header beat was taken. A packet
+    // taken before the reset was carried out before it or is lost, wherever
+    // it waited, so none is carried out after it, and a status completion
+    // from before the reset gives the counts from before it. Only for
+    // program-store writes taken shortly before the reset is it unknown
+    // which of the two happened.
     function void model_core_release();
       longint lower;
       lower = core_reset_assert - UNCERTAIN_WINDOW;
@@ -992,83 +1021,86 @@ package veu_tb_model_pkg;
       foreach (packets[s]) begin
         packet_record_t p;
         bit earlier;
-        bit replay;
-        bit uncertain;
         p = packets[s];
         if (p.dropped)
           continue;
         earlier = s <= core_reset_mark;
-        replay = !p.taken && earlier;
-        uncertain = p.taken && p.taken_cycle >= lower;
-        if (!replay && !uncertain) begin
-          if (p.kind == KIND_PROGRAM && earlier)
-            for (int i = 0; i < store_writes.size(); i++)
-              if (store_writes[i].serial == s) begin
-                store_word[store_writes[i].address] = store_writes[i].word;
-                store_writes.delete(i);
-                break;
+
+        // TAKEN BEFORE THE RESET
+        // A packet queued while the reset pin was low can still have moved
+        // before the port closed, and its completion was expected with the
+        // counts from after the reset.
+        if (p.taken) begin
+          case (p.kind)
+            KIND_PROGRAM:
+              for (int i = 0; i < store_writes.size(); i++)
+                if (store_writes[i].serial == s) begin
+                  if (p.taken_cycle >= lower) begin
+                    store_writes[i].certain = 0;
+                  end else begin
+                    store_word[store_writes[i].address] = store_writes[i].word;
+                    store_writes.delete(i);
+                  end
+                  break;
+                end
+            KIND_LAUNCH:
+              if (th_launch_sequence[p.thread] == s && !th_started[p.thread]) begin
+                th_state[p.thread] = FREE;
+                th_start_deadline[p.thread] = 0;
               end
-          continue;
-        end
-        case (p.kind)
-          KIND_PROGRAM: begin
-            if (uncertain)
-              foreach (store_writes[i])
-                if (store_writes[i].serial == s)
-                  store_writes[i].certain = 0;
-          end
-          KIND_LAUNCH: begin
-            if (replay) begin
-              if (expected.exists(p.cookie) && expected[p.cookie].kind == EXPECT_ERROR) begin
-                expected.delete(p.cookie);
-                delete_order(p.cookie);
-              end
-              if (thread_free(p.thread))
-                model_launch(p.thread, p.pc, p.budget, p.cookie, p.value, s, p.program_id);
-              else
-                expect_error(p.thread, STATUS_LAUNCH_REFUSED, p.cookie, s);
-            end else if (th_launch_sequence[p.thread] == s && !th_started[p.thread]) begin
-              model_launch(p.thread, p.pc, p.budget, p.cookie, p.value, s, p.program_id);
-              th_maybe[p.thread] = 1;
-            end else if (expected.exists(p.cookie)) begin
-              expected[p.cookie].core_lost = 1;
-              expected[p.cookie].value_unchecked = 1;
-            end
-          end
-          KIND_REGISTER: begin
-            if (replay) begin
-              if (expected.exists(p.cookie)) begin
-                expected.delete(p.cookie);
-                delete_order(p.cookie);
-              end
-              if (thread_free(p.thread)) begin
-                th_register[p.thread][p.register_index] = p.value;
-                th_known[p.thread][p.register_index] = 1;
-              end else begin
-                expect_error(p.thread, STATUS_REGISTER_REFUSED, p.cookie, s);
-              end
-            end else begin
+            KIND_REGISTER:
               if (thread_free(p.thread))
                 th_known[p.thread][p.register_index] = 0;
-              if (expected.exists(p.cookie))
-                expected[p.cookie].core_lost = 1;
+            KIND_STATUS: ;
+            default:
+              if (!earlier)
+                bad_uncertain = 1;
+          endcase
+          if (expected.exists(p.cookie)) begin
+            expected[p.cookie].core_lost = 1;
+            if (!earlier)
+              expected[p.cookie].value_unchecked = 1;
+          end
+          continue;
+        end
+        if (!earlier)
+          continue;
+
+        // CARRIED OUT AFTER THE RESET
+        case (p.kind)
+          KIND_PROGRAM: ;
+          KIND_LAUNCH: begin
+            if (expected.exists(p.cookie) && expected[p.cookie].kind == EXPECT_ERROR) begin
+              expected.delete(p.cookie);
+              delete_order(p.cookie);
+            end
+            if (thread_free(p.thread))
+              model_launch(p.thread, p.pc, p.budget, p.cookie, p.value, s, p.program_id);
+            else
+              expect_error(p.thread, STATUS_LAUNCH_REFUSED, p.cookie, s);
+          end
+          KIND_REGISTER: begin
+            if (expected.exists(p.cookie)) begin
+              expected.delete(p.cookie);
+              delete_order(p.cookie);
+            end
+            if (thread_free(p.thread)) begin
+              th_register[p.thread][p.register_index] = p.value;
+              th_known[p.thread][p.register_index] = 1;
+            end else begin
+              expect_error(p.thread, STATUS_REGISTER_REFUSED, p.cookie, s);
             end
           end
           KIND_STATUS: begin
-            if (replay) begin
-              if (expected.exists(p.cookie)) begin
-                expected.delete(p.cookie);
-                delete_order(p.cookie);
-              end
-              expect_status(p.cookie, s, 0);
-              expected[p.cookie].value_unchecked = 1;
-            end else if (expected.exists(p.cookie)) begin
-              expected[p.cookie].core_lost = 1;
-              expected[p.cookie].value_unchecked = 1;
+            if (expected.exists(p.cookie)) begin
+              expected.delete(p.cookie);
+              delete_order(p.cookie);
             end
+            expect_status(p.cookie, s, 0);
+            expected[p.cookie].value_unchecked = 1;
           end
           default:
-            bad_uncertain = 1;
+            bad_total++;
         endcase
       end
       for (int t = 0; t < THREADS; t++)
@@ -1336,6 +1368,8 @@ package veu_tb_model_pkg;
         return;
       end
       e = expected[cookie];
+      if (e.core_lost)
+        core_lost_seen++;
       if (header[63:48] != '0)
         bench_fail($sformatf("cycle %0d: completion bits 63:48 are not zero (%h)", cycle, header));
       if (int'(header[3:0]) != e.status)
@@ -1350,9 +1384,11 @@ package veu_tb_model_pkg;
 
       if (e.kind == EXPECT_STATUS) begin
         if (!e.value_unchecked) begin
-          if (int'(header[79:64]) < e.stray_low || int'(header[79:64]) > strays_total)
+          int stray_high;
+          stray_high = e.stray_high >= 0 ? e.stray_high : strays_total;
+          if (int'(header[79:64]) < e.stray_low || int'(header[79:64]) > stray_high)
             bench_fail($sformatf("cycle %0d: status completion gives %0d stray responses, expected %0d to %0d",
-                                 cycle, header[79:64], e.stray_low, strays_total));
+                                 cycle, header[79:64], e.stray_low, stray_high));
           if (int'(header[95:80]) != e.bad)
             bench_fail($sformatf("cycle %0d: status completion gives %0d bad packets, expected %0d", cycle, header[95:80], e.bad));
         end
@@ -1685,6 +1721,8 @@ package veu_tb_model_pkg;
         PROGRAM_TWO_FIELD:
           for (int r = 1; r < 8; r++)
             send_register(t, r, random64());
+        PROGRAM_PAIR_CHASE:
+          send_register(t, 1, random64());
         default: ;
       endcase
     endfunction

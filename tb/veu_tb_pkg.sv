@@ -326,6 +326,7 @@ package veu_tb_pkg;
   localparam int PC_TWO_WAKE = 440;
   localparam int PC_WRONG_GUESS = 448;
   localparam int PC_PARTNER = 464;
+  localparam int PC_PAIR_CHASE = 472;
   localparam int PC_SCRATCH = 500;
 
   // PROGRAM IDENTIFIERS
@@ -350,6 +351,7 @@ package veu_tb_pkg;
   localparam int PROGRAM_TWO_WAKE = 18;
   localparam int PROGRAM_WRONG_GUESS = 19;
   localparam int PROGRAM_PARTNER = 20;
+  localparam int PROGRAM_PAIR_CHASE = 21;
 
   // RECORD TYPES
   typedef struct {
@@ -366,6 +368,7 @@ package veu_tb_pkg;
     bit           host_lost;      // a host reset came while it was ready or its packet was in flight
     bit           value_unchecked;
     int           stray_low;
+    int           stray_high;     // strays counted when a core reset came, or -1
     int           bad;
     int           serial;
   } expectation_t;
@@ -811,6 +814,18 @@ package veu_tb_pkg;
     verbs.push_back(v);
   endfunction
 
+  // Two verbs that read r1, write it from bytes 0 to 7 of the line and
+  // branch to each other, so that every verb waits for the read before it.
+  function automatic void build_pair_chase(ref verb_t verbs [$]);
+    verb_t v;
+    verbs.delete();
+    for (int i = 0; i < 2; i++) begin
+      v = field_verb(1, 'h40 * (i + 1), 1, 0, 8);
+      add_compare(v, 0, COMPARE_ALWAYS, 0, PC_PAIR_CHASE + 1 - i);
+      verbs.push_back(v);
+    end
+  endfunction
+
   function automatic verb_t looper_verb(int i);
     verb_t v;
     v = field_verb(4, 'h40 * i, i % 4, (7 * i) % 32, 1 + (i % 8));
@@ -844,6 +859,7 @@ package veu_tb_pkg;
       PROGRAM_TWO_WAKE:    return PC_TWO_WAKE;
       PROGRAM_WRONG_GUESS: return PC_WRONG_GUESS;
       PROGRAM_PARTNER:     return PC_PARTNER;
+      PROGRAM_PAIR_CHASE:  return PC_PAIR_CHASE;
       default:             return 0;
     endcase
   endfunction
@@ -852,7 +868,7 @@ package veu_tb_pkg;
   function automatic bit program_loops_forever(int program_id);
     return program_id == PROGRAM_INDEPENDENT || program_id == PROGRAM_CHASE || program_id == PROGRAM_CHASE_CHAIN ||
            program_id == PROGRAM_BUSY || program_id == PROGRAM_TWO_FIELD || program_id == PROGRAM_BACKGROUND ||
-           program_id == PROGRAM_LOOPER || program_id == PROGRAM_NO_FIELD;
+           program_id == PROGRAM_LOOPER || program_id == PROGRAM_NO_FIELD || program_id == PROGRAM_PAIR_CHASE;
   endfunction
 
 

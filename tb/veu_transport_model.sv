@@ -21,6 +21,8 @@ module veu_transport_model
   input  int           idle_stray_requests,
   input  bit           idle_stray_high,
   input  bit           stray_on_first_credit,
+  input  int           stray_window_period,   // a window of 8 to 15 cycles opens at each multiple, 0 for none
+  input  int           stray_window_percent,  // cycles of a window with a credit and a due response that send a stray in its place
   input  bit           hold_all,              // responses wait for release_tag or release_held
   input  int           hold_thread,           // the same for one thread's requests
   input  bit [31:0]    hold_threads,          // the same for a set of threads
@@ -40,6 +42,7 @@ module veu_transport_model
   int          port_count;
   int          burst_left;
   int          idle_strays_done;
+  int          stray_window_left;
   bit          duplicate_armed;
   int          duplicate_tag;
   longint      duplicate_cycle;
@@ -73,6 +76,7 @@ module veu_transport_model
     duplicate_cycle = 0;
     duplicate_data = '0;
     first_credit_armed = stray_on_first_credit;
+    stray_window_left = 0;
     credit_owed.delete();
     credits_returned = 0;
   endfunction
@@ -194,6 +198,14 @@ module veu_transport_model
         end
       end
 
+      // STRAY WINDOWS
+      if (stray_window_period > 0) begin
+        if (cycle % stray_window_period == 0)
+          stray_window_left = $urandom_range(15, 8);
+        else if (stray_window_left > 0)
+          stray_window_left = stray_window_left - 1;
+      end
+
       // RESPONSE FOR THE NEXT EDGE
       sent = 0;
       trsp_valid <= 0;
@@ -219,6 +231,13 @@ module veu_transport_model
           trsp_tag <= 8'(tag);
           idle_strays_done = idle_strays_done + 1;
           sent = 1;
+        end else if (stray_window_left > 0 && next_due_tag() >= 0 && $urandom_range(99, 0) < stray_window_percent) begin
+          tag = free_low_tag();
+          if (tag >= 0) begin
+            trsp_valid <= 1;
+            trsp_tag <= 8'(tag);
+            sent = 1;
+          end
         end else if (high_stray_permille > 0 && $urandom_range(999, 0) < high_stray_permille) begin
           trsp_valid <= 1;
           trsp_tag <= 8'(high_stray_tag());
