@@ -15,7 +15,8 @@ the interface notes' timing at the ports, which worked each case cycle by
 cycle through the plan. We checked each against the RTL with a bench case
 before changing anything. Rows D1 to D5 come from a review of the fix of
 row S5 before it was built, and rows E1 to E4 from a reading of that fix
-as built, against the RTL.
+as built, against the RTL. Rows G1 to G3 come from a reading of release
+1.1 as built, against the RTL and the shift constraints.
 
 .. list-table::
    :header-rows: 1
@@ -523,3 +524,34 @@ as built, against the RTL.
        ports do not show which packets these are.
      - ``test=reset_hq``, ``test=random_resets`` (packets taken shortly
        before a reset may be carried out or lost)
+   * - G1
+     - With ``cpl_ready`` low the host-queue framer holds a whole packet for
+       room in the ingress FIFO. A core reset cleared the FIFO but not the
+       framer, so that packet (a status query, or a launch that then ran on
+       registers the reset had left undefined) was carried out after the
+       reset.
+     - serious
+     - The framer drops a whole packet that it holds when a core reset
+       freezes the host ends, and keeps a store header whose verb has not
+       arrived.
+     - ``test=reset_hq`` (case ``framer``), fault
+       ``held_packet_kept_at_core_reset``
+   * - G2
+     - The allowance tested the age of the outstanding reads by comparing
+       their count with the requests taken in the last ``NUM_TAGS`` - 1
+       cycles. One read held for 4,000 cycles among reads answered after
+       ``NUM_TAGS`` - 3 cycles never showed, so the allowance stayed on and
+       a woken thread's request left 9 cycles after its response.
+     - serious
+     - Each tag entry counts its read's age, and the allowance tests that
+       age.
+     - ``test=strays`` (case ``old_read``), fault
+       ``read_age_by_recent_requests``
+   * - G3
+     - The shift constraints held ``scan_en`` at 1. OpenSTA passes no clock
+       through an ICG whose SE pin is held at 1, so the registers behind
+       clock gates, about 5,900 of 10,000, were not timed in shift mode.
+     - serious
+     - The shift constraints hold the SE pins of the scan flops that
+       ``scan_en`` drives and leave the clock gates free.
+     - sign-off slack in shift mode (run r25)
