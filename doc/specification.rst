@@ -159,8 +159,9 @@ change synthesizes to 55,559 cells, of which 50,974 are logic cells, with
 11,987 um2 of cell and macro area (run r20f), because the thread contexts
 no longer hold an end verb's tag and the look-up reads the tag table
 through a one-hot select. The planned size is therefore 51,000 logic
-cells. Run r20f's figures do not include the tag entries' read-age
-counters (below), which no run has synthesized. Half of each
+cells. With the tag entries' read-age counters (below) in place of the
+port budget's count of recent requests, the block synthesizes to 55,414
+cells, of which 50,795 are logic cells (run r25). Half of each
 response-buffer macro is unused.
 
 Ingress
