@@ -8,29 +8,45 @@ ports are on the east edge, and the host queue and completions are on the
 west edge. The 32-tag block's outline is 133.92 um wide and 200.88 um
 high (specification, Floorplan).
 
-The views in ``views/`` are those of release 1.1, from run r22 (commit
-6af72a5 built from an empty build folder, die 133.92 x 200.88 um, the
-same outline and pin names as release 1.0). The reference arrivals, the
-model comparison, the area, leakage and power, the spare cells and the
-tied outputs below were read from r22. Figures that name runs r16 to r19
-are release 1.0's and were not read again on r22; they describe the
-method and the order of magnitude, and the views themselves are the
-values to use.
+The views in ``views/`` are from run r25. It built the routed block, the
+ECO included, with ``make signoff`` from an empty build folder at commit
+e7975a3. That commit keeps each tag-table entry's read age for the port
+budget's allowance, and its host-queue framer drops a whole packet that
+it holds when a core reset freezes the host ends (interface notes, Resets
+and Timing at the ports). ``make signoff`` then ran again in the same
+build folder at commit 8bb3915, whose changes to the bench, the documents
+and the shift constraints left the flow's inputs as they were, so it
+reused the routed block, wrote the views and ran sign-off on them. It
+failed only ``rebuilt``, which compared the new views with those still
+committed then, release 1.1's. The other 28 checks that apply passed, and
+so did the own checks. The views committed at 1e3cbc7 are byte for byte
+those that r25 wrote. The die is 133.92 x 200.88 um, with the same
+outline and pin names as release 1.1.
 
-Release 1.1 changes what the top sees in these places:
+The reference arrivals, the model comparison, the area, leakage and
+power, the spare cells and the tied outputs below were read from r25.
+Figures that name runs r16 to r19 are release 1.0's and were not read
+again on r22 or r25. They describe the method and the order of
+magnitude, and the views themselves are the values to use.
 
-* The tags on ``treq_data[87:80]`` and ``trsp_tag`` run to 36 with at most
-  32 reads outstanding, and the credits on ``trsp_credit`` are one per
-  response taken (Transport engine).
-* ``treq_data[85]`` is no longer a tied output.
-* The block holds spare cells (Spare cells).
-* 658 of the 679 pins moved within their regions, so the top routes to
-  the new abstract. The edges, the regions and the supply structure do
-  not change.
-* The timing models change with the new netlist: for example ``clk``
-  takes 17.2 fF at SS (17.5 in release 1.0) and ``cpl_ready`` 1.8 fF
-  (7.8), and the clock arrivals at the reference registers moved by up
-  to 5 ps (below).
+Against release 1.1's views, these views change what the top sees in
+these places:
+
+* 659 of the 677 signal pins moved within their regions, 54 of them
+  between M4 and M6, so the top routes to the new abstract. The names,
+  the edges, the regions, the outline and the supply pins do not change.
+* The timing models change with the new netlist. For example ``clk``
+  takes 13.8 fF at SS (17.2 in release 1.1) and ``cpl_ready`` 0.8 fF
+  (1.8), and the clock-tree path of ``clk`` at SS runs from 226.5 to
+  302.3 ps on the rising edge (251.1 to 329.0).
+* The port budgets count from new reference registers, the same in both
+  modes. The arrival at the ``clk`` reference is 20 to 31 ps earlier at
+  every corner, so each ``clk`` budget moves by as much at the pins, and
+  the arrival at the ``hq_clk`` reference moved by at most 3 ps (Clocks).
+* The shift constraints and the shift models hold the scan flops' SE pins
+  at 1 instead of ``scan_en``, so they time the registers behind clock
+  gates. In the shift models ``scan_en`` keeps only the setup and hold of
+  the clock gates' enables (Timing models).
 
 The plan behind the figures (pin edges and layers, strap pitch, clock
 structure and constraints) stays as described here.
@@ -320,13 +336,13 @@ register's arrival after the clock edge at the pin. An input delay D of
 the block's constraints is D plus that arrival at the pin, and an output
 delay D is D minus it. For setup the input side takes the late arrival
 and the output side the early one. At SS the transport outputs, for
-example, must then be valid 1,250 - 810 + 276.1 = 716.1 ps after the edge
+example, must then be valid 1,250 - 810 + 246.8 = 686.8 ps after the edge
 at ``clk``.
 ``make views-compare`` reads the arrivals from the routed netlist and its
 wires, with the clock pins driven by sharp edges and without derates, as
 the models give their clock-tree paths, and writes them to
 ``reference_arrival_SS.txt``, ``_TT.txt`` and ``_FF.txt`` beside the
-views. The committed constraints name these registers, and run r22 read
+views. The committed constraints name these registers, and run r25 read
 (rising edge, ps after the edge at the clock pin, early and late):
 
 .. list-table::
@@ -338,34 +354,23 @@ views. The committed constraints name these registers, and run r22 read
      - SS
      - TT
      - FF
-   * - func
+   * - func, shift
      - ``clk``
-     - ``u_response.writeback_lane_data[123]$_SDFFCE_PN0P_``
-     - 276.1, 286.8
-     - 212.7, 220.4
-     - 176.0, 181.9
-   * - func
+     - ``u_sequencer.u_hop_limiter.g_thread[7].count_q[9]$_SDFFE_PP0P_``
+     - 246.8, 259.7
+     - 188.1, 197.3
+     - 154.0, 160.9
+   * - func, shift
      - ``hq_clk``
-     - ``u_host_link.u_ingress_fifo.g_entry[2].value[51]$_DFF_P_``
-     - 163.3, 173.1
-     - 123.5, 130.2
-     - 100.8, 105.7
-   * - shift
-     - ``clk``
-     - ``u_response.writeback_lane_data[102]$_SDFFCE_PN0P_``
-     - 277.5, 287.4
-     - 212.8, 220.0
-     - 175.3, 180.7
-   * - shift
-     - ``hq_clk``
-     - ``u_host_link.g_slot[1].value[106]$_DFFE_PP_``
-     - 162.8, 169.6
-     - 123.4, 128.0
-     - 100.6, 104.0
+     - ``u_host_link.u_ingress_fifo.g_entry[1].value[41]$_DFF_P_``
+     - 160.8, 170.5
+     - 122.3, 129.0
+     - 100.3, 105.2
 
-The shift references were read with ``scan_en`` at 0. A clock gate's
-delay does not depend on its enable, so their arrival is the same in
-shift mode.
+Both modes take the same reference registers, since in both every
+register receives its clock. The arrivals were read with ``scan_en`` at
+0, and a clock gate's delay does not depend on its enable, so they hold
+in shift mode as well.
 
 Views
 -----
@@ -489,10 +494,15 @@ they are. With ideal clocks it takes the tree path off them, so that the
 block is timed as with an ideal tree of its own.
 
 In shift mode ``scan_en`` is 1, but OpenSTA passes no clock edge through
-an ICG cell whose SE pin is held at 1, and the registers behind clock
-gates would lose their scan arcs. The shift models are therefore written
-with ``scan_en`` free. They carry the arcs of both values, including the
-setup and hold of ``scan_en`` itself to both clocks.
+an ICG cell whose SE pin is held at 1, so holding the port would leave
+the registers behind clock gates untimed. The shift constraints
+therefore hold at 1 the SE pins of the scan flops that ``scan_en``
+drives, and the port stays free at the enables of the clock gates (10,189
+flops and 416 gates in r25). The shift models are written with these
+constraints, so they time the gated registers, and their setup and hold
+of ``scan_en`` to both clocks are those of the clock gates' enables. A
+top that times the block's netlist in shift mode holds the same SE pins,
+not ``scan_en``.
 
 The model writer gives the supplies as plain input pins and no pin a
 limit. ``make views`` therefore finishes each model with
@@ -513,16 +523,17 @@ The models keep these limits:
   they were written with. The top drives the clock pins as the block's
   constraints do (below), since a slower edge at a clock pin adds delay
   that the models do not show.
-* The cell's area is the cell and macro area (13,930.3 um2 in r22), not
+* The cell's area is the cell and macro area (13,927.7 um2 in r25), not
   the outline of 26,901.8 um2.
 * The model writer ends the area attribute without a semicolon.
   ``make views`` adds it, and the r17 models have it.
 * The models carry no power. ``make views-compare`` writes OpenSTA's power
   report of the routed netlist at each corner beside the views
-  (``power_SS.txt``, ``_TT.txt``, ``_FF.txt``). Leakage in run r22 was
-  2.23 mW at SS, 1.40 mW at TT and 1.35 mW at FF, 1.29 mW of it in the
+  (``power_SS.txt``, ``_TT.txt``, ``_FF.txt``). Leakage in run r25 was
+  2.24 mW at SS, 1.40 mW at TT and 1.35 mW at FF, 1.29 mW of it in the
   macros at each corner from their typical-only views. At the sign-off
-  workload the block draws 87.2 mW at SS in r22 (Supplies and static IR drop).
+  workload the block draws 87.1 mW at SS in r25 (Supplies and static IR
+  drop).
   These are estimates, as the macros' views are.
 
 The block closed its timing with the drivers and loads of
@@ -555,8 +566,7 @@ above needs margin of its own or flat timing.
 
 We read each functional model back into OpenSTA and compared it with the
 routed netlist and its parasitics at the same corner (``make
-views-compare`` in run r22). Both sides had
-propagated clocks, sharp
+views-compare`` in run r25). Both sides had propagated clocks, sharp
 edges at the ports, 4 fF on the outputs, no uncertainty and no derates.
 The table gives the worst bit of each bus, in ps from the clock edge at
 the port.
@@ -572,70 +582,70 @@ the port.
      - FF netlist
      - FF model
    * - ``treq_valid`` clock-to-output, late
-     - 481.8
-     - 480.4
-     - 363.0
-     - 361.7
-     - 295.9
-     - 294.7
+     - 376.5
+     - 376.1
+     - 277.9
+     - 277.5
+     - 222.2
+     - 221.9
    * - ``treq_valid`` clock-to-output, early
-     - 452.9
-     - 471.5
-     - 346.1
-     - 360.1
-     - 282.9
-     - 293.5
+     - 355.5
+     - 371.5
+     - 266.2
+     - 276.9
+     - 213.5
+     - 221.1
    * - ``cpl_valid`` clock-to-output, late
-     - 334.1
-     - 333.5
-     - 244.0
-     - 243.4
-     - 193.9
-     - 193.4
+     - 316.3
+     - 316.0
+     - 230.9
+     - 230.5
+     - 183.4
+     - 183.1
    * - ``cpl_valid`` clock-to-output, early
-     - 309.6
-     - 325.9
-     - 230.4
-     - 242.3
-     - 182.8
-     - 192.0
+     - 292.5
+     - 309.0
+     - 218.1
+     - 229.7
+     - 173.1
+     - 182.1
    * - ``trsp_data`` setup
-     - -43.5
-     - -43.5
-     - -54.5
-     - -54.5
-     - -60.9
-     - -60.9
+     - -34.2
+     - -34.2
+     - -45.7
+     - -45.7
+     - -52.0
+     - -52.0
    * - ``trsp_data`` hold
-     - 187.0
-     - 187.0
-     - 150.1
-     - 150.1
-     - 132.7
-     - 132.7
+     - 163.8
+     - 163.8
+     - 130.4
+     - 130.4
+     - 114.8
+     - 114.8
    * - ``hq_data`` setup
-     - 39.9
-     - 39.9
-     - 20.0
-     - 20.0
-     - 8.9
-     - 8.9
+     - 31.2
+     - 31.2
+     - 9.0
+     - 9.0
+     - -0.4
+     - -0.4
    * - ``hq_data`` hold
-     - 71.3
-     - 71.3
-     - 57.5
-     - 57.5
-     - 50.5
-     - 50.5
+     - 61.6
+     - 61.6
+     - 52.9
+     - 52.9
+     - 50.0
+     - 50.0
 
-Setup and hold of the inputs agree exactly. The late clock-to-output is
-0.5 to 1.4 ps early in the models (under 1%). The models hold one delay
-for each output edge, taken from the late analysis, so their early
-clock-to-output is 9.2 to 18.6 ps later than the netlist's. That is
-optimistic for hold at the registers that take ``treq_*`` and ``cpl_*``
-in the top, so the top must keep 19 ps of hold margin on those paths at
-SS and 11 ps at FF, or time them flat with the block's netlist and
-parasitics under the boundary constraints below.
+Setup and hold of the inputs agree within 0.1 ps. The late
+clock-to-output is 0.3 to 0.4 ps early in the models (at most 0.2%). The
+models hold one delay for each output edge, taken from the late analysis,
+so their early clock-to-output is 7.6 to 16.5 ps later than the
+netlist's. That is optimistic for hold at the registers that take
+``treq_*`` and ``cpl_*`` in the top, so the top must keep 17 ps of hold
+margin on those paths at SS and 10 ps at FF, or time them flat with the
+block's netlist and parasitics under the boundary constraints below.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,7 +676,8 @@ boundary itself. It copies these from the block's files:
      - at most 10,000 ps, clock latency ignored, no hold check
    * - ``scan_en``
      - held at 0
-     - held at 1, 3,000 ps of input delay on ``clk``
+     - not held, 3,000 ps of input delay on ``clk``, with the scan
+       flops' SE pins held at 1 (Timing models)
    * - ``scan_in[i]``, ``scan_out[i]``
      - no external delay on the chain's clock (Scan), at most one period
        of that clock with clock latency ignored, hold kept
@@ -853,12 +864,14 @@ The transport engine must keep to these rules at the block's east edge.
 Spare cells
 -----------
 
-The block holds 492 spare cells for metal-only changes, in 41 groups over
-every band of standard cells (host 6, sequencer 12, ALU 5, response 15,
-east 3, in run r22), about 1% of each band's logic cells, with the group count rounded to a grid of rows and columns. A group holds two INVx2, two NAND2x1, two NOR2x1, one
-AO22x1, two BUFx2 and two SDFHx1, all LVT, and one tie-low cell. The kit
-has no 2:1 multiplexer, so a multiplexer is built from the AO22x1 and one
-of the group's inverters on the select.
+The block holds 480 spare cells for metal-only changes, in 40 groups over
+every band of standard cells (host 5, sequencer 12, ALU 4, response 15,
+east 4, in run r25). That is about 1% of each band's logic cells, with
+the group count rounded to a grid of rows and columns. A group holds two
+INVx2, two NAND2x1, two NOR2x1, one AO22x1, two BUFx2 and two SDFHx1,
+all LVT, and one tie-low cell. The kit has no 2:1 multiplexer, so a
+multiplexer is built from the AO22x1 and one of the group's inverters on
+the select.
 
 Every spare instance is named ``spare_<band>_<row>_<column>_<kind>_<index>``,
 where the kind is ``inverter``, ``nand``, ``nor``, ``andor``, ``buffer`` or
