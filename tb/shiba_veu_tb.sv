@@ -47,6 +47,8 @@ module shiba_veu_tb;
   bit hold_all;
   int hold_thread;
   bit [31:0] hold_threads;
+  bit [TAG_ENTRIES-1:0] hold_tags;
+  bit [31:0] hold_tag_threads;
   int credit_limit;
   int transport_credits;
   int transport_outstanding;
@@ -107,6 +109,8 @@ module shiba_veu_tb;
     .hold_all              (hold_all),
     .hold_thread           (hold_thread),
     .hold_threads          (hold_threads),
+    .hold_tags             (hold_tags),
+    .hold_tag_threads      (hold_tag_threads),
     .credit_limit          (credit_limit),
     .credits               (transport_credits),
     .outstanding           (transport_outstanding)
@@ -299,6 +303,8 @@ module shiba_veu_tb;
     hold_all = 0;
     hold_thread = -1;
     hold_threads = '0;
+    hold_tags = '0;
+    hold_tag_threads = '0;
     credit_limit = 0;
   endfunction
 
@@ -1847,44 +1853,66 @@ module shiba_veu_tb;
     wait_quiet(2000, "relaunch on completion");
   endtask
 
-  // Thread 31's read is held while threads 0 to 7 loop on a verb without
-  // fields and threads 8 to 29 chase on two verbs that each wait for the
-  // read before them, at a round trip of NUM_TAGS - 3. Every 150 cycles, for
-  // 8 to 15 cycles, strays take the place of half the due responses, so the
-  // port fills. Once the held read has been outstanding for NUM_TAGS - 1
-  // cycles and NUM_TAGS cycles more, the port-full exception no longer
-  // applies, and every dependent request must leave within six cycles of
-  // its response. The trial runs twice, because the port fills at only a
-  // few edges of each.
-  localparam int OLD_READ_HOLD = 4000;
-  localparam int OLD_READ_TIMED = 500;   // dependent requests timed without the exception that a trial needs
+  // Threads 0 to 7 loop on a verb without fields and threads 8 to 29 chase
+  // on two verbs that each wait for the read before them, at a round trip
+  // of NUM_TAGS - 3. Every 150 cycles, for 8 to 15 cycles, strays take the
+  // place of half the due responses, so the port fills. In each trial a
+  // looping thread's read is held. Once it has been outstanding for
+  // NUM_TAGS - 1 cycles and NUM_TAGS cycles more, the port-full exception
+  // no longer applies, and every dependent request must leave within six
+  // cycles of its response.
+  //
+  // Each tag entry counts the age of its own read, so the trials hold reads
+  // on three low entries (the first, one in the middle and one near the
+  // top) and on each of the five from NUM_TAGS up, one entry each, in one
+  // run of the threads. A trial holds the first read on an entry not yet
+  // tried. A chaser's read is not held, because the chaser would stop and
+  // need its whole budget after the release.
+  //
+  // The five high entries are given out only while more than NUM_TAGS
+  // entries are in use, and the last two mostly while grants wait at the
+  // head under the allowance. Until one of them is held the round trip is
+  // therefore NUM_TAGS - 1, and the windows come every 170 cycles, because
+  // at 150 the chasers at 32 tags fall into step with them and the same few
+  // chasers take those entries.
+  localparam int OLD_READ_TRIALS = 8;
+  localparam int OLD_READ_WAIT = 40 * NUM_TAGS;   // cycles for looping threads to take the tags, all trials together
+  localparam int OLD_READ_HOLD = 18 * NUM_TAGS;
+  localparam int OLD_READ_TIMED = 150;            // dependent requests timed without the exception that a trial needs
 
-  task automatic old_read_trial(int trial);
+  task automatic old_read_trial(ref bit [TAG_ENTRIES-1:0] untried, ref longint waited);
+    int tag;
     int timed;
     int strays;
     int full;
-    int loop_budget;
-    int chase_budget;
     bit lapsed;
+    longint start;
     longint held_from;
-    hold_thread = 31;
-    model.send_launch(31, PC_END_LINE, 2, model.random64(), PROGRAM_END_LINE);
-    wait_started(31, 1000);
-    held_from = model.th_previous_request[31];
 
-    // The budgets last a little beyond the hold. A chaser sends one verb in
-    // about NUM_TAGS + 2 cycles, and the eight looping threads share the
-    // issue slots that the 22 chasers leave.
-    chase_budget = OLD_READ_HOLD / (NUM_TAGS + 2) + 8;
-    loop_budget = OLD_READ_HOLD * (NUM_TAGS - 20) / (8 * (NUM_TAGS + 2)) + 30;
-    for (int t = 8; t < 30; t++)
-      model.preload(t, PROGRAM_PAIR_CHASE);
-    for (int t = 0; t < 8; t++)
-      model.send_launch(t, PC_NO_FIELD, loop_budget, model.random64(), PROGRAM_NO_FIELD);
-    for (int t = 8; t < 30; t++)
-      model.send_launch(t, PC_PAIR_CHASE, chase_budget, model.random64(), PROGRAM_PAIR_CHASE);
+    // read held
+    start = model.cycle;
+    if ((untried >> NUM_TAGS) != '0) begin
+      round_trip = NUM_TAGS - 1;
+      stray_window_period = 170;
+    end
+    hold_tags = untried;
+    hold_tag_threads = 32'h0000_00FF;
+    tag = -1;
+    while (tag < 0) begin
+      @(posedge clk);
+      for (int i = 0; i < TAG_ENTRIES; i++)
+        if (untried[i] && transport.held[i] && model.tag_busy[i])
+          tag = i;
+      if (waited + model.cycle - start > OLD_READ_WAIT)
+        bench_fail($sformatf("old read: looping threads took %0d of the %0d tags of the trials in %0d cycles",
+                             OLD_READ_TRIALS - $countones(untried), OLD_READ_TRIALS, OLD_READ_WAIT));
+    end
+    hold_tags = '0;
+    untried[tag] = 0;
+    round_trip = NUM_TAGS - 3;
     stray_window_period = 150;
-    stray_window_percent = 50;
+    held_from = model.tag_taken_cycle[tag];
+    waited += held_from - start;
 
     // exception lapsed
     lapsed = 0;
@@ -1893,7 +1921,7 @@ module shiba_veu_tb;
     full = 0;
     while (model.cycle < held_from + OLD_READ_HOLD) begin
       @(posedge clk);
-      if (!lapsed && model.old_since >= 0 && model.cycle - model.old_since > NUM_TAGS) begin
+      if (!lapsed && model.cycle > held_from + 2 * NUM_TAGS && model.old_since >= 0 && model.cycle - model.old_since > NUM_TAGS) begin
         lapsed = 1;
         timed = model.exception_checks - model.dependent_checks;
         strays = -model.strays_total;
@@ -1901,30 +1929,57 @@ module shiba_veu_tb;
       if (lapsed && model.outstanding_reads == NUM_TAGS)
         full++;
     end
-    stray_window_period = 0;
     timed += model.dependent_checks - model.exception_checks;
     strays += model.strays_total;
-    $display("old read trial %0d: %0d dependent requests timed and %0d strays after the port-full exception lapsed while thread 31's read was held for %0d cycles, %0d edges with %0d reads outstanding",
-             trial, timed, strays, OLD_READ_HOLD, full, NUM_TAGS);
+    $display("old read on tag %0d: %0d dependent requests timed and %0d strays after the port-full exception lapsed while thread %0d's read was held for %0d cycles after a wait of %0d, %0d edges with %0d reads outstanding",
+             tag, timed, strays, model.tag_thread[tag], OLD_READ_HOLD, held_from - start, full, NUM_TAGS);
     for (int t = 0; t < 30; t++)
       if (model.th_state[t] != RUNNING)
-        bench_fail($sformatf("old read: thread %0d ended before thread 31's read was answered", t));
+        bench_fail($sformatf("old read: thread %0d ended before the read on tag %0d was answered", t, tag));
     if (timed < OLD_READ_TIMED || strays == 0)
-      bench_fail($sformatf("old read: %0d dependent requests timed and %0d strays once the held read was old, so the case did not arise",
-                           timed, strays));
-    hold_thread = -1;
+      bench_fail($sformatf("old read: %0d dependent requests timed and %0d strays once the read on tag %0d was old, so the case did not arise",
+                           timed, strays, tag));
     transport.release_held();
-    wait_quiet(20000, $sformatf("old read with strays, trial %0d", trial));
   endtask
 
   task automatic old_read_strays_phase();
     verb_t verbs [$];
-    round_trip = NUM_TAGS - 3;
+    bit [TAG_ENTRIES-1:0] untried;
+    int span;
+    int loop_budget;
+    int chase_budget;
+    longint waited;
     build_pair_chase(verbs);
     model.load_verbs(PC_PAIR_CHASE, verbs);
     wait_host_idle();
-    for (int trial = 0; trial < 2; trial++)
-      old_read_trial(trial);
+
+    // The budgets last a little beyond the waits and the holds. A chaser
+    // sends one verb in about NUM_TAGS + 4 cycles, and the eight looping
+    // threads share the rest of about 0.95 verbs a cycle.
+    span = OLD_READ_WAIT + OLD_READ_TRIALS * OLD_READ_HOLD;
+    chase_budget = span / (NUM_TAGS + 4) + 4;
+    loop_budget = int'(span * (0.95 - 22.0 / (NUM_TAGS + 4)) / 8.0) + 8;
+    for (int t = 8; t < 30; t++)
+      model.preload(t, PROGRAM_PAIR_CHASE);
+    round_trip = NUM_TAGS - 3;
+    stray_window_period = 150;
+    stray_window_percent = 50;
+    for (int t = 0; t < 8; t++)
+      model.send_launch(t, PC_NO_FIELD, loop_budget, model.random64(), PROGRAM_NO_FIELD);
+    for (int t = 8; t < 30; t++)
+      model.send_launch(t, PC_PAIR_CHASE, chase_budget, model.random64(), PROGRAM_PAIR_CHASE);
+
+    untried = '0;
+    untried[0] = 1;
+    untried[NUM_TAGS / 2 + 1] = 1;
+    untried[NUM_TAGS - 8] = 1;
+    for (int tag = NUM_TAGS; tag < TAG_ENTRIES; tag++)
+      untried[tag] = 1;
+    waited = 0;
+    for (int trial = 0; trial < OLD_READ_TRIALS; trial++)
+      old_read_trial(untried, waited);
+    stray_window_period = 0;
+    wait_quiet(20000, "old read with strays");
     model.send_status();
     wait_quiet(2000, "old read status");
   endtask

@@ -26,6 +26,8 @@ module veu_transport_model
   input  bit           hold_all,              // responses wait for release_tag or release_held
   input  int           hold_thread,           // the same for one thread's requests
   input  bit [31:0]    hold_threads,          // the same for a set of threads
+  input  bit [TAG_ENTRIES-1:0] hold_tags,     // the same for the first read on one of these tags from the threads of hold_tag_threads
+  input  bit [31:0]    hold_tag_threads,
   input  int           credit_limit,          // cycles from a response to its credit, 0 for no check
   output int           credits,
   output int           outstanding
@@ -40,6 +42,7 @@ module veu_transport_model
   logic [63:0] address [TAG_ENTRIES];
   bit          port_busy [TAG_ENTRIES];  // taken at the port, response not yet moved
   int          port_count;
+  bit          tag_hold_taken;         // a read is held for hold_tags until release_held
   int          burst_left;
   int          idle_strays_done;
   int          stray_window_left;
@@ -68,6 +71,7 @@ module veu_transport_model
       port_busy[i] = 0;
     end
     port_count = 0;
+    tag_hold_taken = 0;
     credits = 0;
     outstanding = 0;
     burst_left = 0;
@@ -120,6 +124,7 @@ module veu_transport_model
         held[i] = 0;
         due[i] = cycle + 1;
       end
+    tag_hold_taken = 0;
   endfunction
 
   function automatic int free_low_tag();
@@ -191,6 +196,10 @@ module veu_transport_model
             bench_fail($sformatf("cycle %0d: request reuses tag %0d, which is still outstanding", cycle, tag));
           pending[tag] = 1;
           held[tag] = hold_all || int'(treq_data[92:88]) == hold_thread || hold_threads[treq_data[92:88]];
+          if (hold_tags[tag] && hold_tag_threads[treq_data[92:88]] && !tag_hold_taken) begin
+            held[tag] = 1;
+            tag_hold_taken = 1;
+          end
           exact[tag] = 0;
           due[tag] = cycle + round_trip + (jitter > 0 ? $urandom_range(jitter, 0) : 0);
           address[tag] = treq_data[63:0];

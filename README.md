@@ -82,8 +82,12 @@ the macros, power, IR drop) are estimates. Power at the workload is
   ahead of a woken thread's, and the interface notes state a bound of six
   cycles after the fifth later response for that case. The bench times
   these requests by that stated rule: `test=strays` at seeds 1 to 30
-  passes at 32 and 64 tags, with one to three requests at 7 cycles in
-  eight seeds at 32 tags, and the held-head trials give 7 cycles. A
+  passes at 32 and 64 tags. Its old-read trials on the tag entries past
+  `NUM_TAGS` run at a round trip of `NUM_TAGS` - 1 until a read is held,
+  so in 29 seeds at 32 tags and 21 at 64 some of these requests leave
+  more than six cycles after their response (at most 13 and 16 cycles),
+  each within one cycle of the fifth later response. The held-head trials
+  give 7 cycles. A
   design without the exception needs a woken request to pass held
   requests at the head and the held ones to leave the slots of woken
   threads alone. The first form of that pass cost about 1,600 cells and
