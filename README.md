@@ -86,10 +86,15 @@ the macros, power, IR drop) are estimates. Power at the workload is
   its bound of six cycles after the later of the response and the fifth
   later response for an outstanding read. The bench times these requests
   by that rule, and every bench run and `test=strays` at seeds 1 to 30
-  kept it at 32 and 64 tags. A design without the exception needs a woken
-  request to pass held requests at the head and the held ones to leave
-  the slots of woken threads alone. The first form of that pass cost
-  about 1,600 cells and pushed the die over the outline goal (runs r21).
+  kept it at 32 and 64 tags. In those seeds, whose old-read trials on the
+  tag entries past `NUM_TAGS` run at a round trip of `NUM_TAGS` - 1,
+  requests under the exception left more than six cycles after their
+  response in 29 seeds at 32 tags and 21 at 64 (the longest 13 and 16
+  cycles, which is no bound). A design without the exception needs a
+  woken request to pass held requests at the head and the held ones to
+  leave the slots of woken threads alone. The first form of that pass
+  cost about 1,600 cells and pushed the die over the outline goal (runs
+  r21).
 - The completion FIFO entries (written in `clk`) and the completion unit
   stay east of the program store. In the trial of run r23 the fence held
   them in the host band, and placement fell from +53.5 ps to -49.3 ps on
