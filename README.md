@@ -48,7 +48,7 @@ follows in brackets where it differs.
 | verbs per 1000 cycles at round trips `NUM_TAGS` - 5 to `NUM_TAGS` - 1 | 1000 | 1000 at 27 to 31 (32 tags) and 59 to 63 (64 tags) | sign-off bench (`test=long_rtt`), `make bench-64` |
 | dependent request after its response, `treq_ready` at 1 | 6 cycles | missed under the interface notes' port-full exception, whose bound is 6 cycles after the later of the response and the fifth later response for an outstanding read (What is open); 6 or less outside it. Every bench run kept both bounds | sign-off bench, `make bench-64`, `tools/bench_tags.py --run` (`test=strays` seeds 1 to 30) |
 | bench runs passing, RTL and both netlists | 12 of 12 | 12 of 12 | sign-off bench and gatesim |
-| mutants caught, all and control | 85%, 70% | 100% (30 of 30), MUTANTS_CONTROL [95% (19 of 20)] | sign-off mutants |
+| mutants caught, all and control | 85%, 70% | 100% (30 of 30), 95% (19 of 20) | sign-off mutants |
 | RTL coverage, lines and branches | 90% | 98.99% and 99.03% [98.99% and 99.02%] | sign-off coverage |
 | faults of the design review's fixes | each caught | 25 of 25 (24 by the bench, `gate_enable_without_reset` by `make gate-reset-check`) [23 of 23] | sign-off faults |
 | cells (planned size) | about 50,000 | 50,795 logic (55,414 at synthesis), 62,495 placed after routing [50,964, 55,549, 63,367] | sign-off size, `make block-report` |
@@ -126,7 +126,11 @@ the macros, power, IR drop) are estimates. Power at the workload is
   207.6 mV on VDD and 221.0 mV on VSS (35%, `make feed-spacing`, run r16,
   not repeated since). Sign-off's `ir` check holds each strap at the
   supply along its length and passes at 1.54%.
-MUTANT_ITEM
+- One mutant survives `make mutants`: the core reset of a thread's
+  outstanding-read count stuck at 0. The count is read only in the
+  running and draining states. A core reset sends every thread to the
+  free state, and only a launch leaves it, which clears the count on the
+  same edge, so no port can show the change.
 - The fault `gate_enable_without_reset` is caught by the own check `make
   gate-reset-check` (the scoreboard known after a core reset alone), not
   by the bench, because the other gated state is cleared by a launch
