@@ -228,8 +228,8 @@ last ``make signoff`` (``signoff run --record``).
      - n/a
      - 13,307
    * - `r25 <r25_read_age_and_shift_timing.rst>`_
-     - e7975a3, sign-off at 8bb3915
-     - ``make signoff`` from an empty build folder (exact read age, framer drop, shift constraints), SIGNOFF FAIL on r22's views only
+     - e7975a3, sign-off at 35c61ce
+     - ``make signoff`` from an empty build folder (exact read age, framer drop, shift constraints), SIGNOFF FAIL on r22's views only, then at 35c61ce on its build: SIGNOFF PASS
      - +18.7 (routed, sign-off; -33.3 before the ECO)
      - 0
      - +0.76 (FF)

@@ -96,6 +96,28 @@ chain, and the four-state reset check passed from every start state.
 survivor 91, the age counter of tag entry 33 stuck, which the old-read
 case could not reach because it cannot choose the held read's tag.
 
+Final sign-off
+--------------
+
+Commits up to 35c61ce then added r25's views (1e3cbc7), the integration
+notes and README from r25, and old-read trials that hold a read on each
+tag entry from ``NUM_TAGS`` up and on three low ones, which catch survivor
+91. None of them is a flow input. The checkout in r25's build folder was
+brought to 35c61ce and ``make signoff`` ran again from 14:19 to 15:02.
+Every flow stage was up to date, so it rebuilt the views from the same ECO
+database, ran sign-off in full and then the own checks:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  faults       25 of 25 items passed, 319 s
+   mutants control 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+   SIGNOFF PASS shiba_veu: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   own checks passed
+
+Every figure below and in ``signoff.csv`` is the same in both sign-offs,
+but for the control mutants.
+
 Slack by mode
 -------------
 
@@ -185,3 +207,4 @@ Not run or not checked
 
 - ``make feed-spacing`` was not run on r25 (last run on r16).
 - The first sign-off on e7975a3 was stopped and gives no figures.
+- ``signoff run --release`` was not run on this build.

@@ -25,9 +25,11 @@ to G3): each tag entry keeps its read's age for the port budget's
 allowance, the host-queue framer drops a whole packet that it holds at a
 core reset, and the shift constraints time the registers behind clock
 gates. Run r25 laid it out from an empty build folder at commit e7975a3
-and signed it off at commit SIGNOFF_COMMIT, which adds the bench cases,
-the documents and r25's views and changes no flow input: SIGNOFF_RESULT
-with every own check passing (runs r25). The views in `views/` are
+and signed it off at commit 35c61ce, which adds the bench cases, the
+documents and r25's views and changes no flow input: `make signoff` in
+r25's build folder ended `SIGNOFF PASS shiba_veu: 29 passed; not
+applicable: lock, frozen, antenna, levels, record` with every own check
+passing (runs r25). The views in `views/` are
 r25's.
 
 Release 1.1 is commit e774965 (tag `release-1.1`, release note
@@ -38,7 +40,7 @@ tag and `make signoff` rebuild it.
 ## Targets and results
 
 Figures are those of run r25 (flow from an empty build folder at commit
-e7975a3, sign-off at commit SIGNOFF_COMMIT), whose figures `runs/signoff.csv`
+e7975a3, sign-off at commit 35c61ce), whose figures `runs/signoff.csv`
 holds, unless a row names another source. Release 1.1's figure (run r22)
 follows in brackets where it differs.
 
