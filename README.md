@@ -17,8 +17,9 @@ unit, M6 and M7 straps and the pin buses.
 The block keeps one verb per cycle for every round trip up to
 `NUM_TAGS` - 1 (design review S5 and D1 to D5) with `NUM_TAGS` + 5 tag
 entries, at most `NUM_TAGS` reads outstanding at the request port, a port
-budget in the picker and the end verb's line kept per thread. The layout adds 480
-spare cells and a fence that holds the `hq_clk` domain in the host band.
+budget in the picker and the end verb's line kept per thread. The layout
+adds 480 spare cells and a fence that holds the `hq_clk` domain in the
+host band.
 
 The design on `main` is release 1.1 with three repairs (design review G1
 to G3): each tag entry keeps its read's age for the port budget's
@@ -29,8 +30,7 @@ and signed it off at commit 35c61ce, which adds the bench cases, the
 documents and r25's views and changes no flow input: `make signoff` in
 r25's build folder ended `SIGNOFF PASS shiba_veu: 29 passed; not
 applicable: lock, frozen, antenna, levels, record` with every own check
-passing (runs r25). The views in `views/` are
-r25's.
+passing (runs r25). The views in `views/` are r25's.
 
 Release 1.1 is commit e774965 (tag `release-1.1`, release note
 Shiba-VEU release 1.1), signed off by run r22. Release 1.0 is commit
