@@ -11,23 +11,20 @@ high (specification, Floorplan).
 The views in ``views/`` are from run r25. It built the routed block, the
 ECO included, with ``make signoff`` from an empty build folder at commit
 e7975a3. That commit keeps each tag-table entry's read age for the port
-budget's allowance, and its host-queue framer drops a whole packet that
-it holds when a core reset freezes the host ends (interface notes, Resets
-and Timing at the ports). ``make signoff`` then ran again in the same
-build folder at commit 8bb3915, whose changes to the bench, the documents
-and the shift constraints left the flow's inputs as they were, so it
-reused the routed block, wrote the views and ran sign-off on them. It
-failed only ``rebuilt``, which compared the new views with those still
-committed then, release 1.1's. The other 28 checks that apply passed, and
-so did the own checks. The views committed at 1e3cbc7 are byte for byte
-those that r25 wrote. The die is 133.92 x 200.88 um, with the same
-outline and pin names as release 1.1.
+budget's allowance, and its host-queue framer drops a whole packet that it
+holds when a core reset freezes the host ends (interface notes, Resets and
+Timing at the ports). ``make signoff`` then ran again in the same build
+folder at commit 35c61ce, whose changes to the bench, the documents, the
+views, the shift constraints and the sign-off configuration leave the
+flow's inputs as they were. It reused the routed block, wrote the views
+again and ended with ``SIGNOFF PASS``, and the own checks passed. Its
+``rebuilt`` check found the committed views equal to those that it wrote.
+The outline and the pin names are those of release 1.1.
 
-The reference arrivals, the model comparison, the area, leakage and
-power, the spare cells and the tied outputs below were read from r25.
-Figures that name runs r16 to r19 are release 1.0's and were not read
-again on r22 or r25. They describe the method and the order of
-magnitude, and the views themselves are the values to use.
+Every figure below comes from r25's views, reports and logs unless it
+names release 1.1 or another run. The pin-access trial (Pins) and the
+feed-point solves (Supplies and static IR drop) were not repeated on r25,
+and they name the release 1.0 runs that made them.
 
 Against release 1.1's views, these views change what the top sees in
 these places:
@@ -98,24 +95,25 @@ Pins on M4 and M5 are 0.024 um wide and 0.084 um deep, and pins on M6
 0.032 um wide and 0.069 um deep. Each pin lies on a routing track of its
 layer as the block's own tracks run (M4 and M5 at 0.048 um pitch from
 0.012 um, M6 at 0.064 um pitch from 0.016 um), and the block's M7 wiring
-follows the 0.064 um pitch of M7. The top must therefore place the block unflipped (R0), with
-its origin on a multiple of 0.192 um in x and y, so that the chip's tracks
-meet the pins and straps. The abstract carries no ``SYMMETRY`` for this
-reason. In a pin-access trial in OpenROAD, with the abstract placed in a
-small top, every one of the 679 pins had access at R0 with the origin on
-the 0.048 um grid, while an origin off that grid, or a mirrored or
-rotated block, left ``hq_clk`` or ``clk`` without an access point
-(DRT-0073).
+follows the 0.064 um pitch of M7. The top must therefore place the block
+unflipped (R0), with its origin on a multiple of 0.192 um in x and y, so
+that the chip's tracks meet the pins and straps. The abstract carries no
+``SYMMETRY`` for this reason. In a pin-access trial in OpenROAD, with run
+r17's abstract placed in a small top, every one of its 679 pins had access
+at R0 with the origin on the 0.048 um grid, while an origin off that grid,
+or a mirrored or rotated block, left ``hq_clk`` or ``clk`` without an
+access point (DRT-0073).
 
 The kit's technology and cell abstracts carry no antenna rules and no
 gate or diffusion areas, so the block's abstract has no antenna data
 either, and sign-off's antenna group does not apply to this kit. A top
 that checks antennas with rules of its own must take every input pin as a
-gate connection. Run r16 placed the pins as follows, as
-read from the abstract that its ``make views`` wrote. Positions are pin
-centres in um, along the edge from the south-west corner (y on the east
-and west edges, x on the north and south edges). The abstract gives every
-bit.
+gate connection.
+
+Run r25 placed the pins as follows, as read from the committed abstract.
+Positions are pin centres in um, along the edge from the south-west
+corner (y on the east and west edges, x on the north and south edges).
+The abstract gives every bit.
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +127,11 @@ bit.
      - ``treq_data[127:0]``
      - M4
      - 50.652
-     - 145.692
+     - 146.172
    * - east
      - ``treq_valid``, ``treq_ready``, ``trsp_credit``
      - M4
-     - 112.572, 116.412, 121.692
+     - 79.932, 80.412, 133.692
      -
    * - east
      - ``trsp_data[255:0]``
@@ -143,8 +141,8 @@ bit.
    * - east
      - ``trsp_tag[7:0]``
      - M6
-     - 62.928
-     - 82.896
+     - 57.296
+     - 88.528
    * - east
      - ``trsp_valid``
      - M6
@@ -158,17 +156,17 @@ bit.
    * - west
      - ``cpl_valid``, ``cpl_ready``
      - M6
-     - 61.904, 84.944
+     - 96.720, 61.904
      -
    * - west
      - ``hq_data[127:0]``
-     - M4 (77 bits), M6 (51 bits)
+     - M4 (110 bits), M6 (18 bits)
      - 103.452
-     - 189.392
+     - 163.792
    * - west
      - ``hq_valid``, ``hq_ready``
      - M4
-     - 108.252, 108.732
+     - 108.732, 109.212
      -
    * - west
      - ``hq_clk``, ``hq_rst_n``
@@ -184,18 +182,18 @@ bit.
      - ``scan_in[7:0]``, ``scan_en``
      - M5
      - 2.172
-     - 7.452
+     - 6.012
    * - south
      - ``scan_out[7:0]``
      - M5
-     - 5.532
-     - 98.172
+     - 43.932
+     - 60.732
 
 The supply pins are the M7 straps of the core grid. They are 0.544 um
 wide, VDD and VSS alternate every 5.4 um, so that each 10.8 um pitch holds
 one strap of each, and they run the height of the core. Their width and
 pitch stay, while their count, length and positions follow the outline.
-In run r16 the 24 straps run from y = 2.151 um to y = 198.729 um. The
+In run r25 the 24 straps run from y = 2.151 um to y = 198.729 um. The
 12 VDD straps have their west side at x = 9.988 + 10.8 k um (k = 0 to 11),
 and the 12 VSS straps at x = 4.588 + 10.8 k um (k = 0 to 11).
 
@@ -221,9 +219,9 @@ The top balances its clocks at the block's clock pins against the
 insertion delay in the timing models. Each model gives it as the minimum
 and maximum clock-tree path of the clock pin, referred to the bare pin
 (no driving cell) and without derate. The table gives the rising edge,
-on which the registers capture, from the models that ``make views`` wrote
-in run r16. The models also carry the falling edge, which arrives up to
-31 ps later (``clk`` maximum at SS).
+on which the registers capture, from the committed models of run r25.
+The models also carry the falling edge, which arrives up to 25.9 ps later
+(``clk`` maximum at SS in functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -236,40 +234,40 @@ in run r16. The models also carry the falling edge, which arrives up to
      - shift max (ps)
    * - ``clk``
      - SS
-     - 233.0
-     - 329.0
-     - 261.0
-     - 357.6
+     - 226.5
+     - 302.3
+     - 249.7
+     - 326.1
    * - ``clk``
      - TT
-     - 180.8
-     - 250.5
+     - 173.2
+     - 236.0
      - n/a
      - n/a
    * - ``clk``
      - FF
-     - 150.3
-     - 205.4
-     - 160.7
-     - 216.0
+     - 142.5
+     - 199.2
+     - 151.1
+     - 208.0
    * - ``hq_clk``
      - SS
-     - 156.3
-     - 201.6
-     - 176.8
-     - 223.6
+     - 142.7
+     - 184.2
+     - 167.1
+     - 208.1
    * - ``hq_clk``
      - TT
-     - 117.0
-     - 160.8
+     - 106.8
+     - 138.9
      - n/a
      - n/a
    * - ``hq_clk``
      - FF
-     - 94.6
-     - 138.4
-     - 103.8
-     - 148.1
+     - 86.2
+     - 112.7
+     - 96.1
+     - 121.9
 
 The block's own check of its port registers (``make clock-report``)
 reads the clock arrival at the registers one cone away from the transport
@@ -278,9 +276,9 @@ drives each clock port, as in ``constraints/func.sdc``, the 5% derates
 apply, and the arrival is the late one at SS and the early one at FF, on
 the rising edge. These figures hold the port registers to 30 ps from
 their mean. They are not what the top balances against, because they
-include the driver and the derate. In run r16 the check ran among the own
+include the driver and the derate. In run r25 the check ran among the own
 checks of ``make signoff`` and passed at both corners, with the registers
-at most 17.5 ps from their mean (``hq_clk`` at SS). It read:
+at most 11.8 ps from their mean (``hq_clk`` at SS). It read:
 
 .. list-table::
    :header-rows: 1
@@ -293,34 +291,34 @@ at most 17.5 ps from their mean (``hq_clk`` at SS). It read:
      - max (ps)
    * - ``clk``
      - SS
-     - 368
-     - 321.9
-     - 334.3
-     - 350.1
+     - 640
+     - 286.4
+     - 296.4
+     - 307.3
    * - ``clk``
      - FF
-     - 368
-     - 170.5
-     - 178.6
-     - 190.3
+     - 640
+     - 152.7
+     - 159.1
+     - 165.8
    * - ``hq_clk``
      - SS
      - 703
-     - 201.6
-     - 219.1
-     - 234.8
+     - 182.3
+     - 194.0
+     - 202.0
    * - ``hq_clk``
      - FF
      - 703
-     - 103.7
-     - 117.0
-     - 132.3
+     - 91.3
+     - 99.8
+     - 107.8
 
 The report also lists 32 clock gates of ``hq_clk`` whose enables come
 from the host ports. Each sits a gate and a subtree ahead of its
 registers, so the check lists the gates apart and does not hold them to
-the limit. In r16 they received the clock at 116.0 to 121.9 ps at SS and
-58.8 to 62.1 ps at FF.
+the limit. In r25 they received the clock at 121.4 to 131.2 ps at SS and
+62.1 to 68.0 ps at FF.
 
 The transport ports are timed at 810 ps of input and output delay on
 ``clk``, and the host ports at 900 ps of input and 800 ps of output delay
@@ -377,15 +375,15 @@ Views
 
 ``make views`` writes all views into ``build/flow/views`` from the routed
 database of the ECO variant, which is the one that signs off and the
-default (``VIEW_VARIANT=eco``). ``VIEW_VARIANT=base`` takes the flow's own
-database instead. ``make views-update`` then copies the small views that
-integration reads into ``views/``, where they are committed. Sign-off's
-``rebuilt`` check holds each committed view equal to the one just built,
-and the Liberty figures to within 1%. The larger views are built only.
-``make views-compare`` and ``make feed-spacing`` read ``build/flow/views``
-and do not build it, so ``make views`` must run first. From an empty build
-folder ``make views`` runs the whole flow to the ECO's routed block first,
-which took 110 minutes with 4 threads (8 in detailed routing) in run r17.
+default (``VIEW_VARIANT=eco``). ``make views-update`` then copies the
+small views that integration reads into ``views/``, where they are
+committed. Sign-off's ``rebuilt`` check holds each committed view equal to
+the one just built, and the Liberty figures to within 1%. The larger views
+are built only. ``make views-compare`` and ``make feed-spacing`` read
+``build/flow/views`` and do not build it, so ``make views`` must run
+first. From an empty build folder ``make views`` runs the whole flow to
+the ECO's routed block first, which took 2 h 42 min with 4 threads (8 in
+detailed routing) in run r25.
 
 The committed views come from the ECO variant, as the first line of each
 file says. ``VIEW_VARIANT=base`` and ``REPORT_VARIANT=base`` take the
@@ -397,23 +395,23 @@ flow's own database instead.
    * - view
      - file
      - kept
-     - size (r17)
+     - size (r25)
    * - abstract
      - ``shiba_veu.lef``
      - committed
-     - 137 kB
+     - 225 kB
    * - timing, functional mode
      - ``shiba_veu_func_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - committed
-     - 549 kB each
+     - 550 kB, 549 kB, 548 kB
    * - timing, shift mode
      - ``shiba_veu_shift_SS.lib``, ``_FF.lib``
      - committed
-     - 550 kB, 549 kB
+     - 551 kB, 549 kB
    * - constraints
      - ``shiba_veu_func.sdc``, ``shiba_veu_shift.sdc``
      - committed
-     - 306 kB, 302 kB
+     - 324 kB, 1.2 MB
    * - track share of the supplies
      - ``track_share.txt``
      - committed
@@ -421,19 +419,19 @@ flow's own database instead.
    * - layout
      - ``shiba_veu.gds``
      - built
-     - 91.9 MB
+     - 99.1 MB
    * - netlist
      - ``shiba_veu.v``
      - built
-     - 8.3 MB
+     - 8.2 MB
    * - netlist with supplies and physical cells
      - ``shiba_veu.pg.v``
      - built
-     - 16.0 MB
+     - 15.9 MB
    * - parasitics, every corner
      - ``shiba_veu.spef``
      - built
-     - 113.7 MB
+     - 126.4 MB
 
 The built views carry no line that names their generator, since the
 writers give them none. The netlists and the SPEF name the block as
@@ -446,7 +444,7 @@ and the top can drop it.
 
 The GDS holds the ten SRAM macros as empty cells. The kit has no layout
 for them, so the flow streams them empty (``GDS_ALLOW_EMPTY`` in
-``flow/config.mk``), and in r17's GDS the three masters hold no shapes.
+``flow/config.mk``), and in r25's GDS the three masters hold no shapes.
 Sign-off's DRC and LVS take them as black boxes. For its own DRC, LVS,
 fill and density checks the top must merge a layout for each master or
 exclude the ten cells.
@@ -514,7 +512,7 @@ limit. ``make views`` therefore finishes each model with
   cells behind it, and as the library's default;
 * on every output with arcs, a maximum capacitance at which the slower of
   its rising and falling transitions reaches 320 ps in its own tables.
-  In the r17 models this is 54.5 to 54.7 fF at SS, against the 4 fF at
+  In the r25 models this is 54.5 to 54.7 fF at SS, against the 4 fF at
   which the block was closed.
 
 The models keep these limits:
@@ -526,7 +524,7 @@ The models keep these limits:
 * The cell's area is the cell and macro area (13,927.7 um2 in r25), not
   the outline of 26,901.8 um2.
 * The model writer ends the area attribute without a semicolon.
-  ``make views`` adds it, and the r17 models have it.
+  ``make views`` adds it, and the committed models have it.
 * The models carry no power. ``make views-compare`` writes OpenSTA's power
   report of the routed netlist at each corner beside the views
   (``power_SS.txt``, ``_TT.txt``, ``_FF.txt``). Leakage in run r25 was
@@ -552,17 +550,19 @@ block's pins:
    * - outputs
      - 4 fF
 
-The models' clock-to-output tables follow the load from 1.44 to
-92.16 fF. The pin capacitance of an output is the block's own wire to its
-driver, up to 23.8 fF (``treq_data[26]``, 10.1 fF on ``treq_valid``), and
-the tables expect the timer to add it to the top's load, as OpenSTA does.
-A timer that leaves it out would be optimistic by up to about 60 ps. The
-clock pins take 17.5 fF (``clk``) and 8.4 fF (``hq_clk``) at SS, most data
-inputs under 8 fF, and four inputs more: ``scan_in[1]`` 18.6 fF,
-``scan_in[7]`` 17.1 fF, ``treq_ready`` 16.8 fF and ``scan_in[5]``
-15.3 fF, each at SS in the r17 models. Their setup and hold are single values that do not follow the
-input slew, so an input that the top drives more slowly than its driver
-above needs margin of its own or flat timing.
+The models' clock-to-output tables follow the load from 1.44 to 92.16 fF.
+The pin capacitance of an output is the block's own wire to its driver,
+and the tables expect the timer to add it to the top's load, as OpenSTA
+does. In the r25 models at SS it is at most 38.0 fF (``scan_out[1]``), and
+at most 14.8 fF on the functional outputs (``treq_data[63]``, 0.5 fF on
+``treq_valid``). A timer that leaves it out would be optimistic by about
+97 ps on ``scan_out[1]`` and 38 ps on ``treq_data[63]`` at SS. The clock
+pins take 13.8 fF (``clk``) and 10.5 fF (``hq_clk``) at SS. Three inputs
+take more than 8 fF, namely ``scan_in[6]`` at 15.9 fF, ``scan_in[7]`` at
+12.3 fF and ``scan_in[3]`` at 9.4 fF, and every other data input takes at
+most 7.7 fF. The inputs' setup and hold are single values that do not
+follow the input slew, so an input that the top drives more slowly than
+its driver above needs margin of its own or flat timing.
 
 We read each functional model back into OpenSTA and compared it with the
 routed netlist and its parasitics at the same corner (``make
@@ -692,8 +692,8 @@ boundary itself. It copies these from the block's files:
 Each reset reaches only the first stage of its two-flop synchronizer. The
 models give it a setup arc and no hold arc, so without these exceptions
 the top would time it as a synchronous input. The functional models keep
-the setup and hold of ``scan_in`` to its chain's clock, up to 254 ps of
-hold after the clock edge at the pin at SS in r16 (``scan_in[7]``), so
+the setup and hold of ``scan_in`` to its chain's clock, up to 221 ps of
+hold after the clock edge at the pin at SS in r25 (``scan_in[6]``), so
 the top's scan path must meet that hold in functional mode as well. The
 bound between the two clocks keeps the bits of each Gray-coded FIFO
 pointer within one period of either clock. The top sets it as a maximum
@@ -721,8 +721,8 @@ on M6 and vertically on M7, and the M7 straps are the supply pins.
 that VDD and VSS each take and the share of track length that they take.
 The specification allows power 20% of the M6 and M7 tracks, and
 ``make track-share`` fails when the supplies take more than 20% of the
-track length of either layer. The ``track_share.txt`` that ``make views``
-wrote in run r17 gives:
+track length of either layer. The committed ``track_share.txt``, which
+``make views`` wrote in run r25, gives:
 
 .. list-table::
    :header-rows: 1
@@ -752,9 +752,9 @@ The specification's 3% of static drop covers the whole path from the
 chip's supply to a cell, so the drops of the block and the chip add.
 Sign-off computes the block's drop with each M7 strap held at the supply
 along its whole length, since the straps are the block's supply pins on
-its highest layer. At SS, with the sign-off workload's power of 86.6 mW
+its highest layer. At SS, with the sign-off workload's power of 87.1 mW
 (74.1 mW of it the macros' stated power), its ``ir`` check measured
-1.04% (6.52 mV) on VDD and 1.54% (9.67 mV) on VSS in run r16, both worst
+1.04% (6.52 mV) on VDD and 1.54% (9.68 mV) on VSS in run r25, both worst
 at a response-buffer macro. These are estimates, because they rest on the
 SRAM macros' typical-only views.
 
@@ -762,12 +762,12 @@ The seven-layer stack has nothing above M7 inside the derived kit, which
 removes V7, M8, V8, M9, V9 and Pad (Stack). The chip's own M7 can
 therefore meet the block's straps only at their ends. How far apart the
 straps are fed decides the block's share of the drop. We cut the strap
-pins down to pads at the feed points and solved the grid again
-(``make feed-spacing`` in run r16). Cells take OpenSTA's default activity
-there and the macros the specification's 3 mW and 5 mW, 96.3 mW in all.
-With whole straps this gives 6.58 mV on VDD and 9.70 mV on VSS, against
-sign-off's 6.52 mV and 9.67 mV. Each spacing was solved with the points at
-one or two positions along the straps.
+pins down to pads at the feed points and solved the grid again (``make
+feed-spacing`` in run r16). Cells take OpenSTA's default activity there
+and the macros the specification's 3 mW and 5 mW, 96.3 mW in all. With
+whole straps this gives 6.58 mV on VDD and 9.70 mV on VSS, against 6.52 mV
+and 9.67 mV from sign-off on r16's block. Each spacing was solved with the
+points at one or two positions along the straps.
 
 .. list-table::
    :header-rows: 1
@@ -898,7 +898,8 @@ ends on a synchronizer's first stage. The kit's scan flop has only an
 inverted output, so some chains invert. The flow writes each chain's
 ports, clock, length and flops to ``scan_chains.txt`` and
 ``scan_chains.json`` in its results folder, and ``make views`` does not
-copy them. Run r16 stitched these chains (``scan_chains.json``):
+copy them. Run r25 stitched these chains (``scan_chains.json``), and the
+80 spare flops are on no chain:
 
 .. list-table::
    :header-rows: 1
@@ -908,37 +909,37 @@ copy them. Run r16 stitched these chains (``scan_chains.json``):
      - flops
      - inverting
    * - 0
-     - ``clk``
-     - 1,354
-     - no
-   * - 1
-     - ``clk``
-     - 1,354
-     - no
-   * - 2
-     - ``hq_clk``
-     - 911
-     - yes
-   * - 3
-     - ``clk``
-     - 1,355
-     - yes
-   * - 4
-     - ``clk``
-     - 1,354
-     - no
-   * - 5
-     - ``clk``
-     - 1,354
-     - no
-   * - 6
      - ``hq_clk``
      - 912
      - no
+   * - 1
+     - ``hq_clk``
+     - 911
+     - yes
+   * - 2
+     - ``clk``
+     - 1,394
+     - no
+   * - 3
+     - ``clk``
+     - 1,395
+     - yes
+   * - 4
+     - ``clk``
+     - 1,394
+     - no
+   * - 5
+     - ``clk``
+     - 1,394
+     - no
+   * - 6
+     - ``clk``
+     - 1,395
+     - yes
    * - 7
      - ``clk``
-     - 1,355
-     - yes
+     - 1,394
+     - no
 
 In shift mode both clock ports take the tester's clock at 10 ns, driven
 in phase, and ``scan_en`` stays at 1 throughout the shift. The tester
@@ -988,9 +989,46 @@ linked unchanged, apart from these edits:
 For DRC the kit has the flow's KLayout deck (``drc/asap7.lydrc``), which
 the derived platform links unchanged. Its rules for the removed layers
 find no shapes. Sign-off runs this deck and fails on each rule that stock
-ASAP7 blocks keep. In r16 the deck was clean in the 59 windows that it
-ran, and 26,713 markers in 16 rules that stock blocks break were not
-judged.
+ASAP7 blocks keep. In r25 the deck ran in 59 of the die's 294 windows
+and found nothing in those rules. Its 27,212 markers lie in the 15 rules
+below, which stock blocks break too and which sign-off does not judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+   * - ``V4.M5.AUX.2``
+     - 7,108
+   * - ``V6.M7.AUX.2``
+     - 4,809
+   * - ``V5.M6.AUX.2``
+     - 3,470
+   * - ``V2.M3.AUX.2``
+     - 3,326
+   * - ``M1.S.2``
+     - 3,267
+   * - ``LIG.S.4-5``
+     - 2,963
+   * - ``M4.S.5``
+     - 595
+   * - ``V1.S.4``
+     - 567
+   * - ``LIG.LISD.S.7``
+     - 554
+   * - ``V0.S.1``
+     - 297
+   * - ``M1.S.6``
+     - 130
+   * - ``M5.S.5``
+     - 50
+   * - ``M4.S.3``
+     - 40
+   * - ``M4.S.4``
+     - 23
+   * - ``GATE.ACTIVE.S.4``
+     - 13
+
 The kit has no LVS deck. Sign-off's LVS holds each cell's layout to its
 library's and traces the GDS's metal and vias to every pin, supplies
 included, with the SRAM macros as black boxes.
