@@ -652,7 +652,8 @@ Constraints and parasitics
 
 ``shiba_veu_func.sdc`` and ``shiba_veu_shift.sdc`` are the block's own
 modes as OpenSTA reads them, written out again: clocks and uncertainty,
-the case analysis on ``scan_en``, drivers and loads, derates, the port
+the case analysis on ``scan_en`` (functional) or on the scan flops' SE
+pins (shift), drivers and loads, derates, the port
 budgets and every exception. They name the block's ports, and the port
 budgets name register clock pins inside the block as their reference. The
 files therefore apply only with the block's netlist (``shiba_veu.v`` and
