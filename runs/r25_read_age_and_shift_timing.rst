@@ -118,6 +118,10 @@ database, ran sign-off in full and then the own checks:
 Every figure below and in ``signoff.csv`` is the same in both sign-offs,
 but for the control mutants.
 
+``signoff run --release`` on the same build at 35c61ce (15:21 to 15:45)
+ended ``SIGNOFF PASS shiba_veu: 30 passed; not applicable: lock, frozen,
+antenna, levels`` with the same figures.
+
 Slack by mode
 -------------
 
@@ -207,4 +211,3 @@ Not run or not checked
 
 - ``make feed-spacing`` was not run on r25 (last run on r16).
 - The first sign-off on e7975a3 was stopped and gives no figures.
-- ``signoff run --release`` was not run on this build.
